@@ -1,0 +1,472 @@
+Walpolar-DFE design plan
+========================
+
+Walpolar-DFE is the NR RedCap downlink front end of a handset modem. It takes time-domain samples of two
+receive antennas from the RFIC interface, removes the cyclic prefix and the frequency offset, transforms each
+OFDM symbol with a 512, 1,024 or 2,048-point FFT, and streams the resource elements of SSB and CORESET regions
+to the modem on a valid/ready link. A tracking unit measures the TRS elements and steers the NCO and the FFT
+window. The block is one flat level, ``walpolar_dfe``, in ASAP7 at 1105.92 MHz.
+
+This document is the specification. Ports and registers are listed in the interface description, and
+the chip-level rules in the integration notes. The testbench, the reference model in ``model/`` and the RTL
+follow this text. Every arithmetic step is given exactly, so that the model and the RTL agree bit for bit
+from the RF samples to the element-link stream.
+
+Data flow and units
+-------------------
+
+Samples move from south to north.
+
+============================ ========== ==============================================================
+Unit                         Clock      Function
+============================ ========== ==============================================================
+``dfe_rf_if``                rf_clk     Registers the samples and writes them into an 8-entry
+                                        asynchronous FIFO with Gray pointers toward core_clk
+``dfe_timing_loop``          core_clk   Counts samples, places the FFT window, drops the cyclic prefix,
+                                        applies window steps and bandwidth-part changes at arrival
+                                        symbol boundaries, and writes one descriptor for each symbol
+``dfe_nco``, ``dfe_rotator`` core_clk   Phase accumulator and the per-symbol phase term, and one CORDIC
+                                        rotator shared by both antennas
+``dfe_capture``              core_clk   Circular buffer of 1,024 sample times in four 256x64 macros,
+                                        with the descriptor queue
+``dfe_fft``                  core_clk   In-place radix-2 DIF FFT over two banks of eight 128x64
+                                        two-port macros, with ``NUM_BFU`` butterfly units
+``dfe_twiddle``              core_clk   Eighth-wave twiddle table, one 256x32 macro for each twiddle
+                                        stream, with octant folding
+``dfe_demapper``             core_clk   SSB and CORESET element addresses, bit-reversed reads and the
+                                        element-link skid buffer
+``dfe_tracking``             core_clk   TRS descrambling, group sums, correlation, loop filters
+``dfe_ahb_regs``             hclk       AHB-Lite slave, register file, commit and status crossings,
+                                        twiddle load path
+``dfe_clock_ctrl``           all        Glitch-free core_clk mux, test clock muxes, reset
+                                        synchronizers and the clock-switch sequencer
+``dfe_passthru``             dfab_clk   The 288-bit fabric write bus with two register stages
+============================ ========== ==============================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only through wrappers
+(``dfe_ram_*``, ``dfe_clock_gate``, ``dfe_clock_mux``, ``dfe_sync``). Every data path is registered at unit
+boundaries.
+
+Word formats
+------------
+
+A complex sample is 16-bit I and 16-bit Q in two's complement. The formats are:
+
+================== ====== =========================================================================
+Word               Bits   Layout (most significant first)
+================== ====== =========================================================================
+Capture word       64     ant1.Q, ant1.I, ant0.Q, ant0.I, one sample time of both antennas
+FFT memory word    64     sample 2w+1 (Q, I), sample 2w (Q, I), of one antenna
+Element-link data  64     ant1.Q, ant1.I, ant0.Q, ant0.I, one resource element
+Element-link tag   24     slot[23:20], last[19], dmrs[18], kind[17:16], symbol[15:12], subcarrier[11:0]
+Twiddle row        32     sin[31:16], cos[15:0], both Q1.15
+================== ====== =========================================================================
+
+In the tag, ``subcarrier`` is the index within the bandwidth part's grid (0 to 12 x NUM_RB - 1), ``symbol``
+is the OFDM symbol within the slot (0 to 13), ``kind`` is 0 for SSB and 1 for CORESET (2 and 3 are not
+used), ``dmrs`` marks a PDCCH DMRS element, ``last`` marks the last element of a region in a symbol, and
+``slot`` is the slot number modulo 16.
+
+Arithmetic helpers used below: ``sat16(v)`` clips v to -32768..32767 and sets the saturation flag when it
+clips. ``a >>> n`` is an arithmetic shift right (floor division by 2^n). ``bitrev(k, n)`` reverses the n
+low bits of k. ``parity(w)`` is the XOR of all bits of w.
+
+Bandwidth parts and the symbol grid
+-----------------------------------
+
+A bandwidth part is set by its FFT size N (512, 1,024 or 2,048), its number of resource blocks NUM_RB
+(1 to 106) and its clock (fast: pll_fast, slow: pll_slow). A slot has 14 symbols. Symbol l is
+N + CP(l) samples long, where CP(l) = 160 N / 2048 for l = 0 and l = 7 and 144 N / 2048 otherwise:
+
+====== ========= ========= ===============
+N      CP short  CP long   nominal rate
+====== ========= ========= ===============
+512    36        40        7.68 MS/s
+1,024  72        80        15.36 MS/s
+2,048  144       160       30.72 MS/s
+====== ========= ========= ===============
+
+Subcarrier ``sc`` of the part maps to FFT bin ``k = (sc - 6 NUM_RB) mod N``, so that the grid is centred on
+DC.
+
+Timing loop
+-----------
+
+The timing loop reads one sample time from the rf FIFO whenever one is present and the loop is enabled
+(``CTRL.ENABLE`` committed as 1). The first sample after the loop is enabled, or after the rf FIFO has been
+cleared by a reset, is sample 0 of symbol 0 of slot 0. The loop keeps the symbol index l (0 to 13), the slot
+number (modulo 16) and the sample index within the symbol.
+
+The FFT window of a symbol is the N samples starting at sample index ``CP(l) - B``, where B is
+``min(WINDOW.BACKOFF, CP short)``. Samples outside the window are dropped after they have advanced the NCO.
+
+At each arrival symbol boundary, in this order, the loop:
+
+1. adopts a committed bandwidth part, window backoff and phase-term table if a commit has arrived since the
+   last boundary,
+2. applies a pending window step: a step of +1 drops one extra sample before the next symbol starts, and a
+   step of -1 starts the next symbol at its sample index 1,
+3. applies a pending frequency correction to the NCO,
+4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the phase term, the symbol index and
+   the slot number.
+
+A pending step or correction is applied at the start of symbol ``(L2 + 2) mod 14`` after it is computed, where
+L2 is the second TRS symbol. The tracking unit computes both from the second TRS symbol of a pair, and
+``TRS_CFG`` requires L1 < L2 <= 11, so no window step falls between the two TRS symbols of a pair. If a
+correction is not ready in time, it is applied at the next boundary and ``STATUS.LATE_UPDATE`` is set. Within
+the rate table below the correction is always ready in time.
+
+NCO and rotator
+---------------
+
+The NCO holds a 32-bit phase accumulator A, which is cleared when the loop is enabled and when the rf FIFO is
+cleared. For each sample time n that arrives, windowed or not, the applied phase is::
+
+    phi(n) = A(n) + (PHASE[l] << 16)     (mod 2^32)
+    A(n+1) = A(n) + F                     (mod 2^32)
+
+where ``PHASE[l]`` is the 16-bit phase term of the current symbol and ``F = FREQ + FREQ_CORR`` is the
+frequency word. The phase term is absolute: it is added to the accumulator's output for the symbol's samples
+and never stored in the accumulator. A full turn is 2^32.
+
+Each windowed sample of each antenna is rotated by ``exp(+j 2 pi phi / 2^32)`` with a CORDIC of 16
+iterations. In integer steps, with I and Q the 16-bit input and q = phi[31:30]:
+
+1. Quadrant: q = 0 gives (x, y) = (I, Q); q = 1 gives (-Q, I); q = 2 gives (-I, -Q); q = 3 gives (Q, -I).
+   The negations are taken in 18 bits, so -(-32768) is exact.
+2. Scale to 20 bits: x = x << 2, y = y << 2. z = phi[29:0], as a signed 32-bit value.
+3. For i = 0 to 15: if z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]; otherwise
+   x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]. All in 20-bit two's complement, which cannot
+   overflow for 16-bit inputs.
+4. Gain: I' = sat16((x * 19898 + 2^16) >>> 17), Q' = sat16((y * 19898 + 2^16) >>> 17).
+
+``ATAN[i] = round(atan(2^-i) / (2 pi) * 2^32)``: 536870912, 316933406, 167458907, 85004756, 42667331,
+21354465, 10679838, 5340245, 2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861.
+
+The rotator takes one complex sample a cycle, antenna 0 then antenna 1, so a sample time uses two cycles.
+
+Capture buffer
+--------------
+
+The capture buffer holds 1,024 sample times, one capture word each, in four single-port 256x64 macros. Sample
+time t of the buffer lies in macro t[1:0] at row t[9:2]. Words are written in arrival order and read by the
+FFT load in the same order, so the buffer is a FIFO of sample times.
+
+A descriptor is pushed into a 4-entry queue when the first window sample of a symbol is written. If a
+window sample finds the buffer full, or the first sample finds the queue full, the whole symbol is dropped:
+the write pointer returns to the symbol's first sample time, its descriptor is withdrawn, its remaining
+samples are not written, ``STATUS.OVERFLOW`` is set and ``DROP_COUNT`` counts it. The symbols before and after
+it are not affected. ``PEAK_FILL`` keeps the highest fill since it was last cleared.
+
+A write and a load read of the same macro in one cycle are resolved in favour of the write, and the read is
+retried in the next cycle.
+
+FFT engine
+----------
+
+Memory map
+~~~~~~~~~~
+
+The engine works in place on two banks of eight two-port 128x64 macros. Word w (0 to N/2 - 1) of antenna a
+holds samples 2w and 2w + 1. It lies in bank ``parity(w)`` at in-bank address ``{a, w[9:1]}``: the three top
+in-bank bits ``{a, w[9:8]}`` select the macro and ``w[7:1]`` is the row. The write mask of every two-port
+macro is tied high.
+
+Load
+~~~~
+
+The load takes the head descriptor's symbol from the capture buffer as its samples arrive. Sample times 2w
+and 2w + 1 give FFT word w of both antennas, which are written in one cycle to two macros of bank
+``parity(w)``. A load takes one sample time a cycle, so at least N cycles.
+
+Schedule
+~~~~~~~~
+
+Stage s (0 to log2 N - 1) is a decimation-in-frequency stage with span ``d = N >> (s + 1)`` samples. A
+butterfly takes samples i and i + d, where bit log2(d) of i is 0, and twiddle ``W = exp(-j 2 pi m / 2048)``
+with ``m = (i mod d) * (1024 / d)``::
+
+    X = a + b
+    Y = (a - b) * W
+
+X replaces sample i and Y replaces sample i + d.
+
+With ``NUM_BFU = 2`` the engine runs stage 0 of antenna 0, stage 0 of antenna 1, stage 1 of antenna 0, and
+so on. Each cycle it reads one word from each bank and writes one word to each bank. For d >= 2, counter c
+(0 to N/4 - 1) gives words ``w = c`` with a 0 inserted at bit ``log2(d) - 1`` and ``w' = w + d/2``, which lie in
+different banks. Butterfly unit 0 takes the low samples (2w, 2w') and unit 1 the high samples (2w + 1,
+2w' + 1). For d = 1, counter c gives words 2c and 2c + 1, and each unit takes the two samples of one word
+with W = 1. A stage of one antenna takes N/4 cycles, so no read meets a write-back of the same antenna still
+in the pipeline. A transform takes ``log2(N) x 2 x N/4 + P`` cycles, where P = 12 is the depth from read
+address to write-back.
+
+With ``NUM_BFU = 4`` both antennas run together: each bank gives two words a cycle (one from each antenna's
+macro half), units 0 and 1 take antenna 0 and units 2 and 3 antenna 1, units 0 and 2 share twiddle copy 0,
+and units 1 and 3 share copy 1. Each stage boundary waits for the pipeline to drain, so a transform takes
+``log2(N) x (N/4 + P)`` cycles. The output is the same in both cases.
+
+=========== =============== ===============
+N           NUM_BFU = 2     NUM_BFU = 4
+=========== =============== ===============
+512         2,316           1,260
+1,024       5,132           2,680
+2,048       11,276          5,764
+=========== =============== ===============
+
+Butterfly arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+Stage s scales by one half when bit s of ``SCHEDULE`` is 1 (e = 1) and not otherwise (e = 0). With a, b the
+16-bit operands, per component:
+
+* s = a + b and t = a - b, in 17 bits.
+* X = sat16((s + e) >>> e).
+* For W = 1 (m = 0): Y = sat16((t + e) >>> e).
+* For W = -j (m = 512): Y.re = sat16((t.im + e) >>> e), Y.im = sat16((-t.re + e) >>> e).
+* Otherwise, with (C, S) the cosine and sine from the table (W = C - jS)::
+
+      P.re = t.re * C + t.im * S
+      P.im = t.im * C - t.re * S
+      Y = sat16((P + 2^(14 + e)) >>> (15 + e))
+
+Any clip sets the sticky flag ``STATUS.SATURATED``. The output of a transform is in bit-reversed order: bin
+k of antenna a is sample ``bitrev(k, log2 N)``.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Each twiddle stream has its own 256x32 macro. Row r holds angle m = r + 1 of the 2,048-point grid, that is
+``C = min(32767, round(32768 cos(2 pi m / 2048)))`` and ``S = round(32768 sin(2 pi m / 2048))``, loaded by
+software at boot through the ``TWIDDLE`` window. Angle m (0 to 1023) folds onto the table as follows:
+
+============== ================================ ====================
+m              C                                S
+============== ================================ ====================
+0              exact W = 1                      
+1 to 256       C[m]                             S[m]
+257 to 511     S[512 - m]                       C[512 - m]
+512            exact W = -j                     
+513 to 768     -S[m - 512]                      C[m - 512]
+769 to 1023    -C[1024 - m]                     S[1024 - m]
+============== ================================ ====================
+
+Here C[m] and S[m] are the two halves of row m - 1. The negation of a table value is exact in 17 bits.
+
+Cycle count
+~~~~~~~~~~~
+
+``FFT_CYCLES`` holds the core cycles from the first read of a transform to its done flag, the cycle in which
+its last word is written back. For 2,048 points with ``NUM_BFU = 2`` this is 11,276.
+
+Readout
+-------
+
+After a transform, the engine reads the elements of the symbol's regions, one element a cycle, both antennas
+at once. Element sc is read at sample ``p = bitrev((sc - 6 NUM_RB) mod N, log2 N)`` of each antenna, that
+is word ``p >> 1``, half ``p & 1``. The pass first reads the demapper's list, which is streamed on the
+element link, and then the TRS list, which goes to the tracking unit only. The next load starts after the
+last read of the pass.
+
+Demapper list
+~~~~~~~~~~~~~
+
+For a symbol, the list is the SSB region, if the symbol is in ``SSB_CFG.SYMBOLS``, followed by the CORESET
+region, if the symbol is one of its ``DURATION`` symbols from ``START``.
+
+SSB: 240 elements, ``sc = SSB_CFG.FIRST_SC + i`` for i = 0 to 239, kind 0, dmrs 0.
+
+CORESET: NUM_RB_C resource blocks from ``FIRST_RB``, D symbols, bundle size L and interleaver size R. The
+number of bundles is ``NB = NUM_RB_C x D / L``, and each bundle covers ``L / D`` resource blocks in each of the
+D symbols. Bundle j of the CCE order is the physical bundle::
+
+    f(j) = (r x C + c + SHIFT) mod NB,   j = c x R + r,   C = NB / R     (interleaved)
+    f(j) = j                                                         (not interleaved)
+
+For j = 0 to NB - 1, the list holds the 12 (L / D) elements of bundle f(j) in ascending subcarrier order,
+``sc = 12 (FIRST_RB + f(j) L / D) + 0 .. 12 L / D - 1``. Kind is 1, and dmrs is 1 where ``sc mod 12`` is 1, 5
+or 9. Software must choose NUM_RB_C, D, L and R so that NB and C are integers, as the NR rules require
+(L = 6 when not interleaved).
+
+The last element of each region in the symbol has ``last`` = 1.
+
+TRS list
+~~~~~~~~
+
+In the two TRS symbols L1 and L2, the list holds ``sc = 12 (TRS_RB + b) + K0 + 4 u`` for b = 0 to
+``TRS_NUM_RB - 1`` and u = 0 to 2, in that order, so element e = 3b + u.
+
+Element link
+~~~~~~~~~~~~
+
+The link is valid/ready on core_clk, which leaves the block as ``core_clk_out``. A word is transferred in a
+cycle in which el_valid and el_ready are both 1. Once el_valid is 1, the word and el_valid stay as they are
+until the word is transferred. A skid buffer beside the output register absorbs the reads in flight when
+el_ready falls, and the readout pauses while it is full.
+
+Tracking
+--------
+
+The tracking unit uses the TRS list of symbols L1 and L2 of each slot.
+
+Descrambling: element e of symbol L1 uses the Gold sequence c(n) of ``TRS_CINIT0`` and of L2 uses
+``TRS_CINIT1``: ``x1(0) = 1``, ``x1(1..30) = 0``, ``x2(0..30)`` = the bits of c_init, ``x1(n+31) = x1(n+3) xor
+x1(n)``, ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``, ``c(n) = x1(n+1600) xor x2(n+1600)``. With
+``g0 = 1 - 2 c(2e)`` and ``g1 = 1 - 2 c(2e+1)``, the descrambled element of each antenna is::
+
+    d.re = g0 x.re + g1 x.im
+    d.im = g0 x.im - g1 x.re
+
+in 17 bits, which is x times the conjugate of the QPSK symbol, without the 1/sqrt(2).
+
+Group sums: element e falls in group ``g = (e / 3) / 6``, that is six resource blocks a group, up to 18
+groups. For each group and antenna, the 21-bit sum of its descrambled elements is kept as
+``G = sat16((sum + 4) >>> 3)``, the saturation flag aside. The sums of L1, G1[g][a], are held in registers
+until the next L1. The sums of L2 give G2[g][a].
+
+Frequency error: ``Cf = sum over g, a of G2[g][a] x conj(G1[g][a])``, in 40 bits. Timing error:
+``Ct = sum over g < NG - 1, a of G2[g+1][a] x conj(G2[g][a])``, where NG is the number of groups.
+
+Angle: each of Cf and Ct is shifted right arithmetically by the least k >= 0 for which both parts lie in
+-2^21 .. 2^21 - 1, and its angle theta is found by a vectoring CORDIC: if x < 0, then (x, y) = (-x, -y)
+and z = 2^31, else z = 0; then for i = 0 to 15, if y >= 0, x' = x + (y >>> i), y' = y - (x >>> i),
+z' = z + ATAN[i], otherwise x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i], in 24 bits for x and y
+and 32 bits for z. theta is z as a signed 32-bit value.
+
+Loop updates, when ``LOOP.FREQ_EN`` is 1::
+
+    FREQ_CORR = FREQ_CORR - ((theta_f x LOOP.KF) >>> 16)      (mod 2^32)
+
+and, when ``LOOP.TIME_EN`` is 1, a window step of +1 if ``theta_t < -(LOOP.THRESHOLD << 16)`` and of -1 if
+``theta_t > (LOOP.THRESHOLD << 16)``. KF is 2^16 times the loop gain divided by the distance of the two TRS
+symbols in samples, which software computes. Both updates are applied as the timing loop section says.
+``FREQ_CORR`` is cleared by a core reset and while the committed ``CTRL.ENABLE`` is 0.
+
+Symbol timeline and sample rate
+-------------------------------
+
+One symbol needs its load, its transform and its readout pass, one after the other. While the engine
+transforms and reads out a symbol, the next symbol's samples wait in the capture buffer. With T the transform
+cycles, R the readout elements (demapper list plus TRS list), O = 24 the fixed overhead of a symbol in core
+cycles, f the core clock and fs the sample rate, a steady stream of symbols is sustained when both hold::
+
+    (T + R + O) fs / f - CP   <=  1024         (capture buffer)
+    T + R + O + N             <=  (N + CP) f / fs   (engine time)
+
+The largest readout load R for each case follows, for ``NUM_BFU = 2``:
+
+====== ======= ================= ================= ==================
+N      clock   nominal rate      R at nominal      R at 100 MS/s
+====== ======= ================= ================= ==================
+512    fast    7.68 MS/s         over 70,000       3,208
+512    slow    7.68 MS/s         over 30,000       178
+1,024  fast    15.36 MS/s        over 70,000       5,940
+1,024  slow    15.36 MS/s        over 30,000       none
+2,048  fast    30.72 MS/s        30,748            1,617
+2,048  slow    30.72 MS/s        9,724             none
+====== ======= ================= ================= ==================
+
+At 100 MS/s and 2,048 points, a full-band CORESET with TRS (R = 1,590) fills 1,022 of the 1,024 sample
+times. Each cycle that el_ready is held low adds to R, so the link must not stall by more than 27 cycles in
+that case. With a CORESET of 48 resource blocks (R = 894), the link may stall by up to 723 cycles a symbol.
+
+A bandwidth-part switch adds the switch time to the first symbol after it. After a switch from 2,048 to
+512 points at 100 MS/s, the samples of the narrow symbols that arrive during the last wide transform must fit
+as well, so the switch test drives a readout load of at most 600 elements on the wide symbols.
+
+Clocking and the bandwidth-part switch
+--------------------------------------
+
+core_clk is the output of a glitch-free mux of pll_fast and pll_slow. Each source has an integrated clock
+gate whose enable is synchronized in that source's own domain, and the final gate is an OR3 of the two gated
+clocks and the gated scan clock. The enable of one source rises only after the other source's gate has been
+seen closed in its domain, so no pulse of core_clk is shorter than half a pll_fast period. After a core reset
+core_clk runs from pll_fast.
+
+A switch is requested by a commit whose ``PART.FAST`` differs from the current source. The sequencer then:
+
+1. stops the readout from issuing new element-link words, and waits until no word is offered (el_valid 0),
+2. holds el_valid at 0 and changes the mux select,
+3. waits 8 core_clk cycles, counted on whatever edges core_clk has, then lets the readout go on.
+
+A switch up to pll_fast starts at the commit. A switch down to pll_slow starts only when the engine has
+finished the last symbol of the fast part and fewer than N + CP samples of the new part wait in the capture
+buffer. Each switch ends within 16 pll_slow cycles (28.9 ns) of the select change. The rf FIFO absorbs the
+samples that arrive meanwhile. The new part itself is taken at the first arrival symbol boundary after the
+commit, and each descriptor carries its own N and NUM_RB, so the engine and the readout use the part of
+each symbol, whichever clock runs.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. hresetn and dfab_rst_n come synchronous to their clocks and
+are used directly as synchronous resets, so the block leaves reset on the same edge as the bus master.
+core_rst_n and rf_rst_n are asserted asynchronously and released through a two-stage synchronizer in their
+domain, whose output drives synchronous resets.
+
+============ =====================================================================================
+Reset        What it does
+============ =====================================================================================
+core_rst_n   Clears every core_clk register: committed settings (to the reset values of the
+             registers), timing loop, NCO, capture buffer and descriptor queue, engine, readout,
+             tracking state and status. el_valid is 0. The core side of the rf FIFO stays in reset until
+             the rf side has cleared its write pointer for this reset, as reported through a
+             synchronizer, and the rf side drops samples while the core is in reset. AHB accesses that
+             the core serves are answered ERROR. The macro contents, the twiddle table among them, are
+             kept.
+rf_rst_n     Clears the rf side. Samples are dropped until the synchronizer releases. The core side of
+             the FIFO is held in reset until the rf side leaves reset. The timing loop then treats the
+             next sample as sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops the
+             symbol that was arriving, as an overflow does, but without counting it. Symbols already
+             complete in the capture buffer are transformed and read out.
+hresetn      Clears the AHB slave and the setting registers, and the core's ends of the commit and
+             access crossings through a synchronizer. The committed settings in the core are kept.
+dfab_rst_n   Clears both pass-through stages.
+============ =====================================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The core is a 1.25:1 rectangle, wide east-west, sized so that the
+synthesized netlist with scan flops and the 22 macros fill 54% of it. The outline is derived from the first
+synthesis in the section on sizes below.
+
+The 16 two-port macros form two rows of eight in the centre, one row for each bank, in back-to-back pairs (R0
+and MY) so that two pin edges share each channel. The butterfly units and the crossbar lie in the band
+between the rows, and the two twiddle macros stand at the east end of that band. The four capture macros
+form a 2 x 2 block west of the banks, above the RF interface, the timing loop and the rotator in the
+south-west. The demapper, the tracking unit, the element-link registers and the AHB registers lie along the
+north side. Pass-through stage 1 is a column at the west edge and stage 2 a column at the east edge, joined on
+M6 over the macro field. Macros stand upright (R0, MY, MX or R180), because their pins are on the M4 west
+edge.
+
+Pins are placed by interface: RF samples, PLL clocks, core_rst_n and the scan ports on the south edge, the
+element link, core_clk_out and AHB-Lite on the north edge, dfab_in on the west edge and dfab_out on the east
+edge.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails along the rows, an M5 and M6 mesh, and M8 straps that are the block's supply
+pins. Signals use M1 to M7.
+
+Clock tree budget
+-----------------
+
+The core_clk mux stands at the die centre, fed by two equal wires from the adjacent PLL clock pins at the
+south centre. The scan clock enters the OR3, so the port buffer, the clock gate and the OR3 are the only
+cells ahead of the tree. From either PLL pin the insertion delay must be at most 350 ps at SS, the two within
+25 ps, and the skew at most 80 ps:
+
+==================================== =========
+Stage                                Budget
+==================================== =========
+Pin to mux input (port buffer, wire) 50 ps
+Clock gate and OR3                   70 ps
+Tree from mux output to registers    230 ps
+Total insertion                      350 ps
+==================================== =========
+
+Clock cells are SLVT, and clock wires use the upper layers. Macro clock pins may be taken early from the tree
+by a stated offset to meet their hold times.
