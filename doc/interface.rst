@@ -12,7 +12,7 @@ Every input is sampled, and every output launched, on the rising edge of the clo
 ================== ===== ====== ============ ===== =========================================================
 Port               Dir   Width  Clock        Edge  Function
 ================== ===== ====== ============ ===== =========================================================
-rf_clk             in    1      (clock)      south RFIC sample clock, 30.72 or 15.36 MHz
+rf_clk             in    1      (clock)      south RFIC sample clock, 30.72 or 15.36 MHz, 100 MHz at most
 rf_rst_n           in    1      async        south Reset of the rf side, active low
 rx_valid           in    1      rf_clk       south A sample time is on rx_ant*
 rx_ant0_i          in    16     rf_clk       south Antenna 0 in-phase sample
@@ -68,7 +68,9 @@ meanwhile.
 RF samples
 ~~~~~~~~~~
 
-A sample time is taken at each rising edge of rf_clk at which rx_valid is 1. Sample times are dropped while
+A sample time is taken at each rising edge of rf_clk at which rx_valid is 1. The sample rate is set by
+rx_valid (for example every fourth edge of a 30.72 MHz rf_clk gives 7.68 MS/s). rf_clk is timed at 30.72 MHz,
+and the design works up to 100 MHz, at which every edge can carry a sample time. Sample times are dropped while
 rf_rst_n is low or its synchronizer holds the rf side in reset, and while the core is in reset.
 
 AHB-Lite
@@ -170,7 +172,9 @@ Commit against an arrival symbol boundary        Settings that the timing loop u
                                                  a boundary, they wait for the next boundary. Readout and
                                                  tracking settings (SCHEDULE, SSB_CFG, CORESET_*, TRS_*,
                                                  LOOP) apply from the first symbol whose transform starts after
-                                                 the commit is taken.
+                                                 the commit is taken. While the engine keeps up with the
+                                                 arrivals, that is the symbol arriving when the commit is
+                                                 taken.
 el_ready low against a filling capture buffer    The readout waits with its word held. The next load waits for
                                                  the readout, and arriving symbols fill the buffer. A symbol that
                                                  finds it full is dropped whole and counted in DROP_COUNT.

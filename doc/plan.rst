@@ -98,7 +98,8 @@ cleared by a reset, is sample 0 of symbol 0 of slot 0. The loop keeps the symbol
 number (modulo 16) and the sample index within the symbol.
 
 The FFT window of a symbol is the N samples starting at sample index ``CP(l) - B``, where B is
-``min(WINDOW.BACKOFF, CP short)``. Samples outside the window are dropped after they have advanced the NCO.
+``min(WINDOW.BACKOFF, CP short - 1)``, so the window never starts at index 0. Samples outside the window are
+dropped after they have advanced the NCO.
 
 At each arrival symbol boundary, in this order, the loop:
 
@@ -109,6 +110,11 @@ At each arrival symbol boundary, in this order, the loop:
 3. applies a pending frequency correction to the NCO,
 4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the phase term, the symbol index and
    the slot number.
+
+All four take effect from the first sample of the new symbol, so the extra sample of a +1 step already
+advances the NCO with the new frequency word. When the committed ``CTRL.ENABLE`` becomes 0, the loop stops at
+the next boundary, and later samples are read from the FIFO and dropped. Symbols already in the capture
+buffer are transformed and read out.
 
 A pending step or correction is applied at the start of symbol ``(L2 + 2) mod 14`` after it is computed, where
 L2 is the second TRS symbol. The tracking unit computes both from the second TRS symbol of a pair, and
@@ -138,7 +144,8 @@ iterations. In integer steps, with I and Q the 16-bit input and q = phi[31:30]:
 3. For i = 0 to 15: if z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]; otherwise
    x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]. All in 20-bit two's complement, which cannot
    overflow for 16-bit inputs.
-4. Gain: I' = sat16((x * 19898 + 2^16) >>> 17), Q' = sat16((y * 19898 + 2^16) >>> 17).
+4. Gain: I' = sat16((x * 19898 + 2^16) >>> 17), Q' = sat16((y * 19898 + 2^16) >>> 17). A clip here sets
+   ``STATUS.SATURATED`` as a clip in the FFT does.
 
 ``ATAN[i] = round(atan(2^-i) / (2 pi) * 2^32)``: 536870912, 316933406, 167458907, 85004756, 42667331,
 21354465, 10679838, 5340245, 2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861.
@@ -275,6 +282,9 @@ region, if the symbol is one of its ``DURATION`` symbols from ``START``.
 
 SSB: 240 elements, ``sc = SSB_CFG.FIRST_SC + i`` for i = 0 to 239, kind 0, dmrs 0.
 
+Software must keep every region inside the part's grid. The bin formula above applies to any 12-bit
+subcarrier index, so an element outside the grid is still read, from the bin that the formula gives.
+
 CORESET: NUM_RB_C resource blocks from ``FIRST_RB``, D symbols, bundle size L and interleaver size R. The
 number of bundles is ``NB = NUM_RB_C x D / L``, and each bundle covers ``L / D`` resource blocks in each of the
 D symbols. Bundle j of the CCE order is the physical bundle::
@@ -316,10 +326,10 @@ x1(n)``, ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``, ``c(n) = x1(n
     d.re = g0 x.re + g1 x.im
     d.im = g0 x.im - g1 x.re
 
-in 17 bits, which is x times the conjugate of the QPSK symbol, without the 1/sqrt(2).
+in 18 bits, which is x times the conjugate of the QPSK symbol, without the 1/sqrt(2).
 
 Group sums: element e falls in group ``g = (e / 3) / 6``, that is six resource blocks a group, up to 18
-groups. For each group and antenna, the 21-bit sum of its descrambled elements is kept as
+groups. For each group and antenna, the 22-bit sum of its descrambled elements is kept as
 ``G = sat16((sum + 4) >>> 3)``, the saturation flag aside. The sums of L1, G1[g][a], are held in registers
 until the next L1. The sums of L2 give G2[g][a].
 
@@ -331,6 +341,9 @@ Angle: each of Cf and Ct is shifted right arithmetically by the least k >= 0 for
 and z = 2^31, else z = 0; then for i = 0 to 15, if y >= 0, x' = x + (y >>> i), y' = y - (x >>> i),
 z' = z + ATAN[i], otherwise x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i], in 24 bits for x and y
 and 32 bits for z. theta is z as a signed 32-bit value.
+
+A correlation whose two parts are both 0 gives no update. This is the case when there is only one group,
+or when no L1 sums have been taken since the loop was enabled.
 
 Loop updates, when ``LOOP.FREQ_EN`` is 1::
 
@@ -416,8 +429,9 @@ core_rst_n   Clears every core_clk register: committed settings (to the reset va
 rf_rst_n     Clears the rf side. Samples are dropped until the synchronizer releases. The core side of
              the FIFO is held in reset until the rf side leaves reset. The timing loop then treats the
              next sample as sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops the
-             symbol that was arriving, as an overflow does, but without counting it. Symbols already
-             complete in the capture buffer are transformed and read out.
+             symbol that was arriving, as an overflow does, but without counting it. Pending window
+             steps and corrections are discarded, and the L1 group sums, FREQ_CORR and TIME_OFFSET are
+             kept. Symbols already complete in the capture buffer are transformed and read out.
 hresetn      Clears the AHB slave and the setting registers, and the core's ends of the commit and
              access crossings through a synchronizer. The committed settings in the core are kept.
 dfab_rst_n   Clears both pass-through stages.
