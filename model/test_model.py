@@ -1,0 +1,447 @@
+"""Walpolar-DFE reference model tests"""
+
+import cmath
+import math
+import os
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dfe_model as dfe  # noqa: E402
+
+CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(16))
+TABLE = dfe.twiddle_table()
+
+
+def fails(check, *args):
+    try:
+        check(*args)
+    except AssertionError:
+        return True
+    return False
+
+
+# FFT engine
+
+def natural_order(re, im):
+    n = len(re)
+    order = [dfe.bitrev(k, dfe.log2(n)) for k in range(n)]
+    return re[order] + 1j * im[order]
+
+
+def check_fft(x, schedule, table):
+    """Engine output, with the scaling undone, against numpy's FFT."""
+    n = len(x)
+    re, im, clipped = dfe.fft_transform(x.real.astype(np.int64), x.imag.astype(np.int64),
+                                        schedule, table)
+    assert not clipped, "input clipped inside the engine"
+    scale = 2 ** bin(schedule & (n - 1)).count("1")
+    expected = np.fft.fft(x) / scale
+    error = np.abs(natural_order(re, im) - expected)
+    bound = 1 + 0.75 * dfe.log2(n) + np.abs(expected).max() * dfe.log2(n) * 2.0 ** -15
+    assert error.max() <= bound, f"N={n}: error {error.max():.1f} over {bound:.1f} LSB"
+
+
+def random_samples(n, level, seed):
+    rng = np.random.default_rng(seed)
+    return rng.integers(-level, level, n) + 1j * rng.integers(-level, level, n)
+
+
+def impulse(n, position):
+    x = np.zeros(n, dtype=complex)
+    x[position] = 10000 - 3000j
+    return x
+
+
+def test_fft_matches_numpy():
+    for n, schedule in ((512, 0x7FF), (1024, 0x7FF), (2048, 0x7FF), (512, 0x1F6), (2048, 0x7F3)):
+        check_fft(random_samples(n, 6000, n + schedule), schedule, TABLE)
+
+    # an unscaled impulse shows each stage-0 twiddle at full size
+    for position in (1, 37, 255, 256, 257, 511, 512, 513, 700, 1023):
+        check_fft(impulse(2048, position), 0, TABLE)
+
+
+def test_fft_check_rejects_wrong_twiddle():
+    table = list(TABLE)
+    table[36] ^= 0xFFFF0000
+    assert fails(check_fft, impulse(2048, 37), 0, table)
+
+
+def test_fft_check_rejects_conjugate_table():
+    table = [row ^ 0xFFFF0000 for row in TABLE]
+    assert fails(check_fft, random_samples(1024, 6000, 2), 0x3FF, table)
+
+
+def test_fft_single_tone():
+    for n in (512, 1024, 2048):
+        x = 20000 * np.exp(2j * np.pi * (n // 8) * np.arange(n) / n)
+        re, im, _ = dfe.fft_transform(np.round(x.real), np.round(x.imag), 0x7FF, TABLE)
+        spectrum = np.abs(natural_order(re, im))
+        assert abs(spectrum[n // 8] - 20000) <= 2
+        assert np.delete(spectrum, n // 8).max() <= 8
+
+
+def test_fft_saturates():
+    x = np.full(512, 30000) + 0j
+    _, _, clipped = dfe.fft_transform(x.real, x.imag, 0, TABLE)
+    assert clipped
+
+
+# twiddle fold
+
+def check_twiddle(table):
+    m = np.array([v for v in range(1024) if v not in (0, 512)])
+    c, s = dfe.fold_twiddle(m, table)
+    angle = 2 * np.pi * m / 2048
+    assert np.abs(c - 32768 * np.cos(angle)).max() <= 1.0, "cosine off"
+    assert np.abs(s - 32768 * np.sin(angle)).max() <= 1.0, "sine off"
+
+
+def test_twiddle_fold_matches_cosine():
+    check_twiddle(TABLE)
+
+
+def test_twiddle_check_rejects_swapped_rows():
+    table = list(TABLE)
+    table[10], table[11] = table[11], table[10]
+    assert fails(check_twiddle, table)
+
+
+# rotator
+
+def check_rotator(i, q, phi, reference_phi):
+    out_i, out_q, clipped = dfe.rotate(i, q, phi)
+    assert not clipped
+    gain = 4 * dfe.ROTATOR_GAIN / 2**17 * CORDIC_GAIN
+    expected = (i + 1j * q) * np.exp(2j * np.pi * reference_phi / 2**32) * gain
+    error = np.abs(out_i + 1j * out_q - expected)
+    assert error.max() <= 3, f"rotator error {error.max():.1f} LSB"
+
+
+def test_rotator_matches_cmath():
+    rng = np.random.default_rng(5)
+    i = rng.integers(-23000, 23000, 4000)
+    q = rng.integers(-23000, 23000, 4000)
+    phi = rng.integers(0, 2**32, 4000)
+    check_rotator(i, q, phi, phi)
+
+
+def test_rotator_check_rejects_wrong_angle():
+    rng = np.random.default_rng(6)
+    i = rng.integers(-23000, 23000, 100)
+    q = rng.integers(-23000, 23000, 100)
+    phi = rng.integers(0, 2**32, 100)
+    assert fails(check_rotator, i, q, phi, phi + 2**22)
+
+
+def test_rotator_full_scale():
+    # -32768 is negated exactly and then clips at the gain stage, and so does a full-scale corner
+    out_i, out_q, clipped = dfe.rotate(-32768, 0, 0x80000000)
+    assert (int(out_i), int(out_q), clipped) == (32767, 0, True)
+    _, _, clipped = dfe.rotate(32767, 32767, 0xE0000000)
+    assert clipped
+
+
+# vectoring CORDIC
+
+def check_angle(values, reference):
+    for value, expected in zip(values, reference):
+        theta = dfe.vector_angle(int(value.real), int(value.imag))
+        wanted = cmath.phase(expected) / (2 * math.pi) * 2**32
+        error = (theta - wanted + 2**31) % 2**32 - 2**31
+
+        # small inputs are not scaled up, so their own resolution limits the angle
+        bound = 2**17 + 4 / abs(value) / (2 * math.pi) * 2**32
+        assert abs(error) <= bound, f"angle of {value} off by {error / 2**32:.2e} turn"
+
+
+def test_vector_angle_matches_cmath():
+    rng = np.random.default_rng(7)
+    values = [complex(*rng.integers(-2**39, 2**39, 2)) for _ in range(300)]
+    values += [complex(*rng.integers(-3000, 3000, 2)) for _ in range(300)]
+    check_angle(values, values)
+
+
+def test_vector_angle_check_rejects_conjugate():
+    values = [complex(1000, 300), complex(-5000, 20), complex(7, -9000)]
+    assert fails(check_angle, values, [v.conjugate() for v in values])
+
+
+# CORESET interleaver
+
+def nr_bundle_order(bundles, interleaver, shift):
+    """f(x) of the NR REG bundle interleaver, x = cR + r."""
+    columns = bundles // interleaver
+    order = {}
+    for c in range(columns):
+        for r in range(interleaver):
+            order[c * interleaver + r] = (r * columns + c + shift) % bundles
+    return [order[x] for x in range(bundles)]
+
+
+def check_interleaver(bundles, interleaver, shift, reference):
+    order = dfe.coreset_bundle_order(bundles, interleaver, shift, True)
+    assert order == reference, f"NB={bundles} R={interleaver} shift={shift}"
+
+
+def test_interleaver_matches_nr():
+    for bundles, interleaver in ((8, 2), (24, 3), (12, 6), (51, 3), (42, 6), (106, 2)):
+        for shift in (0, 1, 7, 274):
+            check_interleaver(bundles, interleaver, shift,
+                              nr_bundle_order(bundles, interleaver, shift))
+
+    # the NR order is a block interleaver, written by rows and read by columns
+    matrix = np.arange(24).reshape(3, 8)
+    assert nr_bundle_order(24, 3, 0) == list(matrix.T.flatten())
+
+
+def test_interleaver_check_rejects_swapped_sizes():
+    assert fails(check_interleaver, 24, 3, 0, nr_bundle_order(24, 8, 0))
+
+
+def test_coreset_list_covers_region():
+    registers = dict(dfe.SETTING_RESET)
+    registers[dfe.CORESET_CFG] = dfe.encode_coreset(48, 4, 3, 3, 2, True, 0)
+    registers[dfe.CORESET_SHIFT] = 100
+    settings = dfe.Settings(registers)
+    for symbol in range(3):
+        elements = dfe.demapper_list(settings, symbol)
+        subcarriers = sorted(e.sc for e in elements)
+        assert subcarriers == list(range(48, 48 + 48 * 12))
+        assert [e.last for e in elements].count(1) == 1 and elements[-1].last == 1
+        assert all(e.dmrs == (e.sc % 12 in (1, 5, 9)) for e in elements)
+    assert dfe.demapper_list(settings, 3) == []
+
+
+# Gold sequence
+
+def gold_by_registers(c_init, length):
+    """c(n) with both m-sequences held as 31-bit shift registers."""
+    x1, x2 = 1, c_init
+    bits = []
+    for n in range(dfe.GOLD_OFFSET + length):
+        if n >= dfe.GOLD_OFFSET:
+            bits.append((x1 ^ x2) & 1)
+        new1 = ((x1 >> 3) ^ x1) & 1
+        new2 = ((x2 >> 3) ^ (x2 >> 2) ^ (x2 >> 1) ^ x2) & 1
+        x1 = (x1 >> 1) | new1 << 30
+        x2 = (x2 >> 1) | new2 << 30
+    return bits
+
+
+def check_gold(sequence, c_init):
+    assert sequence == gold_by_registers(c_init, len(sequence)), f"c_init {c_init:#x}"
+
+
+def test_gold_matches_definition():
+    for c_init in (0, 1, 0x1234567, 0x7FFFFFFF, 0x2F0F0F1):
+        check_gold(dfe.gold_sequence(c_init, 700), c_init)
+
+
+def test_gold_check_rejects_wrong_init():
+    assert fails(check_gold, dfe.gold_sequence(0x1234566, 700), 0x1234567)
+
+
+# tracking
+
+def trs_settings():
+    registers = dict(dfe.SETTING_RESET)
+    registers[dfe.TRS_CFG] = dfe.encode_trs(4, 8, 1, 0, 42)
+    registers[dfe.TRS_CINIT0] = 0x2F0F0F1
+    registers[dfe.TRS_CINIT1] = 0x10A0B0C
+    registers[dfe.LOOP] = dfe.encode_loop(15, 16, True, True)
+    return dfe.Settings(registers)
+
+
+def trs_elements(c_init, count, rotation, slope):
+    sequence = dfe.gold_sequence(c_init, 2 * count)
+    elements = []
+    for e in range(count):
+        symbol = (1 - 2 * sequence[2 * e]) + 1j * (1 - 2 * sequence[2 * e + 1])
+        value = 3000 * symbol * cmath.exp(2j * math.pi * (rotation + slope * (e // 3) / 6))
+        elements.append((round(value.real), round(value.imag)) * 2)
+    return elements
+
+
+def check_tracking(settings, first_init, second_init):
+    tracking = dfe.Tracking()
+    tracking.measure(settings, 4, trs_elements(first_init, 126, 0.05, -0.02))
+    correction, step = tracking.measure(settings, 8, trs_elements(second_init, 126, 0.15, -0.02))
+    theta_f = tracking.last_measurement["theta_f"] / 2**32
+    theta_t = tracking.last_measurement["theta_t"] / 2**32
+    assert abs(theta_f - 0.10) < 1e-3, f"frequency angle {theta_f:.4f} turn"
+    assert abs(theta_t + 0.02) < 1e-3, f"timing angle {theta_t:.4f} turn"
+    assert correction == (tracking.last_measurement["theta_f"] * 15) >> 16 and step == 1
+
+
+def test_tracking_measures_angles():
+    check_tracking(trs_settings(), 0x2F0F0F1, 0x10A0B0C)
+
+
+def test_tracking_check_rejects_wrong_sequence():
+    assert fails(check_tracking, trs_settings(), 0x2F0F0F1, 0x10A0B0D)
+
+
+# timing loop and end to end
+
+def run_stream(settings, symbols, offset=0.0, steps=()):
+    """Stream QPSK symbols through the model; return it and the transmitted grids."""
+    rng = np.random.default_rng(9)
+    model = dfe.Frontend()
+    for row, value in enumerate(TABLE):
+        model.write(dfe.TWIDDLE + 4 * row, value)
+    for address, value in settings.items():
+        model.write(address, value)
+    model.write(dfe.COMMIT, 1)
+
+    part = dfe.Settings(model.registers)
+    n, num_rb = part.n, part.num_rb
+    grids = []
+    time = 0
+    for index in range(symbols):
+        symbol = index % dfe.SLOT_SYMBOLS
+        cp = dfe.cp_length(n, symbol)
+        grid = np.zeros(n, dtype=complex)
+        bits = rng.integers(0, 2, (12 * num_rb, 2))
+        for sc in range(12 * num_rb):
+            grid[(sc - 6 * num_rb) % n] = 400 * complex(1 - 2 * bits[sc, 0], 1 - 2 * bits[sc, 1])
+        grids.append(grid)
+        x = np.fft.ifft(grid) * n
+        x = np.concatenate([x[n - cp:], x])
+        t = time + np.arange(n + cp)
+        x = x * np.exp(2j * np.pi * (offset * t - part.phase[symbol] / 65536))
+        time += n + cp
+        for value in x:
+            i, q = int(round(value.real)), int(round(value.imag))
+            model.sample((i & 0xFFFF) | (q & 0xFFFF) << 16 | (i & 0xFFFF) << 32 | (q & 0xFFFF) << 48)
+        for step_symbol, step in steps:
+            if step_symbol == index:
+                model.pending_update = dict(symbol=(symbol + 2) % dfe.SLOT_SYMBOLS,
+                                            correction=None, step=step)
+    return model, grids
+
+
+def check_windows(model, backoff, shifts):
+    start = 0
+    for index, result in enumerate(model.symbols):
+        cp = dfe.cp_length(result.n, result.symbol)
+        expected = start + cp - backoff + shifts.get(index, 0)
+        assert result.first_sample == expected, f"symbol {index}: window at {result.first_sample}"
+        assert (result.slot, result.symbol) == divmod(index, dfe.SLOT_SYMBOLS)
+        start += result.n + cp
+
+
+def test_timing_loop_windows():
+    settings = {dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 100}
+    model, _ = run_stream(settings, 16)
+    check_windows(model, 36, {})
+
+
+def test_timing_loop_check_rejects_wrong_backoff():
+    settings = {dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 8}
+    model, _ = run_stream(settings, 3)
+    assert fails(check_windows, model, 7, {})
+
+
+def test_window_steps():
+    settings = {dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 8}
+    model, _ = run_stream(settings, 9, steps=[(1, 1), (5, -1)])
+    check_windows(model, 8, {3: 1, 4: 1, 5: 1, 6: 1, 7: 0, 8: 0})
+    assert model.read(dfe.TIME_OFFSET) == 0
+
+
+def check_elements(model, grids, shift):
+    """Every streamed element carries the transmitted QPSK point."""
+    for result, grid in zip(model.symbols, grids):
+        assert result.words, "no elements"
+        for tag, data in result.words:
+            sc = tag & 0xFFF
+            n = result.n
+            sent = grid[(sc + shift - 6 * result.num_rb) % n]
+            for antenna in range(2):
+                i = dfe.signed(data >> (32 * antenna), 16)
+                q = dfe.signed(data >> (32 * antenna + 16), 16)
+                assert abs(complex(i, q) - sent) <= 6, f"symbol {result.symbol} sc {sc}"
+
+
+def test_stream_recovers_qpsk():
+    # the NCO and the phase terms undo the offset and the phase of the stimulus, in all quadrants
+    offset = 0.03 / 512
+    settings = {
+        dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 0,
+        dfe.SCHEDULE: 0x1FF, dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(14)),
+        dfe.CORESET_CFG: dfe.encode_coreset(24, 0, 2, 6, 2, True, 0),
+    }
+    settings.update({dfe.PHASE0 + 4 * l: 20000 * l % 65536 for l in range(dfe.SLOT_SYMBOLS)})
+    model, grids = run_stream(settings, 3, offset)
+    check_elements(model, grids, 0)
+
+
+def test_stream_check_rejects_shifted_grid():
+    settings = {
+        dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 0,
+        dfe.SSB_CFG: dfe.encode_ssb(30, [0]),
+    }
+    model, grids = run_stream(settings, 1)
+    assert fails(check_elements, model, grids, 1)
+
+
+def test_tags():
+    element = dfe.Element(sc=1271, kind=1, dmrs=1, last=1)
+    assert dfe.pack_tag(17, 13, element) == 0x1DD4F7
+    assert dfe.pack_data(-1, 2, -32768, 32767) == 0x7FFF80000002FFFF
+
+
+# registers and rate table
+
+INTERFACE_RESET = {
+    0x000: 0x57444645, 0x004: 0, 0x008: 0x3AA, 0x00C: 0x8, 0x010: 0x7FF, 0x014: 0, 0x018: 0,
+    0x01C: 0, 0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x080: 0, 0x084: 0x10,
+    0x088: 0, 0x08C: 0, 0x090: 0, 0x098: 0, 0x09C: 0, 0x0A0: 0,
+}
+
+
+def check_reset(table):
+    model = dfe.Frontend()
+    for address, value in table.items():
+        assert model.read(address) == value, f"register {address:#05x}"
+
+
+def test_reset_values():
+    check_reset(INTERFACE_RESET)
+    defaults = dfe.Settings(dfe.SETTING_RESET)
+    assert (defaults.n, defaults.num_rb, defaults.fast) == (2048, 106, 1)
+
+
+def test_reset_check_rejects_wrong_value():
+    assert fails(check_reset, {**INTERFACE_RESET, 0x008: 0x3AB})
+
+
+def test_rate_table():
+    assert [dfe.fft_cycles(n) for n in (512, 1024, 2048)] == [2316, 5132, 11276]
+    assert [dfe.fft_cycles(n, 4) for n in (512, 1024, 2048)] == [1260, 2680, 5764]
+    assert dfe.load_limit(2048, 1, 30.72) == 30748
+    assert dfe.load_limit(2048, 0, 30.72) == 9724
+    assert dfe.load_limit(512, 1, 100) == 3208
+    assert dfe.load_limit(512, 0, 100) == 178
+    assert dfe.load_limit(1024, 1, 100) == 5940
+    assert dfe.load_limit(2048, 1, 100) == 1617
+
+
+if __name__ == "__main__":
+    tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
