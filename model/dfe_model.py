@@ -103,7 +103,7 @@ def cp_length(n, symbol):
 
 
 def window_backoff(n, backoff):
-    return min(backoff, cp_length(n, 1))
+    return min(backoff, cp_length(n, 1) - 1)
 
 
 def fft_cycles(n, units=2):
@@ -391,10 +391,10 @@ def gold_sequence(c_init, length):
 
 
 def descramble(re, im, c0, c1):
-    """Multiply by the conjugate of the QPSK symbol, without the 1/sqrt(2), in 17 bits."""
+    """Multiply by the conjugate of the QPSK symbol, without the 1/sqrt(2), in 18 bits."""
     g0 = 1 - 2 * c0
     g1 = 1 - 2 * c1
-    return signed(g0 * re + g1 * im, 17), signed(g0 * im - g1 * re, 17)
+    return signed(g0 * re + g1 * im, 18), signed(g0 * im - g1 * re, 18)
 
 
 def group_sums(elements, sequence):
@@ -404,8 +404,8 @@ def group_sums(elements, sequence):
     for e, (re, im) in enumerate(elements):
         d_re, d_im = descramble(re, im, sequence[2 * e], sequence[2 * e + 1])
         group = sums[(e // 3) // 6]
-        group[0] = signed(group[0] + d_re, 21)
-        group[1] = signed(group[1] + d_im, 21)
+        group[0] = signed(group[0] + d_re, 22)
+        group[1] = signed(group[1] + d_im, 22)
     return [tuple(int(sat16((value + 4) >> 3)[0]) for value in group) for group in sums]
 
 
@@ -473,12 +473,12 @@ class Tracking:
         theta_f = vector_angle(freq_re, freq_im)
         theta_t = vector_angle(time_re, time_im)
 
-        # loop updates
+        # loop updates; a zero correlation gives none
         correction = None
-        if settings.freq_en:
+        if settings.freq_en and (freq_re or freq_im):
             correction = (theta_f * settings.kf) >> 16
         step = 0
-        if settings.time_en:
+        if settings.time_en and (time_re or time_im):
             if theta_t < -(settings.threshold << 16):
                 step = 1
             elif theta_t > (settings.threshold << 16):
@@ -704,8 +704,6 @@ class Frontend:
 
         # read the demapper list, then the TRS list
         def element_values(sc):
-            if not 0 <= sc < 12 * num_rb:
-                raise ValueError(f"subcarrier {sc} outside the grid of {num_rb} resource blocks")
             p = element_sample(sc, n, num_rb)
             return tuple(int(part[p]) for antenna in memory for part in antenna)
 

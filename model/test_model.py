@@ -337,7 +337,7 @@ def check_windows(model, backoff, shifts):
 def test_timing_loop_windows():
     settings = {dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 100}
     model, _ = run_stream(settings, 16)
-    check_windows(model, 36, {})
+    check_windows(model, 35, {})
 
 
 def test_timing_loop_check_rejects_wrong_backoff():
