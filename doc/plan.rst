@@ -204,8 +204,10 @@ so on. Each cycle it reads one word from each bank and writes one word to each b
 different banks. Butterfly unit 0 takes the low samples (2w, 2w') and unit 1 the high samples (2w + 1,
 2w' + 1). For d = 1, counter c gives words 2c and 2c + 1, and each unit takes the two samples of one word
 with W = 1. A stage of one antenna takes N/4 cycles, so no read meets a write-back of the same antenna still
-in the pipeline. A transform takes ``log2(N) x 2 x N/4 + P`` cycles, where P = 12 is the depth from read
-address to write-back.
+in the pipeline. A transform takes ``log2(N) x 2 x N/4 + P`` cycles, where P = 7 is the depth from read
+address to write-back: address register, macro read, bank select, crossbar, sum and difference, two
+product stages with rounding, and the write crossbar ahead of the macro write. The architecture allows up to
+12.
 
 With ``NUM_BFU = 4`` both antennas run together: each bank gives two words a cycle (one from each antenna's
 macro half), units 0 and 1 take antenna 0 and units 2 and 3 antenna 1, units 0 and 2 share twiddle copy 0,
@@ -215,9 +217,9 @@ and units 1 and 3 share copy 1. Each stage boundary waits for the pipeline to dr
 =========== =============== ===============
 N           NUM_BFU = 2     NUM_BFU = 4
 =========== =============== ===============
-512         2,316           1,260
-1,024       5,132           2,680
-2,048       11,276          5,764
+512         2,311           1,215
+1,024       5,127           2,630
+2,048       11,271          5,709
 =========== =============== ===============
 
 Butterfly arithmetic
@@ -263,7 +265,7 @@ Cycle count
 ~~~~~~~~~~~
 
 ``FFT_CYCLES`` holds the core cycles from the first read of a transform to its done flag, the cycle in which
-its last word is written back. For 2,048 points with ``NUM_BFU = 2`` this is 11,276.
+its last word is written back. For 2,048 points with ``NUM_BFU = 2`` this is 11,271.
 
 Readout
 -------
@@ -370,17 +372,17 @@ The largest readout load R for each case follows, for ``NUM_BFU = 2``:
 ====== ======= ================= ================= ==================
 N      clock   nominal rate      R at nominal      R at 100 MS/s
 ====== ======= ================= ================= ==================
-512    fast    7.68 MS/s         over 70,000       3,208
-512    slow    7.68 MS/s         over 30,000       178
-1,024  fast    15.36 MS/s        over 70,000       5,940
+512    fast    7.68 MS/s         over 70,000       3,213
+512    slow    7.68 MS/s         over 30,000       183
+1,024  fast    15.36 MS/s        over 70,000       5,945
 1,024  slow    15.36 MS/s        over 30,000       none
-2,048  fast    30.72 MS/s        30,748            1,617
-2,048  slow    30.72 MS/s        9,724             none
+2,048  fast    30.72 MS/s        30,753            1,622
+2,048  slow    30.72 MS/s        9,729             none
 ====== ======= ================= ================= ==================
 
 At 100 MS/s and 2,048 points, a full-band CORESET with TRS (R = 1,590) fills 1,022 of the 1,024 sample
-times. Each cycle that el_ready is held low adds to R, so the link must not stall by more than 27 cycles in
-that case. With a CORESET of 48 resource blocks (R = 894), the link may stall by up to 723 cycles a symbol.
+times. Each cycle that el_ready is held low adds to R, so the link must not stall by more than 32 cycles in
+that case. With a CORESET of 48 resource blocks (R = 894), the link may stall by up to 728 cycles a symbol.
 
 A bandwidth-part switch adds the switch time to the first symbol after it. After a switch from 2,048 to
 512 points at 100 MS/s, the samples of the narrow symbols that arrive during the last wide transform must fit

@@ -422,14 +422,14 @@ def test_reset_check_rejects_wrong_value():
 
 
 def test_rate_table():
-    assert [dfe.fft_cycles(n) for n in (512, 1024, 2048)] == [2316, 5132, 11276]
-    assert [dfe.fft_cycles(n, 4) for n in (512, 1024, 2048)] == [1260, 2680, 5764]
-    assert dfe.load_limit(2048, 1, 30.72) == 30748
-    assert dfe.load_limit(2048, 0, 30.72) == 9724
-    assert dfe.load_limit(512, 1, 100) == 3208
-    assert dfe.load_limit(512, 0, 100) == 178
-    assert dfe.load_limit(1024, 1, 100) == 5940
-    assert dfe.load_limit(2048, 1, 100) == 1617
+    assert [dfe.fft_cycles(n) for n in (512, 1024, 2048)] == [2311, 5127, 11271]
+    assert [dfe.fft_cycles(n, 4) for n in (512, 1024, 2048)] == [1215, 2630, 5709]
+    assert dfe.load_limit(2048, 1, 30.72) == 30753
+    assert dfe.load_limit(2048, 0, 30.72) == 9729
+    assert dfe.load_limit(512, 1, 100) == 3213
+    assert dfe.load_limit(512, 0, 100) == 183
+    assert dfe.load_limit(1024, 1, 100) == 5945
+    assert dfe.load_limit(2048, 1, 100) == 1622
 
 
 if __name__ == "__main__":
