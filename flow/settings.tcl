@@ -1,0 +1,129 @@
+# Walpolar-DFE layout settings
+
+set design walpolar_dfe
+set build_dir build/flow
+set mode_sdc constraints/wide.sdc
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set slow_libs [concat $slow_libs $macro_libs]
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+# The kit's small cells crowd the pins, and all but one clock gate stay out.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  ICGx1_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67* ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L
+}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.25
+set core_margin 2.16
+# Macro corners sit on sites, and on a 2.16 um grid in y so that rows and the M4 pin tracks line up.
+set macro_grid_x 0.054
+set macro_grid_y 2.16
+set macro_halo 2.0
+set pin_channel 10.8
+set butterfly_band_min 46.0
+set edge_band_min 12.0
+set macro_orientations {R0 MY MX R180}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Macros by name
+set capture_macros {
+  u_capture/u_ram0/u_macro u_capture/u_ram1/u_macro
+  u_capture/u_ram2/u_macro u_capture/u_ram3/u_macro
+}
+set bank_macros(0) {}
+set bank_macros(1) {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend bank_macros(0) u_fft/u_bank0_ram$index/u_macro
+  lappend bank_macros(1) u_fft/u_bank1_ram$index/u_macro
+}
+set twiddle_macros {u_fft/u_twiddle/u_ram0/u_macro u_fft/u_twiddle/u_ram1/u_macro}
+
+# Pins by interface
+set pin_edges {
+  bottom {rx_* rf_clk rf_rst_n pll_fast_clk pll_slow_clk core_rst_n scan_* test_mode}
+  top    {el_* core_clk_out ahb_* hclk hresetn}
+  left   {dfab_in* dfab_clk dfab_rst_n}
+  right  {dfab_out*}
+}
+set pll_pins {pll_fast_clk pll_slow_clk}
+set pll_pin_gap 0.96
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+# M6 and M8 run alike, so sparse M7 straps join them.
+set m7_width 0.544
+set m7_spacing 1.0
+set m7_pitch 21.6
+set m7_offset 10.8
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 21.6
+set m8_offset 5.4
+set tap_distance 25
+# V6 and V7 cuts need 45 nm of space, and pdngen packs them at 34 nm unless told.
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch {0.08 0.08}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M8
+
+# Placement
+set place_density 0.62
+set place_pad_left 0
+set place_pad_right 0
+
+# Scan
+set scan_chain_count 16
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_domains {
+  core_clk {pll_fast_clk pll_slow_clk}
+  rf_clk   {rf_clk}
+  hclk     {hclk}
+  dfab_clk {dfab_clk}
+}
+set scan_clock_port scan_clk
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_gate_pattern {u_scan_gate*}
+set sync_pattern {*sync*/stage*}
