@@ -1,0 +1,11 @@
+// Two-input OR model
+
+module OR2x2_ASAP7_75t_SL (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A | B;
+
+endmodule

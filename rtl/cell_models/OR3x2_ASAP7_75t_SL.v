@@ -1,0 +1,12 @@
+// Three-input OR model
+
+module OR3x2_ASAP7_75t_SL (
+  input  A,
+  input  B,
+  input  C,
+  output Y
+);
+
+  assign Y = A | B | C;
+
+endmodule
