@@ -367,22 +367,25 @@ cycles, f the core clock and fs the sample rate, a steady stream of symbols is s
     (T + R + O) fs / f - CP   <=  1024         (capture buffer)
     T + R + O + N             <=  (N + CP) f / fs   (engine time)
 
-The largest readout load R for each case follows, for ``NUM_BFU = 2``:
+The largest readout load R for each case follows, stalls of the element link included. The design is
+built with ``NUM_BFU = 4`` (see Sizes and margins), and the two-unit figures are given for comparison:
 
-====== ======= ================= ================= ==================
-N      clock   nominal rate      R at nominal      R at 100 MS/s
-====== ======= ================= ================= ==================
-512    fast    7.68 MS/s         over 70,000       3,213
-512    slow    7.68 MS/s         over 30,000       183
-1,024  fast    15.36 MS/s        over 70,000       5,945
-1,024  slow    15.36 MS/s        over 30,000       none
-2,048  fast    30.72 MS/s        30,753            1,622
-2,048  slow    30.72 MS/s        9,729             none
-====== ======= ================= ================= ==================
+====== ======= ============ ================ ================ ================ ================
+N      clock   nominal      R at nominal,    R at 100 MS/s,   R at nominal,    R at 100 MS/s,
+               rate         NUM_BFU = 4      NUM_BFU = 4      NUM_BFU = 2      NUM_BFU = 2
+====== ======= ============ ================ ================ ================ ================
+512    fast    7.68 MS/s    over 70,000      4,309            over 70,000      3,213
+512    slow    7.68 MS/s    over 30,000      1,279            over 30,000      183
+1,024  fast    15.36 MS/s   over 70,000      8,442            over 70,000      5,945
+1,024  slow    15.36 MS/s   over 30,000      2,382            over 30,000      none
+2,048  fast    30.72 MS/s   36,315           7,184            30,753           1,622
+2,048  slow    30.72 MS/s   15,291           725              9,729            none
+====== ======= ============ ================ ================ ================ ================
 
-At 100 MS/s and 2,048 points, a full-band CORESET with TRS (R = 1,590) fills 1,022 of the 1,024 sample
-times. Each cycle that el_ready is held low adds to R, so the link must not stall by more than 32 cycles in
-that case. With a CORESET of 48 resource blocks (R = 894), the link may stall by up to 728 cycles a symbol.
+At 100 MS/s and 2,048 points on the fast clock, a full-band CORESET with TRS (R = 1,590) fills 519 of the
+1,024 sample times with four butterfly units, and 1,022 with two. Each cycle that el_ready is held low adds
+to R, so with four units the link may stall by up to 5,594 cycles a symbol in that case, and with two units
+by 32.
 
 A bandwidth-part switch adds the switch time to the first symbol after it. After a switch from 2,048 to
 512 points at 100 MS/s, the samples of the narrow symbols that arrive during the last wide transform must fit

@@ -9,6 +9,7 @@ MASK32 = 0xFFFFFFFF
 SLOT_SYMBOLS = 14
 ROTATOR_GAIN = 19898
 PIPELINE_DEPTH = 7
+NUM_BFU = 4
 SYMBOL_OVERHEAD = 24
 CAPTURE_DEPTH = 1024
 CLOCK_MHZ = {1: 1105.92, 0: 552.96}
@@ -106,7 +107,7 @@ def window_backoff(n, backoff):
     return min(backoff, cp_length(n, 1) - 1)
 
 
-def fft_cycles(n, units=2):
+def fft_cycles(n, units=NUM_BFU):
     if units == 2:
         return log2(n) * 2 * (n // 4) + PIPELINE_DEPTH
     return log2(n) * (n // 4 + PIPELINE_DEPTH)
@@ -490,7 +491,7 @@ class Tracking:
 
 # rate check
 
-def load_limit(n, fast, rate_mhz, units=2):
+def load_limit(n, fast, rate_mhz, units=NUM_BFU):
     """Largest readout load R a symbol may carry in a steady stream, stalls included."""
     ratio = CLOCK_MHZ[fast] / rate_mhz
     cp = cp_length(n, 1)

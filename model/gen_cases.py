@@ -364,7 +364,7 @@ def overload():
         dfe.TRS_CINIT1: 0x7654321,
     }
     case = Case("overload", 19, 100, settings)
-    case.stall_cycles = 600
+    case.stall_cycles = 6000
     case.overloaded = True
     qpsk_symbols(case, 5)
     return case

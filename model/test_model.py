@@ -422,14 +422,16 @@ def test_reset_check_rejects_wrong_value():
 
 
 def test_rate_table():
-    assert [dfe.fft_cycles(n) for n in (512, 1024, 2048)] == [2311, 5127, 11271]
+    assert [dfe.fft_cycles(n, 2) for n in (512, 1024, 2048)] == [2311, 5127, 11271]
     assert [dfe.fft_cycles(n, 4) for n in (512, 1024, 2048)] == [1215, 2630, 5709]
-    assert dfe.load_limit(2048, 1, 30.72) == 30753
-    assert dfe.load_limit(2048, 0, 30.72) == 9729
-    assert dfe.load_limit(512, 1, 100) == 3213
-    assert dfe.load_limit(512, 0, 100) == 183
-    assert dfe.load_limit(1024, 1, 100) == 5945
-    assert dfe.load_limit(2048, 1, 100) == 1622
+    assert dfe.load_limit(2048, 1, 30.72, 2) == 30753
+    assert dfe.load_limit(2048, 0, 30.72, 2) == 9729
+    assert dfe.load_limit(512, 1, 100, 2) == 3213
+    assert dfe.load_limit(512, 0, 100, 2) == 183
+    assert dfe.load_limit(1024, 1, 100, 2) == 5945
+    assert dfe.load_limit(2048, 1, 100, 2) == 1622
+    assert dfe.load_limit(2048, 1, 100) == 7184
+    assert dfe.load_limit(512, 0, 100) == 1279
 
 
 if __name__ == "__main__":

@@ -1,6 +1,8 @@
 // Walpolar-DFE top level
 
-module walpolar_dfe (
+module walpolar_dfe #(
+  parameter int NUM_BFU = 4
+) (
   input  logic         rf_clk,
   input  logic         rf_rst_n,
   input  logic         rx_valid,
@@ -289,7 +291,9 @@ module walpolar_dfe (
   );
 
   // Engine, readout and tracking
-  dfe_fft u_fft (
+  dfe_fft #(
+    .NUM_BFU(NUM_BFU)
+  ) u_fft (
     .core_clk(core_clk),
     .core_rst_sync_n(core_rst_sync_n),
     .settings(settings),
