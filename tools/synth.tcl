@@ -25,6 +25,11 @@ set read_options [list -top $design]
 foreach folder $::env(RTL_INCLUDES) {
   lappend read_options -include $folder
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend read_options -parameter $setting
+  }
+}
 read_rtl {*}$read_options $rtl_files
 
 # Keep every register as written
