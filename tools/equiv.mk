@@ -1,0 +1,4 @@
+# Equivalence command line
+
+# Reference, job and check by script, run in the real folder behind the build link
+EQUIV_RUN = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv.sh
