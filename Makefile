@@ -25,12 +25,14 @@ LAYOUT_COMMON := flow/settings.tcl flow/reports.tcl tools/flow.mk $(SDC_FILES)
 STAGE_COMMON := flow/load.tcl $(LAYOUT_COMMON)
 
 include tools/flow.mk
+include tools/equiv.mk
 
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
-place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/layout.png
+place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/layout.png $(BUILD)/place/units.png
+cts-trial: $(BUILD)/cts_trial/$(DESIGN).odb $(BUILD)/cts_trial/layout.png
 
 # Renew a stage's stamp only when the content of its inputs changes
 define stamp
@@ -70,6 +72,8 @@ $(BUILD)/scan_stitch/inputs.sha256: $(BUILD)/global_place/$(DESIGN).odb flow/sca
 	$(stamp)
 $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_place.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
+$(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -83,13 +87,31 @@ $(BUILD)/scan_stitch/$(DESIGN).odb: $(BUILD)/scan_stitch/inputs.sha256
 	$(PNR_RUN) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/scan_stitch/scan_stitch.log
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(BUILD)/place/detail_place.log
+$(BUILD)/cts_trial/$(DESIGN).odb: $(BUILD)/cts_trial/inputs.sha256
+	$(PNR_RUN) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/cts_trial/cts_trial.log
 
-# Picture of the placement
-$(BUILD)/place/layout.png: $(BUILD)/place/$(DESIGN).odb flow/layout_image.tcl
+# Pictures of a stage, and the units of the placement
+$(BUILD)/%/layout.png: $(BUILD)/%/$(DESIGN).odb flow/layout_image.tcl
 	@rm -f $@
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl 2>&1 | tee $(BUILD)/place/layout_image.log
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl 2>&1 | tee $(@D)/layout_image.log
 	@test -s $@
+
+$(BUILD)/place/units.png: $(BUILD)/place/$(DESIGN).odb flow/unit_map.py
+	python3 flow/unit_map.py $(BUILD)/place/$(DESIGN).def $@ $(wildcard $(PLATFORM_DIR)/lef/*.lef)
+
+# Clock tree figures of the trial in both modes, and the report's own test on bad inputs
+clock-report: $(BUILD)/cts_trial/$(DESIGN).odb
+	@rm -f $(BUILD)/cts_trial/clock_*.txt
+	@status=0; \
+	for mode in wide narrow; do \
+	  CLOCK_MODE=$$mode $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(BUILD)/cts_trial/clock_report_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+clock-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
+	CLOCK_RUN="$(PNR_RUN) flow/clock_report.tcl" flow/clock_selftest.sh $(BUILD)/cts_trial/$(DESIGN).odb \
+	  $(BUILD)/cts_trial/selftest
 
 # Floorplan and scan check, and its own test on spoiled layouts
 check: $(BUILD)/place/$(DESIGN).odb
@@ -99,10 +121,94 @@ check-selftest: $(BUILD)/place/$(DESIGN).odb
 	CHECK_RUN="$(PNR_RUN) flow/check_floorplan.tcl" flow/check_selftest.sh $(BUILD)/place/$(DESIGN).def \
 	  $(BUILD)/check_selftest
 
+# Constraint, placement and supply check of the placed design, in every mode
+CI_DIR := build/ci
+MODES := wide narrow shift
+
+check-stage: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(CI_DIR)/check_stage
+	@failed=0; layout=1; \
+	for mode in $(MODES); do \
+	  echo "check-stage: $$mode mode"; \
+	  if ! CHECK_SDC=constraints/$$mode.sdc CHECK_LAYOUT=$$layout CHECK_OUT=$(CI_DIR)/check_stage \
+	      $(PNR_RUN) flow/check_stage.tcl 2>&1 | tee $(CI_DIR)/check_stage/$$mode.log; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  layout=0; \
+	done; \
+	echo "check-stage: $$failed of $(words $(MODES)) modes failed"; \
+	[ $$failed -eq 0 ]
+
+check-stage-selftest: $(BUILD)/place/$(DESIGN).odb
+	PNR_RUN="$(PNR_RUN)" CHECK_RUN="$(PNR_RUN) flow/check_stage.tcl" \
+	  flow/check_stage_selftest.sh $(BUILD)/place/$(DESIGN).def $(CI_DIR)/check_stage_selftest
+
+# Equivalence of the placed netlist with the RTL, with test ports held and scan outputs left out
+EQUIV_ENV = RTL_FILES="$(SYNTH_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" DESIGN_JSON=$(DESIGN_JSON) \
+  HOLD="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out
+
+eqcheck: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/eqcheck
+
+eqcheck-selftest: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIV_ENV) $(EQUIV_RUN) --spoil $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/eqcheck/selftest
+
+# Early sign-off of the constraints and taps on the placed design
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/early -j $(THREADS)
+
+# Sign-off of the sources and the testbench, and the model's own checks
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function -j $(THREADS)
+
+model-test:
+	python3 model/test_model.py
+
+model-cases:
+	python3 model/gen_cases.py --check
+
+# CI steps, each with its own log
+# The steps after the placement judge the layout that it made and never remake it, so that a source
+# edited during the run cannot start the flow again. After a failed placement they fail unrun.
+CI_STEPS := signoff-function place check-stage check-stage-selftest eqcheck eqcheck-selftest early \
+  check check-selftest model-test model-cases
+CI_PLACED := check-stage check-stage-selftest eqcheck eqcheck-selftest early check check-selftest
+
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@rm -f $(CI_DIR)/summary.txt
+	@echo "ci: $(words $(CI_STEPS)) steps, $(THREADS) threads, logs in $(CI_DIR)/logs"
+	@passed=0; failed=0; placed=1; start_all=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+	  log=$(CI_DIR)/logs/$$step.log; \
+	  start=$$SECONDS; \
+	  echo "ci: $$step started"; \
+	  hold=""; \
+	  if [[ " $(CI_PLACED) " == *" $$step "* ]]; then hold="-o $(BUILD)/place/$(DESIGN).odb"; fi; \
+	  if [ $$placed = 0 ] && [ -n "$$hold" ]; then \
+	    echo "not run, since the placement failed" > $$log; \
+	    result="FAIL not run, the placement failed"; \
+	  elif $(MAKE) --no-print-directory $$hold $$step > $$log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result="FAIL see $$log"; \
+	    tail -n 5 $$log | sed 's/^/    /'; \
+	  fi; \
+	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if [ $$step = place ] && [ "$$result" != PASS ]; then placed=0; fi; \
+	  printf 'ci: %-22s %6d s  %s\n' $$step $$((SECONDS - start)) "$$result" | tee -a $(CI_DIR)/summary.txt; \
+	done; \
+	echo "ci: summary after $$((SECONDS - start_all)) s"; \
+	cat $(CI_DIR)/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
-	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check_selftest $(BUILD)/.made
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/check_selftest $(BUILD)/eqcheck $(BUILD)/.made $(CI_DIR)
 
 FORCE:
 
-.PHONY: all synth floorplan place check check-selftest clean FORCE
+.PHONY: all synth floorplan place cts-trial clock-report clock-report-selftest check check-selftest \
+  check-stage check-stage-selftest eqcheck eqcheck-selftest \
+  early signoff-function model-test model-cases ci clean FORCE

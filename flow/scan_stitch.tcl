@@ -8,7 +8,7 @@ file mkdir $build_dir/$stage
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set band_height [expr {10 * $row_height}]
+set band_width [expr {10 * $row_height}]
 
 # Collect the scan flops by domain and place
 set flops [dict create]
@@ -60,14 +60,16 @@ while {$left > 0} {
   incr left -1
 }
 
-# Order each domain along a serpentine of row bands, and cut it into chains
+# Order each domain along a serpentine of column bands, and cut it into chains
+# The bands run south to north, so each chain covers a strip of the die, and the pass-through
+# columns at the west and east edges are joined once, not once in every row band.
 proc serpentine {a b} {
-  set band_a [expr {int([lindex $a 2] / $::band_height)}]
-  set band_b [expr {int([lindex $b 2] / $::band_height)}]
+  set band_a [expr {int([lindex $a 1] / $::band_width)}]
+  set band_b [expr {int([lindex $b 1] / $::band_width)}]
   if {$band_a != $band_b} {
     return [expr {$band_a - $band_b}]
   }
-  set order [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] ? 1 : 0}]
+  set order [expr {[lindex $a 2] < [lindex $b 2] ? -1 : [lindex $a 2] > [lindex $b 2] ? 1 : 0}]
   return [expr {$band_a % 2 ? -$order : $order}]
 }
 set chains {}

@@ -109,6 +109,37 @@ set place_density 0.62
 set place_pad_left 0
 set place_pad_right 0
 
+# Clock mux at the die centre, fed from the PLL pins through a port buffer each
+set pll_port_buffer BUFx12f_ASAP7_75t_SL
+set clock_mux u_clock_ctrl/u_core_mux/g_three.u_or
+set clock_gates {
+  pll_fast_clk u_clock_ctrl/u_gate_fast/g_latched.u_icg
+  pll_slow_clk u_clock_ctrl/u_gate_slow/g_latched.u_icg
+}
+
+# Unit fences, with their cells by name
+set passthru_column 3.24
+set fence_fill_max 0.85
+set unit_cells {
+  passthru_in  {^u_passthru/u_stage1_data}
+  passthru_out {^u_passthru/u_stage2_data}
+  north        {^u_demapper/ ^u_tracking/ ^u_ahb_regs/}
+  south_west   {^u_rf_if/ ^u_timing_loop/ ^u_rotator/}
+  band         {^u_fft/g_bfu ^u_fft/[^/]+$}
+}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_cells {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL
+}
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_mux_cell OR3x4_ASAP7_75t_SL
+set clock_max_skew 30
+set macro_clock_offset 0
+set clock_limits {pin_to_mux 50 gate_and_mux 70 tree 230 insertion 350 skew 80 match 25}
+
 # Scan
 set scan_chain_count 16
 set scan_twins {

@@ -1,0 +1,200 @@
+# Walpolar-DFE clock tree report
+
+source flow/settings.tcl
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set mode [setting CLOCK_MODE wide]
+set layout [setting CLOCK_LAYOUT $build_dir/cts_trial/$design.odb]
+set report_dir [setting CLOCK_REPORT_DIR $build_dir/cts_trial]
+set sources {wide pll_fast_clk narrow pll_slow_clk}
+if {![dict exists $sources $mode]} {
+  error "clock report: CLOCK_MODE must be wide or narrow, not $mode"
+}
+set source_port [dict get $sources $mode]
+set clock_gate [dict get $clock_gates $source_port]
+file mkdir $report_dir
+
+# Take the plan's limits, or others from the environment
+set limits [dict create]
+foreach {name value} $clock_limits {
+  dict set limits $name [setting CLOCK_LIMIT_[string toupper $name] $value]
+}
+
+# Read the tree and the mode's constraints
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+puts "clock report: $layout in $mode, core_clk from $source_port"
+read_db $layout
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the late rising arrival at a clock pin
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    error "clock report: no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+# Collect the registers and macro clock pins of core_clk
+set registers {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set master [get_property [get_property $pin instance] ref_name]
+  if {![string match ICG* $master] && $master ni $macro_masters} {
+    lappend registers $pin
+  }
+}
+set macros {}
+foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_macros] {
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend macros $pin
+    }
+  }
+}
+puts "clock report: [llength $registers] registers and [llength $macros] macro clock pins on core_clk"
+if {[llength $registers] == 0 || [llength $macros] == 0} {
+  error "clock report: core_clk reaches no registers or no macros"
+}
+
+# Measure the insertion at every sink, and the skew with macros at their offset
+set latest 0.0
+set total 0.0
+set skew_low 1e9
+set skew_high -1e9
+foreach pin [concat $registers $macros] {
+  set time [arrival $pin]
+  set total [expr {$total + $time}]
+  if {$time > $latest} {
+    set latest $time
+    set latest_pin $pin
+  }
+  set target [expr {$pin in $macros ? $time + $macro_clock_offset : $time}]
+  set skew_low [expr {min($skew_low, $target)}]
+  set skew_high [expr {max($skew_high, $target)}]
+}
+set mean [expr {$total / ([llength $registers] + [llength $macros])}]
+set skew [expr {$skew_high - $skew_low}]
+set macro_times [lsort -real [lmap pin $macros {arrival $pin}]]
+
+# Split the insertion by stage
+set at_gate [arrival [get_pins $clock_gate/CLK]]
+set at_mux [arrival [get_pins $clock_mux/Y]]
+
+# Judge each figure against its limit
+set lines {}
+set failed 0
+proc judge {label value limit note} {
+  set passed [expr {$value <= $limit}]
+  if {!$passed} {
+    incr ::failed
+  }
+  lappend ::lines [format "%s %-28s %7.1f ps  limit %5.1f ps  %s" [expr {$passed ? "PASS" : "FAIL"}] $label $value \
+                     $limit $note]
+}
+judge "pin to mux input" $at_gate [dict get $limits pin_to_mux] "port buffer and wire to $clock_gate"
+judge "clock gate and OR3" [expr {$at_mux - $at_gate}] [dict get $limits gate_and_mux] "to $clock_mux/Y"
+judge "tree, longest" [expr {$latest - $at_mux}] [dict get $limits tree] \
+  [format "mean %.1f ps" [expr {$mean - $at_mux}]]
+judge "insertion, longest" $latest [dict get $limits insertion] \
+  [format "mean %.1f ps, longest at [get_full_name $latest_pin]" $mean]
+judge "skew" $skew [dict get $limits skew] \
+  [format "%d sinks, macros at %.1f to %.1f ps and taken early by %.1f ps" \
+     [expr {[llength $registers] + [llength $macros]}] [lindex $macro_times 0] [lindex $macro_times end] \
+     $macro_clock_offset]
+
+# Match the narrow insertion to the wide one
+if {$mode eq "narrow"} {
+  set wide_file $report_dir/clock_wide.txt
+  if {![file exists $wide_file]} {
+    error "clock report: $wide_file is missing, so the narrow insertion has nothing to match"
+  }
+  set wide [dict create]
+  set file [open $wide_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^figure (\S+) (\S+)$} $line -> name value]} {
+      dict set wide $name $value
+    }
+  }
+  close $file
+  if {![dict exists $wide insertion] || ![dict exists $wide mean]} {
+    error "clock report: $wide_file holds no insertion figures"
+  }
+  judge "match, longest" [expr {abs($latest - [dict get $wide insertion])}] [dict get $limits match] \
+    [format "pll_fast %.1f ps, pll_slow %.1f ps" [dict get $wide insertion] $latest]
+  judge "match, mean" [expr {abs($mean - [dict get $wide mean])}] [dict get $limits match] \
+    [format "pll_fast %.1f ps, pll_slow %.1f ps" [dict get $wide mean] $mean]
+}
+
+# Show the length of each PLL wire, from its port buffer to its clock gate
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {port gate} $clock_gates {
+  set clock_pin [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "clock report: nothing drives the clock pin of $gate"
+  }
+  lassign [$driver getAvgXY] - x1 y1
+  lassign [$clock_pin getAvgXY] - x2 y2
+  lappend lines [format "info %-28s %7.1f um  from [[$driver getInst] getName] to $gate, slew %.1f ps there" \
+                   "$port wire" [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}] \
+                   [get_property [get_pins $gate/CLK] slew_max_rise]]
+}
+
+# Show the hold margin at the macro inputs
+set macro_hold 1e9
+foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_macros] {
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $macro_hold} {
+        set macro_hold $slack
+        set macro_hold_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+lappend lines [format "info %-28s %7.1f ps  at %s" "macro input hold slack" $macro_hold $macro_hold_pin]
+
+# Show the timing of the mode behind the tree, before any repair
+lappend lines [format "info %-28s %7.1f ps  TNS %.1f ps, hold worst slack %.1f ps" "setup worst slack" \
+                 [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Show the other trees
+foreach clock {rf_clk hclk dfab_clk} {
+  set times [lsort -real [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {arrival $pin}]]
+  lappend lines [format "info %-28s %7.1f ps  to %.1f ps, skew %.1f ps over %d registers" "$clock insertion" \
+                   [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] \
+                   [llength $times]]
+}
+
+# Print and keep the figures
+set file [open $report_dir/clock_$mode.txt w]
+foreach line $lines {
+  puts $line
+  puts $file $line
+}
+foreach {name value} [list insertion $latest mean $mean skew $skew pin_to_mux $at_gate mux $at_mux] {
+  puts $file [format "figure %s %.3f" $name $value]
+}
+close $file
+report_checks -path_delay max -to [get_property $latest_pin instance] -format full_clock_expanded \
+  > $report_dir/clock_path_$mode.txt
+set judged [llength [lsearch -all -regexp $lines {^(PASS|FAIL)}]]
+puts "clock report: $failed of $judged figures over their limits, see $report_dir/clock_$mode.txt"
+if {$failed > 0} {
+  exit 1
+}
