@@ -905,7 +905,8 @@ module walpolar_dfe_tb;
           if (outputs[cycle][chain] !== inputs[cycle - delay][chain]) match_true = 0;
           if (outputs[cycle][chain] !== !inputs[cycle - delay][chain]) match_inverted = 0;
         end
-        if (match_true || match_inverted) found[chain] = delay;
+        // a chain of no flops cannot invert
+        if (match_true || (match_inverted && delay > 0)) found[chain] = delay;
       end
       if (found[chain] < 0) begin
         fail($sformatf("scan: scan_out[%0d] does not follow scan_in[%0d] within %0d cycles", chain, chain, depth));
@@ -1359,6 +1360,25 @@ module walpolar_dfe_tb;
     // a COMMIT in reset hands nothing over
     expect_status_resets("status after core reset");
     note("core reset: status registers at their reset values");
+
+    // pulse the core reset for 10 ns between two rf_clk edges while samples arrive
+    for (int sample = 0; sample < 20; sample++) begin
+      @(negedge rf_clk);
+      {rx_ant1_q, rx_ant1_i, rx_ant0_q, rx_ant0_i} = {random_word(), random_word()};
+      rx_valid = 1;
+      if (sample == 8) begin
+        @(posedge rf_clk);
+        #3;
+        core_rst_n = 0;
+        core_cleared();
+        #10;
+        core_rst_n = 1;
+      end
+    end
+    rx_valid = 0;
+    note("core reset: 10 ns pulse between two rf_clk edges");
+    wait_core_served("short core reset");
+    expect_status_resets("status after the short core reset");
   endtask
 
   // STATUS.FAST and STATUS.ENABLED against the last commit
@@ -1498,6 +1518,19 @@ module walpolar_dfe_tb;
                    pass_words, pass_reset_count, pass_first_words));
     if (pass_errors > 0) fail($sformatf("pass-through: %0d words wrong", pass_errors));
     if (pass_first_words < 3) fail("pass-through: fewer than three resets were checked");
+
+    // check that addresses above the map decode to nothing
+    note("registers: writes above the map leave every setting register as it is");
+    for (int offset = 'h004; offset <= 'h074; offset += 4) begin
+      logic [31:0] held;
+      logic [11:0] above;
+      if (offset > 'h030 && offset < 'h040) continue;
+      above = 12'(offset) | 12'h800;
+      read_okay(12'(offset), held, "registers");
+      write_register(above, ~held, 0, "registers");
+      expect_register(above, 32'h0, "registers above the map");
+      expect_register(12'(offset), held, "registers after a write above the map");
+    end
 
     // scan_out stays 0 in functional mode
     scan_on = 1;
