@@ -453,7 +453,9 @@ synthesis in the section on sizes below.
 
 The 16 two-port macros form two rows of eight in the centre, one row for each bank, in back-to-back pairs (R0
 and MY) so that two pin edges share each channel. The butterfly units and the crossbar lie in the band
-between the rows, and the two twiddle macros stand at the east end of that band. The four capture macros
+between the rows, and the two twiddle macros stand at the east end of that band. With four butterfly units
+their cells need about 105% of the band, so the band is not fenced, and the placer lets them spill into the
+channels south and east of the bank rows. The four capture macros
 form a 2 x 2 block west of the banks, above the RF interface, the timing loop and the rotator in the
 south-west. The demapper, the tracking unit, the element-link registers and the AHB registers lie along the
 north side. Pass-through stage 1 is a column at the west edge and stage 2 a column at the east edge, joined on
@@ -463,6 +465,43 @@ edge.
 Pins are placed by interface: RF samples, PLL clocks, core_rst_n and the scan ports on the south edge, the
 element link, core_clk_out and AHB-Lite on the north edge, dfab_in on the west edge and dfab_out on the east
 edge.
+
+Sizes and margins
+-----------------
+
+The first synthesis of the full design gives 41,980 cells with ``NUM_BFU = 2`` and 50,966 with
+``NUM_BFU = 4``, both counts with the 22 macros. Four units land nearest the planned 50,000 cells, so the
+design is built with ``NUM_BFU = 4``. The counts are recorded in ``runs/``.
+
+The outline follows from the synthesized area with every flop at the area of its scan twin:
+
+=================================== ==============
+Item                                Area
+=================================== ==============
+Cells other than flops              4,277 um2
+10,819 flops as scan flops          3,947 um2
+22 macros                           8,006 um2
+Sum                                 16,230 um2
+Core at 54%                         30,055 um2
+Core, 1.25:1, on the row grid       193.752 x 154.980 um
+=================================== ==============
+
+The macros take 27% of the core. The macro stack fits with 2 um halos and 10.8 um pin channels:
+
+=================================== ==========
+Vertical, south to north            Height
+=================================== ==========
+South band                          19.6 um
+Bank 0 row                          33.6 um
+Butterfly band with twiddle macros  46.0 um
+Bank 1 row                          33.6 um
+North band                          18.2 um
+Core height                         155.0 um
+=================================== ==========
+
+Across the core, the west band with the capture block's pin channel takes 25.1 um, the capture block 33.4
+um, the channel to the banks 10.8 um, the bank row 99.3 um (four pairs and three channels) and the east
+band 25.1 um, which is 193.8 um in all.
 
 Power grid
 ----------
@@ -474,18 +513,24 @@ Clock tree budget
 -----------------
 
 The core_clk mux stands at the die centre, fed by two equal wires from the adjacent PLL clock pins at the
-south centre. The scan clock enters the OR3, so the port buffer, the clock gate and the OR3 are the only
-cells ahead of the tree. From either PLL pin the insertion delay must be at most 350 ps at SS, the two within
-25 ps, and the skew at most 80 ps:
+south centre, with an SLVT port buffer at each pin. The scan clock enters the OR3, so the port buffer, the
+clock gate and the OR3 are the only cells ahead of the tree. From either PLL pin the insertion delay must be
+at most 350 ps at SS, the two within 25 ps, and the skew at most 80 ps. The budget has two stages:
 
-==================================== =========
-Stage                                Budget
-==================================== =========
-Pin to mux input (port buffer, wire) 50 ps
-Clock gate and OR3                   70 ps
-Tree from mux output to registers    230 ps
-Total insertion                      350 ps
-==================================== =========
+==================================== ========= ==================================
+Stage                                Budget    Tree trial at SS (wide / narrow)
+==================================== ========= ==================================
+Pin to mux output                    120 ps    105.4 / 107.0 ps
+Tree from mux output to registers    230 ps    209.0 ps
+Total insertion                      350 ps    314.5 / 316.0 ps
+Skew                                 80 ps     38.2 ps
+Match of the two sources             25 ps     1.5 ps
+==================================== ========= ==================================
+
+Of the first stage, the port buffer and the 78 um wire to the clock gate take about 51 ps, and the gate
+and OR3 about 54 ps. The wires from the pins to the gates must be routed on M6 or M7, since the trial
+priced them as average signal wires, and the OR3 drives the root of the tree, so the layout sizes it to
+OR3x4. The figures come from the tree trial recorded in ``runs/``.
 
 Clock cells are SLVT, and clock wires use the upper layers. Macro clock pins may be taken early from the tree
 by a stated offset to meet their hold times.

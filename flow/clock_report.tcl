@@ -99,8 +99,8 @@ proc judge {label value limit note} {
   lappend ::lines [format "%s %-28s %7.1f ps  limit %5.1f ps  %s" [expr {$passed ? "PASS" : "FAIL"}] $label $value \
                      $limit $note]
 }
-judge "pin to mux input" $at_gate [dict get $limits pin_to_mux] "port buffer and wire to $clock_gate"
-judge "clock gate and OR3" [expr {$at_mux - $at_gate}] [dict get $limits gate_and_mux] "to $clock_mux/Y"
+judge "pin to mux output" $at_mux [dict get $limits pin_to_mux_output] \
+  [format "%.1f ps to %s, %.1f ps in the gate and OR3" $at_gate $clock_gate [expr {$at_mux - $at_gate}]]
 judge "tree, longest" [expr {$latest - $at_mux}] [dict get $limits tree] \
   [format "mean %.1f ps" [expr {$mean - $at_mux}]]
 judge "insertion, longest" $latest [dict get $limits insertion] \

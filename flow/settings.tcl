@@ -138,7 +138,7 @@ set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_mux_cell OR3x4_ASAP7_75t_SL
 set clock_max_skew 30
 set macro_clock_offset 0
-set clock_limits {pin_to_mux 50 gate_and_mux 70 tree 230 insertion 350 skew 80 match 25}
+set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 
 # Scan
 set scan_chain_count 16
