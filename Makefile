@@ -159,7 +159,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # Sign-off of the sources and the testbench, and the model's own checks
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
 
 model-test:
 	python3 model/test_model.py
