@@ -1,0 +1,138 @@
+# Walpolar-DFE sign-off configuration
+
+include = "signoff/walpolar_dfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/walpolar_dfe.v"
+def = "build/flow/final/walpolar_dfe.def"
+gds = "build/flow/final/walpolar_dfe.gds"
+
+# modes, main mode first
+[[mode]]
+name = "wide"
+sdc = ["constraints/wide.sdc"]
+
+[[mode]]
+name = "narrow"
+sdc = ["constraints/narrow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# synchronous resets, budgeted as their buses
+[[timing.port]]
+name = ["hresetn"]
+modes = ["wide", "narrow"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["dfab_rst_n"]
+modes = ["wide", "narrow"]
+input_ns = [0.0, 0.69]
+
+# scan inputs in the functional modes, against the clock of each chain
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["wide", "narrow"]
+input_pct = [0.0, 30.0]
+
+# data ports in shift, against scan_clk
+[[timing.port]]
+name = ["scan_in*", "rx_*", "el_ready", "ahb_*", "hresetn", "dfab_in*", "dfab_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*", "el_valid", "el_data*", "el_tag*", "ahb_*", "dfab_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# kit macros, with models whose ports match their views
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.v"]
+
+# unused bus inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave ignores burst type, protection and lock, and tells a transfer by htrans[1] alone"
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched by location after the first placement"
+
+# rf FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rf_if/write_gray", "u_rf_if/read_gray"]
+reason = "the FIFO pointers are Gray coded and cross through 4-bit two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rf_if/rf_run", "u_rf_if/rf_cleared", "u_rf_if/core_run"]
+reason = "the FIFO restart handshake after either reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rf_if/memory"]
+reason = "a FIFO word is written before the write pointer passes its synchronizer and is read only behind it"
+
+# AHB commit and access
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs/request_toggle", "u_core_regs/response_toggle"]
+reason = "the request and response toggles of the commit and access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs/request_write", "u_ahb_regs/data_address", "u_ahb_regs/request_wdata",
+        "u_ahb_regs/settings_written", "u_core_regs/response_error", "u_core_regs/response_rdata"]
+reason = "request words, written settings and responses are held until the other side has seen the toggle"
+
+# resets between domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl/u_core_rst_sync_stage2"]
+to = ["u_ahb_regs/u_sync_core_ready/stage"]
+reason = "the bus side follows the core reset state to answer core-served accesses with ERROR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_core_regs/u_sync_bus_reset/stage"]
+modes = ["wide", "narrow"]
+reason = "the core follows the bus reset to clear its end of the access handshake"
+
+# core clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl/slow_selected", "u_clock_ctrl/fast_open", "u_clock_ctrl/slow_open",
+        "u_clock_ctrl/slow_parked", "u_clock_ctrl/u_core_rst_sync_stage2"]
+reason = "the mux select, each gate's state and the core reset state are synchronized in the other PLL domain"
+
+# asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rf_rst_n"]
+modes = ["wide", "narrow"]
+reason = "asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rf_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are no scan flops and keep their chains while scan_clk shifts"
