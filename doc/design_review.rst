@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, working concrete cases through
+it. A second review of the plan added cases S1 to S5. Each row gives the failing case, its severity, the fix
+now in the plan (or the reason for none), the test or run that covers it, and its state. The states refer to
+the runs listed in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - R1
+     - At 100 MS/s with 2,048 points, two butterfly units and a full-band CORESET, the capture buffer is
+       almost full, and a short stall of the element link overflows it.
+     - Serious
+     - The plan derives the sustained rate for each size and readout load. Demapper and TRS reads share one
+       readout pass. A full buffer drops and counts a whole symbol, so later symbols stay aligned.
+     - Bench runs rate100 and overload
+     - Closed in RTL: rate100 peaks at 510 of 1,024 sample times with 50-cycle stalls and drops none, overload drops 2 symbols and streams the rest exactly. The netlist switch simulation is open.
+   * - R2
+     - A transfer in the first cycle after hresetn or dfab_rst_n rises is lost behind a reset synchronizer.
+     - Serious
+     - hresetn and dfab_rst_n are synchronous at the chip and are used directly as synchronous resets.
+     - Bench runs reset_core and passthru
+     - Closed: both runs pass.
+   * - R3
+     - A reset of one domain leaves the other end of a crossing with stale pointers, and a twiddle write
+       during core reset is lost or hangs the bus.
+     - Serious
+     - Both ends of every crossing are reset by either reset. Core-served registers answer ERROR while the
+       core is in reset.
+     - Bench runs reset_rf, reset_core and twiddle
+     - Closed: all three runs pass.
+   * - R4
+     - A bandwidth-part switch taken at the engine's symbol boundary cuts buffered samples with the old part.
+     - Serious
+     - The timing loop adopts the new part at the first arrival boundary after the commit, and each symbol
+       carries its own descriptor.
+     - Bench run switch, and the mode-switch netlist simulation
+     - Open: the RTL run passes, the netlist simulation is not written yet.
+   * - R5
+     - Test and reset ports are unconstrained in the functional modes once scan is stitched.
+     - Serious
+     - Case analysis holds scan_en and test_mode. Each scan_out is gated by test_mode. Reset inputs are
+       bounded to their synchronizers.
+     - The early sign-off run on the placed design in all three modes
+     - Open
+   * - R6
+     - The macro stack is taller than the core.
+     - Serious
+     - The twiddle macros stand at the east end of the butterfly band, and the capture macros form a 2 x 2
+       block west of the banks.
+     - The floorplan stage and the floorplan check
+     - Closed: the stack fits with halos, and the check passes.
+   * - R7
+     - The core tree insertion exceeds 350 ps at SS.
+     - Serious
+     - The scan clock enters the final OR3, the mux stands at the die centre, clock cells are SLVT on upper
+       layers, and each stage has a budget.
+     - Tree trial on the first placement, in wide and narrow
+     - Closed for the trial: 314.5 and 316.0 ps of insertion. The final tree is open.
+   * - R8
+     - The TRS of the first symbol of a pair has no storage.
+     - Serious
+     - The tracking unit keeps one sum for each group of six resource blocks, 18 groups of 16-bit values for
+       each antenna.
+     - Cell count of the tracking unit, bench run tracking
+     - Closed: 8,243 cells, and the run matches the model.
+   * - R9
+     - The transform cycle count is not visible at the ports.
+     - Serious
+     - FFT_CYCLES counts core cycles of the last transform, and the workload run reads it over AHB.
+     - Bench run workload (FIGURE fft2048_cycles)
+     - Closed: 5,709 cycles with four units.
+   * - R10
+     - The eighth-wave table is one row short at 2,048 points.
+     - Minor
+     - Rows hold angles 1 to 256. W = 1 and W = -j pass the multiplier exactly.
+     - Bench run twiddle (sweep and a tone at bin N/8)
+     - Closed: the run passes.
+   * - R11
+     - The setup uncertainty limits were rounded above 3%.
+     - Minor
+     - The limits hold 3% rounded down.
+     - The sdc item of the early sign-off run
+     - Open
+   * - R12
+     - The starting utilization was taken from the area after repair.
+     - Minor
+     - 54% counts the synthesized, scan-mapped cell area and the macros.
+     - Utilization figure of the floorplan check
+     - Closed: 54.05% at the floorplan.
+   * - R13
+     - The cell ceiling in the limits is twice the planned size.
+     - None
+     - No change: the planned size is held by the choice of NUM_BFU at the first synthesis, and the cell
+       count of every synthesis is recorded.
+     - Cell count of every synthesis, in ``runs/``
+     - Closed: 41,980 and 50,966 cells, NUM_BFU = 4.
+   * - S1
+     - The modem gets neither core_clk nor a sign of a switch, so it takes an element-link word twice or
+       loses one after core_clk moves to pll_slow.
+     - Serious
+     - core_clk leaves the block as core_clk_out on the north edge, and the link is timed against core_clk
+       in both functional modes.
+     - Bench run switch (words counted at core_clk_out), the constraints of wide and narrow
+     - Open
+   * - S2
+     - A switch withdraws an offered element-link word that the modem has not accepted.
+     - Serious
+     - The sequencer stops new words and waits until no word is offered before it holds el_valid low.
+     - Bench run switch with el_ready stalls (stability check of offered words)
+     - Closed: the run passes.
+   * - S3
+     - A window step between the two TRS symbols of a pair is measured as a frequency error.
+     - Serious
+     - Window steps and frequency corrections are computed from the second TRS symbol and applied at the
+       start of symbol L2 + 2, with L2 at most 11.
+     - Bench run tracking against the model
+     - Closed: the run passes.
+   * - S4
+     - Adding each symbol's phase term into the accumulator sums the terms of all earlier symbols.
+     - Serious
+     - The term is absolute. It is added to the accumulator's output and never stored.
+     - Bench runs with phase terms set against the model
+     - Closed: workload and size512 set all 14 terms and pass.
+   * - S5
+     - After a short core reset between two rf_clk edges the core reads stale samples, because the rf side of
+       the FIFO has not been cleared.
+     - Serious
+     - The core side of the FIFO stays in reset until the rf side reports, through a synchronizer, that it has
+       cleared its write pointer for this reset.
+     - Bench run reset_core with a reset shorter than an rf_clk period
+     - Closed: a 10 ns pulse between two rf_clk edges, then a fresh stream that matches the model.

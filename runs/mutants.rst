@@ -1,0 +1,42 @@
+Mutants on the RTL
+==================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and the
+bench must catch 26 and 14 of them. It was run with ``signoff run signoff/walpolar_dfe.toml --only mutants``
+on 6 cores, twice.
+
+======================================= ============== ============== ===========
+Run                                     All modules    Control logic  Verdict
+======================================= ============== ============== ===========
+Bench of commit d9cbe26                 25 of 30       passed         FAIL
+Bench of commit 0313b02                 26 of 30       passed         PASS
+======================================= ============== ============== ===========
+
+Between the two runs the bench gained a check that a scan chain of no flops does not invert. The first run's
+survivor 20 (the scan_out gate's input inverted) had passed because the scan check accepted either polarity
+at every chain length, which the stitched netlist needs but the RTL does not. The bench also gained a check
+that writes above the register map leave every setting register unchanged, aimed at survivor 11.
+
+The prover could not try the survivors for equivalence, because its model of the design has a combinational
+loop (``proofs/proof_model.log`` of the check). Each survivor of the second run, read by hand:
+
+======== ================================================= ===========================================
+Number   Mutant                                            Reading
+======== ================================================= ===========================================
+11       Bit 9 of the AHB data-phase address stuck at 0    Open. A write to 0x818 should reach LOOP
+         in the LOOP decode                                under this mutant, and the new check reads
+                                                           LOOP back, yet the run passes. Not yet
+                                                           understood.
+13       Reset value of a twiddle read flag                Reads as no change: the flag is written 0
+                                                           in reset either way.
+17       One bit of a write word of the two-unit           Not reachable with NUM_BFU = 4, the built
+         crossbar path                                     value.
+21       Scan clock into the rf test mux stuck at 0        Open. No run clocks the rf side in test
+                                                           mode. A test-mode capture run is needed.
+102      Load enable of the correlator's reference flag    Open. Reached only when a TRS symbol L2 has
+                                                           more groups than the L1 before it.
+104      Core reset of the engine's abort flag             Reads as no change: the flag is cleared by
+                                                           every descriptor take before it is used.
+======== ================================================= ===========================================
+
+Survivors 11, 21 and 102 need better tests, and stay listed until they have them.
