@@ -113,6 +113,14 @@ clock-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
 	CLOCK_RUN="$(PNR_RUN) flow/clock_report.tcl" flow/clock_selftest.sh $(BUILD)/cts_trial/$(DESIGN).odb \
 	  $(BUILD)/cts_trial/selftest
 
+# Placed timing in each mode
+mode-timing: $(BUILD)/place/$(DESIGN).odb flow/mode_timing.tcl
+	@for mode in wide narrow shift; do \
+	  TIMING_MODE=$$mode $(PNR_RUN) flow/mode_timing.tcl > $(BUILD)/place/mode_timing_$$mode.log 2>&1 \
+	    || { tail -5 $(BUILD)/place/mode_timing_$$mode.log; exit 1; }; \
+	  cat $(BUILD)/place/timing_$$mode.txt; \
+	done
+
 # Floorplan and scan check, and its own test on spoiled layouts
 check: $(BUILD)/place/$(DESIGN).odb
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check.log
@@ -159,7 +167,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # Sign-off of the sources and the testbench, and the model's own checks
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
 model-test:
 	python3 model/test_model.py
@@ -209,6 +217,6 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place cts-trial clock-report clock-report-selftest check check-selftest \
+.PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest check check-selftest \
   check-stage check-stage-selftest eqcheck eqcheck-selftest \
   early signoff-function model-test model-cases ci clean FORCE
