@@ -131,11 +131,15 @@ module dfe_rf_if (
   // Sequence the restart handshake
   // The read side opens only after the rf side has cleared its write pointer for this
   // request and has then started to write, and it closes as soon as the rf side stops.
+  // The core can leave reset before rf_clk has ticked, while the report is still unknown, so
+  // core_run rises only on a report of 1. An unknown report then leaves it at 0 instead of
+  // holding the whole handshake loop at X in a four-state simulation.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       core_run <= 1'b0;
     end else if (!core_run) begin
-      core_run <= rf_cleared_core;
+      if (rf_cleared_core)
+        core_run <= 1'b1;
     end else if (open) begin
       core_run <= rf_run_core;
     end
