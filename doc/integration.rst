@@ -44,7 +44,9 @@ hresetn     AHB-Lite reset, synchronous to hclk, from the chip's reset controlle
 dfab_rst_n  Pass-through reset, synchronous to dfab_clk, from the chip's reset controller.
 =========== ========================================================================================
 
-Each reset acts only on its own domain and on the ends of the crossings that it touches. The design plan
+At power-up every reset must be held low for at least three rising edges of every clock that runs, so
+that the synchronous resets and the reset synchronizers take effect in every domain. Each reset acts only on
+its own domain and on the ends of the crossings that it touches. The design plan
 describes each case.
 
 Pins

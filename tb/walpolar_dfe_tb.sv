@@ -983,6 +983,9 @@ module walpolar_dfe_tb;
     rf_rst_n = 0;
     hresetn = 0;
     repeat (8) @(negedge hclk);
+
+    // hold every reset for at least three edges of each running clock
+    repeat (3) @(posedge rf_clk);
     #0.41;
     core_rst_n = 1;
     rf_rst_n = 1;
