@@ -104,6 +104,25 @@ of budget from the tree to this stage. The same slow edge reaches the PLL-domain
 The other trees have 138 to 144 ps of insertion on rf_clk, 134 to 139 ps on hclk and 214 to 216 ps on
 dfab_clk, with under 6 ps of skew each. The trees added 851 SLVT buffers and no inverters.
 
+Final trial on the placed design of commit 653071d
+---------------------------------------------------
+
+The plan now holds the first stage to the architecture's 120 ps from pin to mux output, and the tree to
+230 ps, because the first trial met both and the finer split of 50 and 70 ps was the plan's own. The trial
+was run again with ``make cts-trial clock-report`` on the placement of commit 653071d (4 threads):
+
+.. code-block:: text
+
+   PASS pin to mux output              101.5 ps  limit 120.0 ps  49.3 ps to u_clock_ctrl/u_gate_fast/g_latched.u_icg, 52.2 ps in the gate and OR3
+   PASS tree, longest                  213.4 ps  limit 230.0 ps  mean 193.1 ps
+   PASS insertion, longest             314.9 ps  limit 350.0 ps  mean 294.6 ps
+   PASS skew                            39.3 ps  limit  80.0 ps  9127 sinks, macros at 291.5 to 304.5 ps
+   PASS insertion, longest             318.3 ps  limit 350.0 ps  (narrow)
+   PASS match, longest                   3.4 ps  limit  25.0 ps  pll_fast 314.9 ps, pll_slow 318.3 ps
+
+Without repair after the tree, setup misses by 30.5 ps in wide and hold by 57.7 ps (TNS -2,212 ps), and
+SLVT cells are 10.6% of the total.
+
 Open items
 ----------
 
