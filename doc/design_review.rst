@@ -51,7 +51,7 @@ the runs listed in ``runs/``.
      - Case analysis holds scan_en and test_mode. Each scan_out is gated by test_mode. Reset inputs are
        bounded to their synchronizers.
      - The early sign-off run on the placed design in all three modes
-     - Open
+     - Closed: the early run on the stitched placed design passes in wide, narrow and shift, in CI.
    * - R6
      - The macro stack is taller than the core.
      - Serious
@@ -90,7 +90,7 @@ the runs listed in ``runs/``.
      - Minor
      - The limits hold 3% rounded down.
      - The sdc item of the early sign-off run
-     - Open
+     - Closed: 34 of 34 sdc items pass.
    * - R12
      - The starting utilization was taken from the area after repair.
      - Minor
@@ -111,7 +111,7 @@ the runs listed in ``runs/``.
      - core_clk leaves the block as core_clk_out on the north edge, and the link is timed against core_clk
        in both functional modes.
      - Bench run switch (words counted at core_clk_out), the constraints of wide and narrow
-     - Open
+     - Closed: the bench takes every word at core_clk_out, and the early run passes with core_clk_out as a forwarded clock.
    * - S2
      - A switch withdraws an offered element-link word that the modem has not accepted.
      - Serious
