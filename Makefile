@@ -155,11 +155,11 @@ check-stage-selftest: $(BUILD)/place/$(DESIGN).odb
 EQUIV_ENV = RTL_FILES="$(SYNTH_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" DESIGN_JSON=$(DESIGN_JSON) \
   HOLD="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out
 
-eqcheck: $(BUILD)/place/$(DESIGN).odb
-	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/eqcheck
+equiv: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv
 
-eqcheck-selftest: $(BUILD)/place/$(DESIGN).odb
-	$(EQUIV_ENV) $(EQUIV_RUN) --spoil $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/eqcheck/selftest
+equiv-selftest: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIV_ENV) $(EQUIV_RUN) --spoil $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv/selftest
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(BUILD)/place/$(DESIGN).odb
@@ -178,9 +178,9 @@ model-cases:
 # CI steps, each with its own log
 # The steps after the placement judge the layout that it made and never remake it, so that a source
 # edited during the run cannot start the flow again. After a failed placement they fail unrun.
-CI_STEPS := signoff-function place check-stage check-stage-selftest eqcheck eqcheck-selftest early \
+CI_STEPS := signoff-function place check-stage check-stage-selftest equiv equiv-selftest early \
   check check-selftest model-test model-cases
-CI_PLACED := check-stage check-stage-selftest eqcheck eqcheck-selftest early check check-selftest
+CI_PLACED := check-stage check-stage-selftest equiv equiv-selftest early check check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -213,10 +213,10 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
-	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/check_selftest $(BUILD)/eqcheck $(BUILD)/.made $(CI_DIR)
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/.made $(CI_DIR)
 
 FORCE:
 
 .PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest check check-selftest \
-  check-stage check-stage-selftest eqcheck eqcheck-selftest \
+  check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE
