@@ -33,6 +33,8 @@ synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/layout.png $(BUILD)/place/units.png
 cts-trial: $(BUILD)/cts_trial/$(DESIGN).odb $(BUILD)/cts_trial/layout.png
+cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/layout.png
+global-route: $(BUILD)/global_route/$(DESIGN).odb $(BUILD)/global_route/layout.png
 
 # Renew a stage's stamp only when the content of its inputs changes
 define stamp
@@ -74,6 +76,10 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_pla
 	$(stamp)
 $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -89,6 +95,10 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(BUILD)/place/detail_place.log
 $(BUILD)/cts_trial/$(DESIGN).odb: $(BUILD)/cts_trial/inputs.sha256
 	$(PNR_RUN) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/cts_trial/cts_trial.log
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+$(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/inputs.sha256
+	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/global_route.log
 
 # Pictures of a stage, and the units of the placement
 $(BUILD)/%/layout.png: $(BUILD)/%/$(DESIGN).odb flow/layout_image.tcl
@@ -109,6 +119,15 @@ clock-report: $(BUILD)/cts_trial/$(DESIGN).odb
 	done; \
 	exit $$status
 
+cts-clock-report: $(BUILD)/cts/$(DESIGN).odb
+	@rm -f $(BUILD)/cts/clock_*.txt
+	@status=0; \
+	for mode in wide narrow; do \
+	  CLOCK_MODE=$$mode CLOCK_LAYOUT=$(BUILD)/cts/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/cts \
+	    $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
 clock-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
 	CLOCK_RUN="$(PNR_RUN) flow/clock_report.tcl" flow/clock_selftest.sh $(BUILD)/cts_trial/$(DESIGN).odb \
 	  $(BUILD)/cts_trial/selftest
@@ -120,6 +139,19 @@ mode-timing: $(BUILD)/place/$(DESIGN).odb flow/mode_timing.tcl
 	    || { tail -5 $(BUILD)/place/mode_timing_$$mode.log; exit 1; }; \
 	  cat $(BUILD)/place/timing_$$mode.txt; \
 	done
+
+# Timing of the clock tree and global routing stages in each mode, with propagated clocks
+stage_timing = @for mode in wide narrow shift; do \
+	  TIMING_STAGE=$(1) TIMING_MODE=$$mode $(PNR_RUN) flow/stage_timing.tcl > $(BUILD)/$(1)/stage_timing_$$mode.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/stage_timing_$$mode.log; exit 1; }; \
+	  cat $(BUILD)/$(1)/timing_$$mode.txt; \
+	done
+
+cts-timing: $(BUILD)/cts/$(DESIGN).odb flow/stage_timing.tcl
+	$(call stage_timing,cts)
+
+global-route-timing: $(BUILD)/global_route/$(DESIGN).odb flow/stage_timing.tcl
+	$(call stage_timing,global_route)
 
 # Floorplan and scan check, and its own test on spoiled layouts
 check: $(BUILD)/place/$(DESIGN).odb
@@ -213,10 +245,12 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
-	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/.made $(CI_DIR)
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/cts $(BUILD)/global_route \
+	  $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/.made $(CI_DIR)
 
 FORCE:
 
 .PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest check check-selftest \
+  cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE

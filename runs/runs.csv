@@ -12,3 +12,9 @@ place_final,2026-12-20,653071d,place,narrow,78.68,0.00,7.82,0,not run,55429,8524
 place_final,2026-12-20,653071d,place,shift,605.96,0.00,7.82,0,not run,55429,8524.74,"make mode-timing, ideal clocks"
 cts_trial_final,2026-12-20,653071d,cts_trial,wide,-30.51,-60.24,-57.69,0,not run,56281,8694.75,"No repair after the tree; insertion 314.9 ps, skew 39.3 ps, SLVT 10.6%"
 cts_trial_final,2026-12-20,653071d,cts_trial,narrow,,,,0,not run,56281,8694.75,"Insertion 318.3 ps, match 3.4 ps, skew 39.3 ps"
+cts,2026-12-20,389c402,cts,wide,20.48,0.00,10.20,0,not run,56599,8744.97,"Tree as in the trial, budgets from the mean arrival, setup repair then hold repair at a 10 ps margin (256 buffers); insertion 316.9 ps, skew 41.2 ps"
+cts,2026-12-20,389c402,cts,narrow,94.30,0.00,10.20,0,not run,56599,8744.97,"make cts-timing; insertion 320.3 ps, match 3.4 ps"
+cts,2026-12-20,389c402,cts,shift,505.22,0.00,-139.79,0,not run,56599,8744.97,"make cts-timing; hold TNS -7150.32 ps at the D pins of 70 flops (6 synchronizer stages) and at scan_out[15], not repaired"
+global_route,2026-12-20,389c402,global_route,wide,12.68,0.00,11.40,66,not run,56685,8753.23,"Signals on M1-M7, trunks on M6-M7, adjustments 0.6/0.45/0.2/0.15, bus rule lifts 89% of the pass-through to M6-M7; overflow only against the adjusted capacity"
+global_route,2026-12-20,389c402,global_route,narrow,105.11,0.00,11.40,66,not run,56685,8753.23,"make global-route-timing"
+global_route,2026-12-20,389c402,global_route,shift,481.95,0.00,-69.13,66,not run,56685,8753.23,"make global-route-timing; hold TNS -2362.86 ps, not repaired"

@@ -1,0 +1,64 @@
+# Walpolar-DFE clock tree and timing repair
+
+set from_stage place
+source flow/load.tcl
+set stage cts
+file mkdir $build_dir/$stage
+
+# Estimate clock wires on the upper layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Size the OR3 up, since it drives the root of the core_clk tree
+set mux [sta::sta_to_db_inst [get_cells $clock_mux]]
+$mux setDoNotTouch 0
+$mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+$mux setDoNotTouch 1
+puts "cts: $clock_mux is $clock_mux_cell"
+
+# Build the trees of every clock
+puts "cts: SLVT cells, root $clock_root_cell, skew at most $clock_max_skew ps"
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -max_skew $clock_max_skew
+detailed_placement
+
+# Count the clock cells by master
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clk* [$inst getName]]} {
+    dict incr counts [[$inst getMaster] getName]
+  }
+}
+puts "cts: clock cells $counts"
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: before repair, setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair setup
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
+puts [format "cts: after setup repair, setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair hold with a small margin
+# The cap stops the repair before it pads thousands of scan and port paths. The margin covers the
+# step from estimated to routed wires.
+set hold_margin 10
+set hold_buffer_percent 5
+set cell_count [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
+puts [format "cts: after hold repair, setup %.2f ps, hold %.2f ps, %d cells added" \
+        [worst_slack -max] [worst_slack -min] $added]
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/$stage/placement_faults.txt
+
+# Save the tree
+write_db $build_dir/$stage/$design.odb
+write_def $build_dir/$stage/$design.def
+write_verilog $build_dir/$stage/$design.v
+puts "cts: checkpoint in $build_dir/$stage"
+report_stage $stage 1
