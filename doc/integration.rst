@@ -81,7 +81,8 @@ Test
 ----
 
 With test_mode = 1, scan_clk drives every domain through the test inputs of the clock muxes, and scan_en
-selects shift. The 16 chains run from scan_in[i] to scan_out[i]. Each scan_out is 0 while test_mode is 0.
+selects shift. With scan_en = 0 the design works as in the functional modes, on scan_clk, which is the
+capture state of a scan test. The 16 chains run from scan_in[i] to scan_out[i]. Each scan_out is 0 while test_mode is 0.
 
 Supplies
 --------

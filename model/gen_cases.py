@@ -387,11 +387,18 @@ def tracking():
     case = Case("tracking", 20, 100, settings)
 
     # step the frequency offset after the first TRS pair
+    # In the second slot L1 covers 4 groups and L2 all 7, so the last three groups of L2 meet no
+    # L1 sums and must add nothing to the frequency correlation.
+    trs_width = {dfe.SLOT_SYMBOLS + 2: 24, dfe.SLOT_SYMBOLS + 6: 42}
     case.offset = 0.2 / distance
     for index in range(2 * dfe.SLOT_SYMBOLS):
         if index == 9:
             case.offset = 0.3 / distance
-        case.add_symbol()
+        events = ()
+        if index in trs_width:
+            trs = dfe.encode_trs(4, 8, 1, 0, trs_width[index])
+            events = [(274, case.commit_event([(dfe.TRS_CFG, trs)]))]
+        case.add_symbol(events=events)
 
     # pad past the last window, which the +1 window steps push later
     case.add_symbol(stop=16)

@@ -10,6 +10,8 @@ Run                                     All modules    Control logic  Verdict
 ======================================= ============== ============== ===========
 Bench of commit d9cbe26                 25 of 30       passed         FAIL
 Bench of commit 0313b02                 26 of 30       passed         PASS
+Bench with the test-mode phase and the  27 of 30       19 of 20       PASS
+narrowed TRS of the tracking case
 ======================================= ============== ============== ===========
 
 Between the two runs the bench gained a check that a scan chain of no flops does not invert. The first run's
@@ -23,20 +25,25 @@ loop (``proofs/proof_model.log`` of the check). Each survivor of the second run,
 ======== ================================================= ===========================================
 Number   Mutant                                            Reading
 ======== ================================================= ===========================================
-11       Bit 9 of the AHB data-phase address stuck at 0    Open. A write to 0x818 should reach LOOP
-         in the LOOP decode                                under this mutant, and the new check reads
-                                                           LOOP back, yet the run passes. Not yet
-                                                           understood.
+11       Bit 9 of the AHB data-phase address stuck at 0    No change at any output. The forced bit
+         in the LOOP decode                                feeds only the OR of all named addresses,
+                                                           which chooses the PHASE default branch, and
+                                                           no PHASE address can match word 0x206. The
+                                                           LOOP write has a comparator of its own.
 13       Reset value of a twiddle read flag                Reads as no change: the flag is written 0
                                                            in reset either way.
 17       One bit of a write word of the two-unit           Not reachable with NUM_BFU = 4, the built
          crossbar path                                     value.
-21       Scan clock into the rf test mux stuck at 0        Open. No run clocks the rf side in test
-                                                           mode. A test-mode capture run is needed.
-102      Load enable of the correlator's reference flag    Open. Reached only when a TRS symbol L2 has
-                                                           more groups than the L1 before it.
+21       Scan clock into the rf test mux stuck at 0        Caught in the third run by a test-mode phase
+                                                           of run passthru: with scan_clk driving every
+                                                           domain, a part is committed over AHB and
+                                                           samples on rx_* must raise PEAK_FILL.
+102      Load enable of the correlator's reference flag    Caught in the third run by run tracking,
+                                                           whose second slot narrows the TRS of L1 to
+                                                           4 groups and widens L2 to 7.
 104      Core reset of the engine's abort flag             Reads as no change: the flag is cleared by
                                                            every descriptor take before it is used.
 ======== ================================================= ===========================================
 
-Survivors 11, 21 and 102 need better tests, and stay listed until they have them.
+The survivors of the third run are 11, 13 and 17, which change no output, and 104, which changes none in
+use.

@@ -304,13 +304,18 @@ module walpolar_dfe_tb;
   bit ahb_locked = 0;
   int ahb_transfers = 0;
 
+  // In test mode scan_clk clocks the AHB side, so the master follows it there.
+  // Switch only while both clocks are low.
+  bit  bus_on_scan = 0;
+  wire bus_clk = bus_on_scan ? scan_clk : hclk;
+
   task automatic ahb_lock();
-    while (ahb_locked) @(negedge hclk);
+    while (ahb_locked) @(negedge bus_clk);
     ahb_locked = 1;
   endtask
 
   // Run a batch back to back. The bus is driven and the response sampled on
-  // the falling edge of hclk, so nothing races with the rising edge. With
+  // the falling edge of the bus clock, so nothing races with the rising edge. With
   // release_reset set, hresetn (1) or core_rst_n (2) rises together with the first
   // address phase, which the slave then sees in its first cycle out of reset.
   task automatic ahb_run(input AhbBatch batch, input int release_reset = 0);
@@ -327,7 +332,7 @@ module walpolar_dfe_tb;
     logic [31:0] rdata_seen = '0;
 
     while (done < count) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
 
       // settle the rising edge just passed
       if (ready_seen === 1'b1) begin
@@ -387,7 +392,7 @@ module walpolar_dfe_tb;
     end
 
     if (done < count) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       ahb_hsel   = 1'b0;
       ahb_htrans = 2'b00;
     end
@@ -856,6 +861,72 @@ module walpolar_dfe_tb;
     if (scan_watch && test_mode === 1'b0 && scan_out !== 16'h0)
       fail($sformatf("scan_out is %h while test_mode is 0", scan_out));
   end
+
+  // With test_mode 1 and scan_en 0, scan_clk must clock the rf side, the core and the
+  // AHB side. Commit a 512-point part over the bus and drive sample times, all on
+  // scan_clk with the functional clocks stopped, and see them reach the capture buffer.
+  task automatic test_mode_capture(input int sample_times);
+    logic [31:0] data;
+    logic [31:0] part = {22'h0, 1'b1, 7'd25, 2'd0};
+
+    // window opens at the long prefix of 40 less a backoff of 8
+    int          window_samples = sample_times - 32;
+
+    note("test mode: functional clocks stopped, scan_clk clocks every domain");
+    link_watch = 0;
+    clock_watch = 0;
+    gap_watch = 0;
+    pass_watch = 0;
+    fast_on = 0;
+    slow_on = 0;
+    rf_on = 0;
+    hclk_on = 0;
+    dfab_on = 0;
+    #50;
+    test_mode = 1;
+    scan_en = 0;
+    bus_on_scan = 1;
+    scan_on = 1;
+    repeat (8) @(negedge scan_clk);
+
+    // start from an empty capture buffer
+    write_register(REG_STATUS_CLEAR, 32'h100, 0, "test mode");
+    expect_register(REG_PEAK_FILL, 0, "test mode, PEAK_FILL before the samples");
+
+    // commit the part and enable the timing loop
+    write_register(REG_PART, part, 0, "test mode");
+    write_register(REG_WINDOW, 32'h8, 0, "test mode");
+    write_register(REG_CTRL, 32'h1, 0, "test mode");
+    write_register(REG_COMMIT, 32'h1, 0, "test mode");
+    repeat (8) @(negedge scan_clk);
+    check_committed_status("test mode");
+
+    // drive one sample time in every fourth cycle, below the rotator's rate
+    for (int sample = 0; sample < sample_times; sample++) begin
+      @(negedge scan_clk);
+      {rx_ant1_q, rx_ant1_i, rx_ant0_q, rx_ant0_i} = {random_word(), random_word()};
+      rx_valid = 1;
+      @(negedge scan_clk);
+      rx_valid = 0;
+      repeat (2) @(negedge scan_clk);
+    end
+    repeat (40) @(negedge scan_clk);
+
+    // check that the samples crossed the rf FIFO
+    read_okay(REG_PEAK_FILL, data, "test mode");
+    if (data[10:0] == 0 || data[10:0] > 11'(window_samples))
+      fail($sformatf("test mode: PEAK_FILL is %0d after %0d window samples on scan_clk", data[10:0],
+                     window_samples));
+    else
+      note($sformatf("test mode: %0d sample times on scan_clk, PEAK_FILL %0d", sample_times, data[10:0]));
+
+    // hand the bus back to hclk with both clocks low
+    @(negedge scan_clk);
+    scan_on = 0;
+    bus_on_scan = 0;
+    #20;
+    test_mode = 0;
+  endtask
 
   // Shift random data and find, for each chain, the delay after which
   // scan_out repeats scan_in, either polarity. The RTL has no chains, so
@@ -1628,6 +1699,7 @@ module walpolar_dfe_tb;
     case (test_name)
       "passthru": begin
         run_passthru();
+        test_mode_capture(64);
         scan_shift(scan_depth);
       end
       "reset_core": run_reset_core();
