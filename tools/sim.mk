@@ -12,3 +12,11 @@ sim-run:
 	  --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(SIM_ARGS)
 
 .PHONY: sim-run
+
+# Netlist runs: kit cells without their specify blocks, every register from X
+netsim-run:
+	@test -n "$(SIM_FILES)" -a -n "$(SIM_TOP)" || { echo "netsim-run: SIM_FILES and SIM_TOP must be set"; exit 2; }
+	$(SIM_TOOL) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(SIM_ARGS)
+
+.PHONY: netsim-run
