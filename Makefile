@@ -9,6 +9,8 @@ DESIGN := walpolar_dfe
 BUILD := build/flow
 DESIGN_JSON ?= design.json
 THREADS ?= 8
+PYTHON_EXE ?= python3
+MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS PLATFORM_DIR
@@ -23,6 +25,7 @@ SYNTH_FILES := $(filter-out rtl/cell_models/% rtl/macro_models/%,$(RTL_FILES))
 SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/reports.tcl tools/flow.mk $(SDC_FILES)
 STAGE_COMMON := flow/load.tcl $(LAYOUT_COMMON)
+SCENE_COMMON := flow/load_scenes.tcl flow/scenes.tcl $(LAYOUT_COMMON)
 
 include tools/flow.mk
 include tools/equiv.mk
@@ -35,6 +38,10 @@ place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/layout.png $(BUILD)/place/uni
 cts-trial: $(BUILD)/cts_trial/$(DESIGN).odb $(BUILD)/cts_trial/layout.png
 cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/layout.png
 global-route: $(BUILD)/global_route/$(DESIGN).odb $(BUILD)/global_route/layout.png
+detail-route: $(BUILD)/detail_route/$(DESIGN).odb
+route-eco: $(BUILD)/route_eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/layout.png
+handoff: $(BUILD)/handoff/.done
 
 # Renew a stage's stamp only when the content of its inputs changes
 define stamp
@@ -78,7 +85,15 @@ $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tc
 	$(stamp)
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/detail_route/inputs.sha256: $(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SCENE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/route_eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb flow/route_eco.tcl $(SCENE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/final/inputs.sha256: $(BUILD)/route_eco/$(DESIGN).odb flow/final.tcl $(SCENE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/gds_merge.py FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
@@ -99,6 +114,31 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/inputs.sha256
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/global_route.log
+$(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha256
+	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
+$(BUILD)/route_eco/$(DESIGN).odb: $(BUILD)/route_eco/inputs.sha256
+	$(PNR_RUN) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco/route_eco.log
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
+
+# GDS merge of the final DEF with the kit's cell layouts
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final/$(DESIGN).def $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) 2>&1 | tee $(BUILD)/final/gds_merge.log
+
+# Hand-off views: GDS, abstract, timing views by mode and corner, netlist, parasitics and constraints
+$(BUILD)/handoff/inputs.sha256: $(BUILD)/final/$(DESIGN).gds flow/handoff.tcl flow/scenes.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/handoff/.done: $(BUILD)/handoff/inputs.sha256
+	@for corner in ss ff; do \
+	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/handoff/handoff_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/handoff/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/handoff/
+	@ls $(BUILD)/handoff
+	@touch $@
 
 # Pictures of a stage, and the units of the placement
 $(BUILD)/%/layout.png: $(BUILD)/%/$(DESIGN).odb flow/layout_image.tcl
@@ -131,6 +171,25 @@ cts-clock-report: $(BUILD)/cts/$(DESIGN).odb
 clock-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
 	CLOCK_RUN="$(PNR_RUN) flow/clock_report.tcl" flow/clock_selftest.sh $(BUILD)/cts_trial/$(DESIGN).odb \
 	  $(BUILD)/cts_trial/selftest
+
+# Clock tree figures of the final layout on extracted wires
+final-clock-report: $(BUILD)/final/$(DESIGN).odb
+	@rm -f $(BUILD)/final/clock_*.txt
+	@status=0; \
+	for mode in wide narrow; do \
+	  CLOCK_MODE=$$mode CLOCK_LAYOUT=$(BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/final \
+	    CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	    $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share and outline of the final layout, and their own test on spoiled layouts
+figures: $(BUILD)/final/$(DESIGN).odb
+	FIGURES_DEF=$(BUILD)/final/$(DESIGN).def $(PNR_RUN) flow/layout_figures.tcl 2>&1 | tee $(BUILD)/final/figures.log
+
+figures-selftest: $(BUILD)/final/$(DESIGN).odb
+	FIGURES_RUN="$(PNR_RUN) flow/layout_figures.tcl" flow/layout_figures_selftest.sh $(BUILD)/final/$(DESIGN).def \
+	  $(BUILD)/final/figures_selftest
 
 # Placed timing in each mode
 mode-timing: $(BUILD)/place/$(DESIGN).odb flow/mode_timing.tcl
@@ -197,6 +256,22 @@ equiv-selftest: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/early -j $(THREADS)
 
+# Whole sign-off of the final layout, then the project's own checks, each in its own log
+SIGNOFF_LOGS := build/signoff_logs
+OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest
+
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=PASS; \
+	  else result=FAIL; status=1; fi; \
+	  printf 'signoff: %-24s %s\n' $$check $$result | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	exit $$status
+
 # Sign-off of the sources and the testbench, and the model's own checks
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
@@ -246,11 +321,13 @@ ci:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/cts $(BUILD)/global_route \
-	  $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/.made $(CI_DIR)
+	  $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/detail_route $(BUILD)/route_eco $(BUILD)/final \
+	  $(BUILD)/handoff $(BUILD)/.made $(CI_DIR) $(SIGNOFF_LOGS)
 
 FORCE:
 
 .PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest check check-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
-  early signoff-function model-test model-cases ci clean FORCE
+  early signoff-function model-test model-cases ci clean FORCE \
+  detail-route route-eco final handoff final-clock-report figures figures-selftest signoff

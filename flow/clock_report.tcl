@@ -32,7 +32,12 @@ read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set spef [setting CLOCK_SPEF ""]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Read the late rising arrival at a clock pin
 proc arrival {pin} {

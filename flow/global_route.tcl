@@ -1,12 +1,10 @@
 # Walpolar-DFE global routing and repair
 
 set from_stage cts
-set ::clock_tree_built 1
-source flow/load.tcl
+source flow/load_scenes.tcl
 set stage global_route
 set dir $build_dir/$stage
 file mkdir $dir
-set_propagated_clock [all_clocks]
 
 # Collect the PLL wires
 set block [ord::get_db_block]
@@ -68,12 +66,21 @@ tee -file $dir/congestion_first.txt \
 estimate_parasitics -global_routing
 puts [format "global route: routed, setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
 
-# Repair on the routed wires and reroute the changed nets
+# Repair on the routed wires in every scene and reroute the changed nets
+# Hold is repaired in all modes at both corners: shift pads the crossing flops' D pins, which scan_clk
+# times as one clock, and FF pads the macro inputs.
 set cell_count [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+report_scenes $timing_modes $dir/scenes_before_hold.txt
+# Free the kit's delay cells for hold, since the shift-mode crossings and the FF macro inputs need
+# 20 to 140 ps each and the smallest buffer gives about 12 ps.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+set hold_margin 4
+set hold_buffer_percent 8
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 detailed_placement
 tee -file $dir/congestion.txt [list global_route -end_incremental -verbose -congestion_report_file $dir/congestion.rpt]
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
@@ -81,6 +88,7 @@ check_placement -verbose -report_file_name $dir/placement_faults.txt
 estimate_parasitics -global_routing -spef_file $dir/$design.spef
 puts [format "global route: repaired, setup %.2f ps, hold %.2f ps, %d cells added" \
         [worst_slack -max] [worst_slack -min] $added]
+report_scenes $timing_modes $dir/scenes.txt
 
 # Save the routed design
 write_guides $dir/$design.guide

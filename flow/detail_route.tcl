@@ -1,0 +1,43 @@
+# Walpolar-DFE detailed routing
+
+set from_stage global_route
+source flow/load_scenes.tcl
+set stage detail_route
+set dir $build_dir/$stage
+file mkdir $dir
+set block [ord::get_db_block]
+
+# Take the guides of global routing
+read_guides $build_dir/global_route/$design.guide
+set_routing_layers -signal M1-M7 -clock M6-M7
+
+# Route signals up to M7, with the grid's M8 straps above
+puts "detailed route: M1 to M7, [llength [$block getNets]] nets"
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/drc.rpt -verbose 1
+
+# Count what is left
+set violations [detailed_route -check_only -output_drc $dir/drc_check.rpt -verbose 0]
+set antennas [check_antennas -report_file $dir/antenna.rpt]
+set wiring [check_wiring]
+puts "detailed route: $violations violations, $antennas antenna nets, $wiring wiring faults"
+
+# Save the routed design before extraction
+write_db $dir/$design.odb
+write_def $dir/$design.def
+write_verilog $dir/$design.v
+puts "detailed route: checkpoint in $dir"
+
+# Time every scene on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $dir/$design.spef
+report_scenes $timing_modes $dir/scenes.txt
+report_checks -path_delay max -group_path_count 5 -format end > $dir/setup_ends.txt
+report_checks -path_delay min -group_path_count 5 -format end > $dir/hold_ends.txt
+report_checks -path_delay max > $dir/setup_path.txt
+
+# Keep the figures of the stage
+set file [open $dir/report.txt w]
+puts $file "router violations    $violations"
+puts $file "antenna nets         $antennas"
+puts $file "wiring faults        $wiring"
+close $file
