@@ -191,6 +191,21 @@ figures-selftest: $(BUILD)/final/$(DESIGN).odb
 	FIGURES_RUN="$(PNR_RUN) flow/layout_figures.tcl" flow/layout_figures_selftest.sh $(BUILD)/final/$(DESIGN).def \
 	  $(BUILD)/final/figures_selftest
 
+# Netlist simulations of the final layout, and their own tests on spoiled netlists
+NETSIM_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+scan-shift:
+	python3 tb/scan_shift.py $(NETSIM_NETLIST) --chains $(BUILD)/scan_stitch/chains.txt
+
+scan-shift-selftest:
+	python3 tb/scan_shift.py --spoil $(NETSIM_NETLIST) --chains $(BUILD)/scan_stitch/chains.txt
+
+reset-x:
+	python3 tb/reset_x.py $(NETSIM_NETLIST)
+
+reset-x-selftest:
+	python3 tb/reset_x.py --spoil $(NETSIM_NETLIST)
+
 # Placed timing in each mode
 mode-timing: $(BUILD)/place/$(DESIGN).odb flow/mode_timing.tcl
 	@for mode in wide narrow shift; do \
@@ -258,7 +273,8 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # Whole sign-off of the final layout, then the project's own checks, each in its own log
 SIGNOFF_LOGS := build/signoff_logs
-OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest
+OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
+  scan-shift scan-shift-selftest reset-x reset-x-selftest
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -330,4 +346,5 @@ FORCE:
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \
-  detail-route route-eco final handoff final-clock-report figures figures-selftest signoff
+  detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
+  scan-shift scan-shift-selftest reset-x reset-x-selftest
