@@ -11,12 +11,47 @@ set block [ord::get_db_block]
 read_guides $build_dir/global_route/$design.guide
 set_routing_layers -signal M1-M7 -clock M6-M7
 
+# Fill the rows before routing, so that no decap meets a wire later
+# Each Vt implant needs fill of its own flavour, decaps first
+set fill_cells {
+  DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+}
+filler_placement $fill_cells
+global_connect
+
+# Keep the router's vias off the macro pins
+# A V4 via dropped straight onto a macro pin comes within the spacing rule of the macro's own M4 supply
+# stubs, which start 48 nm behind the pin edge. An M5 blockage along each pin edge makes every pin leave
+# on M4 first, and is taken away again after routing.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set m5 [$tech findLayer M5]
+set strip [expr {round(0.1 * $dbu)}]
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
+    lappend pin_blockages [odb::dbObstruction_create $block $m5 [expr {$edge - $strip}] [$box yMin] \
+                             [expr {$edge + $strip}] [$box yMax]]
+  }
+}
+puts "detailed route: M5 blockages along [llength $pin_blockages] macro pin edges"
+
 # Route signals up to M7, with the grid's M8 straps above
 puts "detailed route: M1 to M7, [llength [$block getNets]] nets"
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/drc.rpt -verbose 1
 
+foreach blockage $pin_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
 # Count what is left
-set violations [detailed_route -check_only -output_drc $dir/drc_check.rpt -verbose 0]
+detailed_route -check_only -output_drc $dir/drc_check.rpt -verbose 0
+set report [open $dir/drc_check.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
 set antennas [check_antennas -report_file $dir/antenna.rpt]
 set wiring [check_wiring]
 puts "detailed route: $violations violations, $antennas antenna nets, $wiring wiring faults"
@@ -28,7 +63,8 @@ write_verilog $dir/$design.v
 puts "detailed route: checkpoint in $dir"
 
 # Time every scene on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Faults that the repair stage must still mend do not stop the extraction here.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
 write_spef $dir/$design.spef
 report_scenes $timing_modes $dir/scenes.txt
 report_checks -path_delay max -group_path_count 5 -format end > $dir/setup_ends.txt

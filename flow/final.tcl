@@ -1,4 +1,4 @@
-# Walpolar-DFE fill and final views
+# Walpolar-DFE final views
 
 set from_stage route_eco
 source flow/load_scenes.tcl
@@ -7,14 +7,7 @@ set dir $build_dir/$stage
 file mkdir $dir
 set block [ord::get_db_block]
 
-# Fill the rows, decaps first
-set fill_cells {
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-}
-filler_placement $fill_cells
-
-# Join the new cells' supply pins
+# Join every supply pin
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -27,9 +20,12 @@ write_verilog $dir/$design.v
 puts "final: layout in $dir"
 
 # Count the router's violations and time every scene on the extracted wires
-set violations [detailed_route -check_only -output_drc $dir/drc.rpt -verbose 0]
+detailed_route -check_only -output_drc $dir/drc.rpt -verbose 0
+set report [open $dir/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
 set antennas [check_antennas -report_file $dir/antenna.rpt]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $dir/$design.spef
 report_scenes $timing_modes $dir/scenes.txt
 set file [open $dir/report.txt w]

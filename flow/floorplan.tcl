@@ -137,9 +137,11 @@ foreach {label room} [list north $north_band south $south_band "south-west" $cap
 }
 
 # Check the horizontal budget
-set pair_width [expr {2 * $bank_width}]
+# Back-to-back macros stand apart by more than the M4 spacing of their wide supply stubs (72 nm), and on sites
+set pair_gap [snap_up 0.1 $macro_grid_x]
+set pair_width [snap_up [expr {2 * $bank_width + $pair_gap}] $macro_grid_x]
 set bank_row_width [expr {4 * $pair_width + 3 * $pin_channel}]
-set capture_block_width [expr {2 * $capture_width}]
+set capture_block_width [snap_up [expr {2 * $capture_width + $pair_gap}] $macro_grid_x]
 set field_width [expr {$pin_channel + $capture_block_width + $pin_channel + $bank_row_width + $pin_channel}]
 set field_west [snap [expr {$core_margin + ($core_width - $field_width) / 2}] $macro_grid_x]
 set capture_west [expr {$field_west + $pin_channel}]
@@ -179,9 +181,7 @@ foreach bank {0 1} {
   set x $bank_west
   foreach name $bank_macros($bank) orientation {R0 MY R0 MY R0 MY R0 MY} {
     set x [put_macro $name $x $y $orientation]
-    if {$orientation eq "MY"} {
-      set x [expr {$x + $pin_channel}]
-    }
+    set x [expr {$x + ($orientation eq "MY" ? $pin_channel : $pair_gap)}]
   }
 }
 set twiddle_y [expr {$bank_south + $bank_height + ($band_height - $twiddle_height) / 2}]
@@ -193,7 +193,7 @@ foreach name $capture_macros orientation {R0 MY R0 MY} row {1 1 0 0} {
     set x $capture_west
   }
   set y [expr {$capture_south + $row * ($capture_height + 2 * $macro_halo)}]
-  set x [put_macro $name $x $y $orientation]
+  set x [expr {[put_macro $name $x $y $orientation] + $pair_gap}]
 }
 puts "floorplan: macros"
 foreach entry $placed {

@@ -78,7 +78,7 @@ report_scenes $timing_modes $dir/scenes_before_hold.txt
 # 20 to 140 ps each and the smallest buffer gives about 12 ps.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-set hold_margin 4
+set hold_margin 12
 set hold_buffer_percent 8
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 detailed_placement

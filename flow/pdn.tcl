@@ -36,6 +36,63 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # Build the grid
 pdngen -failed_via_report $build_dir/$stage/failed_vias.txt
+
+# Keep the mesh clear of the macros' pin edges
+# A stripe within a micron of a pin edge puts its via pads beside every M4 pin stub, and the router
+# then cannot leave the pins (1,300 spacing faults at two bank macros). Its vias go and the stripe is cut
+# over the macro's height; the M6 mesh still joins the pieces.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu [$tech getDbUnitsPerMicron]
+set m5 [$tech findLayer M5]
+set clearance [expr {round(1.0 * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
+    lappend bands [list [expr {$edge - $clearance}] [expr {[$box yMin] - $halo}] \
+                     [expr {$edge + $clearance}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set stripes_cut 0
+set vias_removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach band $bands {
+        lassign $band left bottom right top
+        if {[$sbox xMin] >= $right || [$sbox xMax] <= $left || [$sbox yMin] >= $top || [$sbox yMax] <= $bottom} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
+            odb::dbSBox_destroy $sbox
+            incr vias_removed
+          }
+        } elseif {[$sbox getTechLayer] eq $m5} {
+          set shape [$sbox getWireShapeType]
+          if {[$sbox yMin] < $bottom} {
+            odb::dbSBox_create $swire $m5 [$sbox xMin] [$sbox yMin] [$sbox xMax] $bottom $shape
+          }
+          if {[$sbox yMax] > $top} {
+            odb::dbSBox_create $swire $m5 [$sbox xMin] $top [$sbox xMax] [$sbox yMax] $shape
+          }
+          odb::dbSBox_destroy $sbox
+          incr stripes_cut
+        }
+        break
+      }
+    }
+  }
+}
+puts "pdn: $stripes_cut M5 stripes cut and $vias_removed vias removed at [llength $bands] macro pin edges"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

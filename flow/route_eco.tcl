@@ -7,43 +7,80 @@ set dir $build_dir/$stage
 file mkdir $dir
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
+# Each Vt implant needs fill of its own flavour, decaps first
+set fill_cells {
+  DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
 
-# Time every scene on the extracted wires
-extract_parasitics -ext_model_file $rules
-report_scenes $timing_modes $dir/scenes_before.txt
+# Find the worst setup and hold over every scene
+proc worst_of_scenes {check} {
+  set worst 1e9
+  foreach mode $::timing_modes {
+    foreach corner {ss ff} {
+      set worst [expr {min($worst, [worst_slack -scene ${mode}_$corner $check])}]
+    }
+  }
+  return $worst
+}
+
+# Count the router's markers
+proc router_violations {file_name} {
+  detailed_route -check_only -output_drc $file_name -verbose 0
+  set report [open $file_name]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
 
 # Record where every cell stands, to find the nets that a repair touches
 proc cell_places {block} {
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $places
 }
 
+# Save a checkpoint before each extraction, which drops the router's patches
+proc save_checkpoint {} {
+  global dir design
+  write_db $dir/$design.odb
+  write_def $dir/$design.def
+  write_verilog $dir/$design.v
+}
+
+# Time every scene on the extracted wires
+save_checkpoint
+set violations [router_violations $dir/drc_start.rpt]
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+report_scenes $timing_modes $dir/scenes_before.txt
+
 # Repair in rounds while a scene misses
 set hold_margin 3
-set max_rounds 2
+set max_rounds 3
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  foreach mode $timing_modes {
-    foreach corner {ss ff} {
-      set setup [expr {min($setup, [worst_slack -scene ${mode}_$corner -max])}]
-      set hold [expr {min($hold, [worst_slack -scene ${mode}_$corner -min])}]
-    }
-  }
-  puts [format "route eco: round %d, worst setup %.2f ps, worst hold %.2f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  set setup [worst_of_scenes -max]
+  set hold [worst_of_scenes -min]
+  puts [format "route eco: round %d, worst setup %.2f ps, worst hold %.2f ps, %d router violations" \
+          $round $setup $hold $violations]
+  if {$setup >= 0 && $hold >= 0 && $violations == 0} {
     break
   }
 
-  # Repair on the extracted wires
+  # Repair with the fill taken out, then fill again
+  # Inside the incremental route the repair times the changed nets on estimated wires, so the extraction
+  # after each round decides whether the next is needed.
   set before [cell_places $block]
+  remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -warn_on_max_buffer_count
   detailed_placement
+  filler_placement $fill_cells
+  global_connect
 
   # Route again every net on a new, moved or resized cell
   set touched [dict create]
@@ -66,13 +103,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "route eco: round $round routes [dict size $touched] nets again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/drc_round$round.rpt -verbose 1
-  extract_parasitics -ext_model_file $rules
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/route_round$round.rpt -verbose 1
+  save_checkpoint
+  set violations [router_violations $dir/drc_round$round.rpt]
+  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 }
 
-# Save the repaired design
+# Report the repaired design
 report_scenes $timing_modes $dir/scenes.txt
-write_db $dir/$design.odb
-write_def $dir/$design.def
-write_verilog $dir/$design.v
-puts "route eco: checkpoint in $dir"
+puts "route eco: checkpoint in $dir after [expr {$round - 1}] rounds"
