@@ -61,10 +61,12 @@ module dfe_fft_crossbar #(
   end
 
   // Send each word back to its own bank
+  // Each bank's word is selected outright, since writes at a variable index read back the vector and
+  // leave a false loop through it.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      write_words[write_swap][half]  = new_low_word[half];
-      write_words[!write_swap][half] = new_high_word[half];
+      write_words[0][half] = write_swap ? new_high_word[half] : new_low_word[half];
+      write_words[1][half] = write_swap ? new_low_word[half] : new_high_word[half];
     end
   end
 
