@@ -5,9 +5,14 @@ source flow/load.tcl
 set stage place
 file mkdir $build_dir/$stage
 
+# Buffer every port that switches
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, scan_en among them
+# The margins cover the step from estimated to extracted wires, which put 21 pins 5 ps over the
+# Liberty slew limit in the first routed layout.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 puts "place: $scan_enable_port drives [llength [$enable_net getITerms]] pins after repair"
 

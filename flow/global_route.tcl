@@ -71,7 +71,7 @@ puts [format "global route: routed, setup %.2f ps, hold %.2f ps" [worst_slack -m
 # times as one clock, and FF pads the macro inputs.
 set cell_count [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 report_scenes $timing_modes $dir/scenes_before_hold.txt
 # Free the kit's delay cells for hold, since the shift-mode crossings and the FF macro inputs need
