@@ -77,22 +77,23 @@ set pll_pin_gap 0.96
 
 # Power grid
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-set m6_width 0.288
+set m6_width 0.416
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
-# M6 and M8 run alike, so sparse M7 straps join them.
+# M6 and M8 run alike, so M7 straps at the M6 pitch join them: with M7 at 21.6 um the M6 straps
+# carried the current sideways for up to 10.8 um, and the static drop reached 10.6%.
 set m7_width 0.544
 set m7_spacing 1.0
-set m7_pitch 21.6
-set m7_offset 10.8
+set m7_pitch 5.4
+set m7_offset 2.7
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 5.4
 set tap_distance 25
 # V6 and V7 cuts need 45 nm of space, and pdngen packs them at 34 nm unless told.
