@@ -18,3 +18,10 @@ cts,2026-12-20,389c402,cts,shift,505.22,0.00,-139.79,0,not run,56599,8744.97,"ma
 global_route,2026-12-20,389c402,global_route,wide,12.68,0.00,11.40,66,not run,56685,8753.23,"Signals on M1-M7, trunks on M6-M7, adjustments 0.6/0.45/0.2/0.15, bus rule lifts 89% of the pass-through to M6-M7; overflow only against the adjusted capacity"
 global_route,2026-12-20,389c402,global_route,narrow,105.11,0.00,11.40,66,not run,56685,8753.23,"make global-route-timing"
 global_route,2026-12-20,389c402,global_route,shift,481.95,0.00,-69.13,66,not run,56685,8753.23,"make global-route-timing; hold TNS -2362.86 ps, not repaired"
+grt_scenes,2026-12-20,99c3a43,global_route,all,12.85,0.00,5.40,62,not run,59557,8931.24,"Six scenes (wide, narrow, shift at SS and FF) repaired together, HB delay cells freed, hold margin 4 ps, 2,958 cells added; worst of all scenes"
+drt_pin_stripes,2026-12-20,99c3a43,detail_route,all,,,,62,1557,59557,8931.24,"1,343 markers at the pin edges of two bank pairs: M5 supply stripes within 1 um of the edge (runs/routing.rst)"
+drt_pin_vias,2026-12-20,99c3a43,detail_route,all,,,,78,1786,59435,8875.47,"Stripes cut near pin edges; markers where V4 vias land on macro pins beside the macros' M4 supply stubs"
+drt_pair_gap,2026-12-20,99c3a43,detail_route,all,,,,78,26,59435,8875.47,"M5 blockage along pin edges; 26 markers between back-to-back macros 10 and 20 nm apart"
+final_first,2026-12-20,3503382,final,all,25.98,0.00,4.54,71,0,61203,9021.74,"Pair gap 0.1 um, fill before routing; extracted with the SDC derates; worst hold shift FF; flow's own extraction"
+signoff_first,2026-12-20,3503382,signoff,all,37.37,0.00,4.33,,0,61203,9021.74,"Whole sign-off run: FAIL on rtl (false loop), electrical (382 ports unbuffered, 21 pins 5 ps over slew), ir (10.6%/10.9%) and stale pending rows (runs/signoff_first.rst)"
+final_buffered,2026-12-20,6cef4a2,final,all,13.41,0.00,9.52,45,0,60936,9002.76,"Crossbar without the false loop, port buffers, 10% slew and load margins; flow's own extraction"
