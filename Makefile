@@ -147,6 +147,11 @@ $(BUILD)/%/layout.png: $(BUILD)/%/$(DESIGN).odb flow/layout_image.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl 2>&1 | tee $(@D)/layout_image.log
 	@test -s $@
 
+# Small picture of the routed layout for the README
+doc/layout_route.png: $(BUILD)/final/$(DESIGN).odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(BUILD)/final/layout_small.log 2>&1
+
 $(BUILD)/place/units.png: $(BUILD)/place/$(DESIGN).odb flow/unit_map.py
 	python3 flow/unit_map.py $(BUILD)/place/$(DESIGN).def $@ $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 

@@ -11,6 +11,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build_dir/$stage/$design.def
 
 # Draw cells, macros and pins without the supply grid
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/$stage/layout.png
-puts "image: $build_dir/$stage/layout.png"
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build_dir/$stage/layout.png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $image
+puts "image: $image"
