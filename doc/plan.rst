@@ -452,7 +452,8 @@ synthesized netlist with scan flops and the 22 macros fill 54% of it. The outlin
 synthesis in the section on sizes below.
 
 The 16 two-port macros form two rows of eight in the centre, one row for each bank, in back-to-back pairs (R0
-and MY) so that two pin edges share each channel. The butterfly units and the crossbar lie in the band
+and MY) so that two pin edges share each channel. The two macros of a pair stand 0.108 um apart, on the site
+grid, because their obstructions and M4 supply stubs need more than the 72 nm spacing of wide M4. The butterfly units and the crossbar lie in the band
 between the rows, and the two twiddle macros stand at the east end of that band. With four butterfly units
 their cells need about 105% of the band, so the band is not fenced, and the placer lets them spill into the
 channels south and east of the bank rows. The four capture macros
@@ -499,15 +500,32 @@ North band                          18.2 um
 Core height                         155.0 um
 =================================== ==========
 
-Across the core, the west band with the capture block's pin channel takes 25.1 um, the capture block 33.4
-um, the channel to the banks 10.8 um, the bank row 99.3 um (four pairs and three channels) and the east
-band 25.1 um, which is 193.8 um in all.
+Across the core, the west band with the capture block's pin channel takes 24.8 um, the capture block 33.6
+um, the channel to the banks 10.8 um, the bank row 99.8 um (four pairs of 16.848 um and three channels) and
+the east band 24.8 um, which is 193.8 um in all.
 
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, an M5 and M6 mesh, and M8 straps that are the block's supply
-pins. Signals use M1 to M7.
+The grid uses M1 and M2 rails along the rows, an M5 and M6 mesh, M7 straps that join M6 to M8, and M8
+straps that are the block's supply pins. Signals use M1 to M7.
+
+========= =========== ========= ============== ===================================
+Layer     Direction   Width     Pitch (pair)   Joins
+========= =========== ========= ============== ===================================
+M1, M2    along rows  0.018 um  row            cells, and M5 through via stacks
+M5        vertical    0.216 um  5.4 um         the macros' M4 supply pins
+M6        horizontal  0.416 um  5.4 um         M5
+M7        vertical    0.544 um  5.4 um         M6, with V6 cuts 0.34 x 0.08 um apart
+M8        horizontal  1.6 um    10.8 um        M7; these are the supply pins
+========= =========== ========= ============== ===================================
+
+The static drop at SS, with the macro powers of the requirements, must stay under 3% on each rail. The
+current of the centre bank macros sets the grid: with M7 straps only every 21.6 um the M6 straps carried
+it sideways for up to 10.8 um, and the drop reached 10.6%.
+
+Within 1 um of a macro's pin edge, M5 stripes are cut over the macro and their
+vias are left out, so that the router can leave every pin on M4.
 
 Clock tree budget
 -----------------
@@ -534,3 +552,34 @@ OR3x4. The figures come from the tree trial recorded in ``runs/``.
 
 Clock cells are SLVT, and clock wires use the upper layers. Macro clock pins may be taken early from the tree
 by a stated offset to meet their hold times.
+In the routed layout the macros are clocked with the registers, with no offset, and their inputs meet hold
+with delay cells.
+
+Timing closure
+--------------
+
+Up to the clock tree, setup and hold are repaired in the wide mode at SS, where the period is shortest.
+After global routing both are repaired in all six scenes together: wide, narrow and shift, each at SS and
+FF. Three groups of paths need hold padding there:
+
+- In shift, scan_clk clocks the rf side and the core side of the rf FIFO, so the crossing becomes a path of
+  one clock, and the core tree arrives about 170 ps after the rf tree. The D pins of the crossing flops are
+  timed there although SE holds them out of use.
+- At FF, the pass-through ports, whose minimum delays are 0 against the mean clock arrival, and the macro
+  inputs.
+- Scan inputs of flops whose chain neighbour sits close by.
+
+The repair may use the kit's HB1 to HB4 delay cells, which are barred from every other step, and keeps
+12 ps of hold margin on global-route wires, since the routed wires came out 4 to 7 ps faster at FF. Every
+port has its own buffer, placed at the port, and repair keeps 10% of the Liberty slew and load limits in
+hand for the step to extracted wires.
+
+The rows are filled, decaps first, before detailed routing, so that no fill cell meets a wire later. During
+detailed routing an M5 blockage 0.1 um either side of each macro pin edge keeps vias off the pins: a via on
+a pin comes within the spacing rule of the macro's own M4 supply stubs, which start 48 nm behind the edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 80392c2, which removed a false loop in the FFT crossbar that the sign-off
+rtl check reported. Later RTL changes need a reason from a report, a review or a failing test.
