@@ -252,6 +252,27 @@ proc loads_through_buffers {net} {
   }
   return $found
 }
+# Find the output port that a net reaches, through its port buffer if it has one
+proc port_behind_buffers {net} {
+  for {set hops 0} {$hops < 3 && $net ne "NULL"} {incr hops} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [lindex $ports 0]
+    }
+    set buffer_output "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer_output [[$iterm getInst] findITerm Y]
+      }
+    }
+    if {$buffer_output eq "NULL"} {
+      return ""
+    }
+    set net [$buffer_output getNet]
+  }
+  return ""
+}
+
 check "scan chains" {
   set scan_flops [dict create]
   foreach inst [$block getInsts] {
@@ -283,8 +304,7 @@ check "scan chains" {
           set next $inst
           incr branches
         } elseif {[string match $scan_gate_pattern [plain_name [$inst getName]]] && $pin eq "A"} {
-          set output [$inst findITerm Y]
-          set ended [lindex [[$output getNet] getBTerms] 0]
+          set ended [port_behind_buffers [[$inst findITerm Y] getNet]]
         }
       }
       if {$branches > 1} {
