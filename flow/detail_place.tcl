@@ -19,12 +19,14 @@ foreach bterm [$block getBTerms] {
   if {$name ne "core_clk_out" && ![string match $scan_out_port* $name]} {
     continue
   }
-  set net [$bterm getNet]
+  # The logic keeps its net under a new name, and the port gets a net of its own name
+  set logic_net [$bterm getNet]
   set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  $logic_net rename ${label}_logic
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
-  set port_net [odb::dbNet_create $block ${label}_port]
+  set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $logic_net
   [$buffer findITerm Y] connect $port_net
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -16,6 +16,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "H", "L", "GCLK", "rd_out", "rdata_o
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+\s|[^()])*?)\s*\)", re.S)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\w+(?:\[\d+\])?)\s*=\s*(\\\S+\s|\w+(?:\[\d+\])?)\s*;", re.M)
 
 
 def net_key(text):
@@ -79,6 +80,13 @@ class Netlist:
                         self.driver[net] = (instance, pin)
                     else:
                         self.loads.setdefault(net, []).append((instance, pin))
+
+        # Follow a port that the writer joins to a net of another name
+        for left, right in ASSIGN.findall(self.text):
+            left, right = net_key(left), net_key(right)
+            if right in self.driver:
+                self.driver[left] = self.driver[right]
+            self.loads.setdefault(right, []).append((None, left))
 
     def net_of(self, instance, pin):
         nets = instance.pins.get(pin, [])
