@@ -211,6 +211,15 @@ reset-x:
 reset-x-selftest:
 	python3 tb/reset_x.py --spoil $(NETSIM_NETLIST)
 
+# Bandwidth-part switches at 100 MS/s on the netlist, and the pulse check on a spoiled copy
+SWITCH_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+mode-switch:
+	tb/netlist_run.sh $(SWITCH_NETLIST) switch100
+
+mode-switch-selftest:
+	tb/netlist_run.sh --spoil $(SWITCH_NETLIST) switch100
+
 # Placed timing in each mode
 mode-timing: $(BUILD)/place/$(DESIGN).odb flow/mode_timing.tcl
 	@for mode in wide narrow shift; do \
@@ -279,7 +288,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 # Whole sign-off of the final layout, then the project's own checks, each in its own log
 SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
-  scan-shift scan-shift-selftest reset-x reset-x-selftest
+  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -352,4 +361,4 @@ FORCE:
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
-  scan-shift scan-shift-selftest reset-x reset-x-selftest
+  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest

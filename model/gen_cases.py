@@ -278,6 +278,36 @@ def switch():
     return case
 
 
+def switch100():
+    narrow = dfe.encode_part(512, 25, False)
+    wide = dfe.encode_part(2048, 106, True)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: narrow,
+        dfe.FREQ: (-round(0.03 / 512 * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(14)),
+        dfe.CORESET_CFG: dfe.encode_coreset(18, 1, 3, 6, 3, True, 5),
+        dfe.CORESET_SHIFT: 4,
+        dfe.TRS_CFG: dfe.encode_trs(8, 10, 1, 2, 22),
+        dfe.TRS_CINIT0: 0x3C3A5F1,
+        dfe.TRS_CINIT1: 0x0D15EA5,
+    }
+    settings.update(phase_table(22))
+    case = Case("switch100", 22, 100, settings)
+    case.offset = 0.03 / 512
+
+    # The CORESET lies on the last three wide symbols, so that the narrow samples that arrive
+    # during the last wide transform meet the heaviest wide readout
+    case.max_load = 600
+    case.stall_cycles = 32
+    qpsk_symbols(case, 3)
+    case.add_symbol(events=[(274, case.commit_event([(dfe.PART, wide)]))])
+    qpsk_symbols(case, 3)
+    case.add_symbol(events=[(1100, case.commit_event([(dfe.PART, narrow)]))])
+    qpsk_symbols(case, 4)
+    return case
+
+
 def reset_rf():
     settings = {
         dfe.CTRL: 1,
@@ -418,8 +448,8 @@ def phase_table(seed):
 
 CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
-    "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle, "rate100": rate100,
-    "overload": overload, "tracking": tracking, "passthru": passthru,
+    "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
+    "rate100": rate100, "overload": overload, "tracking": tracking, "passthru": passthru,
 }
 
 

@@ -741,6 +741,25 @@ module walpolar_dfe_tb;
   int      clock_stops = 0;
   real     min_pulse_ns = 0.452;
   real     switch_limit_ns = 28.935;
+  realtime shortest_high = 1.0e6;
+  realtime shortest_low = 1.0e6;
+  realtime select_time = 0;
+  bit      select_pending = 0;
+  int      select_switches = 0;
+  realtime longest_select_switch = 0;
+
+  // Select of the core_clk mux, watched only where a netlist run names its net
+  // The bench itself stays at the ports, so without the define a switch is timed at core_clk_out alone.
+`ifdef CORE_CLOCK_SELECT
+  wire core_clock_select = `CORE_CLOCK_SELECT ;
+
+  always @(core_clock_select) begin
+    if (clock_watch) begin
+      select_time = $realtime;
+      select_pending = 1;
+    end
+  end
+`endif
 
   // 1 for a pll_fast period, 2 for a pll_slow period, 0 for anything else
   function automatic int period_class(input realtime interval);
@@ -760,6 +779,7 @@ module walpolar_dfe_tb;
     if (clock_watch && last_rise >= 0.0) begin
       if (last_fall > last_rise && $realtime - last_fall < min_pulse_ns - 0.0005)
         fail($sformatf("core_clk_out low pulse of %0.3f ns", $realtime - last_fall));
+      if (last_fall > last_rise && $realtime - last_fall < shortest_low) shortest_low = $realtime - last_fall;
       interval = $realtime - last_rise;
       period = period_class(interval);
       if (period == 0) begin
@@ -778,6 +798,19 @@ module walpolar_dfe_tb;
           clock_changes++;
           note($sformatf("core_clk_out: %s to %s in %0.3f ns",
                          class_name(clock_class), class_name(period), duration));
+
+          // A core reset moves the select only after the clock has changed, so such a change has no select time
+          if (select_pending && select_time <= switch_start) begin
+            duration = last_rise - select_time;
+            select_switches++;
+            if (duration > longest_select_switch) longest_select_switch = duration;
+            note($sformatf("core_clk_out: first %s edge %0.3f ns after the select changed", class_name(period),
+                           duration));
+            if (gap_watch && duration > switch_limit_ns)
+              fail($sformatf("core_clk_out took %0.3f ns from the select change to switch, more than %0.3f ns",
+                             duration, switch_limit_ns));
+          end
+          select_pending = 0;
         end else begin
           clock_stops++;
         end
@@ -792,6 +825,7 @@ module walpolar_dfe_tb;
   always @(negedge core_clk_out) begin
     if (clock_watch && last_rise >= 0.0 && $realtime - last_rise < min_pulse_ns - 0.0005)
       fail($sformatf("core_clk_out high pulse of %0.3f ns", $realtime - last_rise));
+    if (clock_watch && last_rise >= 0.0 && $realtime - last_rise < shortest_high) shortest_high = $realtime - last_rise;
     last_fall = $realtime;
   end
 
@@ -1551,8 +1585,41 @@ module walpolar_dfe_tb;
         if (!twiddle_busy_checked) fail("twiddle: no transform was seen to start during the stream");
         twiddle_reset_probe();
       end
+      "switch100": check_switch100();
       default: ;
     endcase
+  endtask
+
+  // Figures of the bandwidth-part switches at 100 MS/s
+  task automatic check_switch100();
+    logic [31:0] data;
+    realtime     shortest = shortest_high < shortest_low ? shortest_high : shortest_low;
+
+    read_okay(REG_PEAK_FILL, data, "switch100");
+    note($sformatf("switch100: PEAK_FILL %0d of 1024 sample times, el_ready low in %0d cycles", data[10:0],
+                   stall_total));
+    note($sformatf("switch100: shortest core_clk_out phases %0.3f ns high, %0.3f ns low", shortest_high,
+                   shortest_low));
+    note($sformatf("switch100: %0d switches from the select change, longest %0.3f ns, limit %0.3f ns",
+                   select_switches, longest_select_switch, switch_limit_ns));
+    $display("FIGURE switch100_longest_switch_ps %0d", longint'(longest_select_switch * 1000.0));
+    $display("FIGURE switch100_longest_gap_ps %0d", longint'(longest_switch * 1000.0));
+    $display("FIGURE switch100_shortest_high_ps %0d", longint'(shortest_high * 1000.0));
+    $display("FIGURE switch100_shortest_low_ps %0d", longint'(shortest_low * 1000.0));
+    $display("FIGURE switch100_shortest_pulse_ps %0d", longint'(shortest * 1000.0));
+    $display("FIGURE switch100_peak_fill %0d", data[10:0]);
+    $display("FIGURE switch100_stall_cycles %0d", stall_total);
+    $display("FIGURE switch100_symbols_exact %0d", symbols_exact);
+
+    if (data[10:0] == 0 || data[10:0] > 1024) fail($sformatf("switch100: PEAK_FILL %0d out of range", data[10:0]));
+    if (clock_changes < 3) fail($sformatf("switch100: %0d source changes, expected 3 from the commits", clock_changes));
+`ifdef CORE_CLOCK_SELECT
+    if (select_switches != clock_changes)
+      fail($sformatf("switch100: %0d of %0d switches timed from the select change", select_switches, clock_changes));
+`endif
+    if (shortest_high > 1.0e5 || shortest_low > 1.0e5) fail("switch100: no core_clk_out phase was measured");
+    if (symbols_exact != symbol_first.size())
+      fail($sformatf("switch100: %0d of %0d symbols exact", symbols_exact, symbol_first.size()));
   endtask
 
   task automatic run_reset_core();
@@ -1672,6 +1739,10 @@ module walpolar_dfe_tb;
         drops_allowed = 1;
       end
       "tracking":   stall_percent = 5;
+      "switch100": begin
+        stall_cycles = 32;
+        stall_percent = 10;
+      end
       default: ;
     endcase
     pass_watch = dfab_on;
