@@ -23,7 +23,9 @@ the runs listed in ``runs/``.
      - The plan derives the sustained rate for each size and readout load. Demapper and TRS reads share one
        readout pass. A full buffer drops and counts a whole symbol, so later symbols stay aligned.
      - Bench runs rate100 and overload
-     - Closed in RTL: rate100 peaks at 510 of 1,024 sample times with 50-cycle stalls and drops none, overload drops 2 symbols and streams the rest exactly. The netlist switch simulation is open.
+     - Closed: rate100 peaks at 510 of 1,024 sample times with 50-cycle stalls and drops none, overload
+       drops 2 symbols and streams the rest exactly, and the netlist switch simulation at 100 MS/s peaks at
+       512 with link stalls (``make mode-switch``).
    * - R2
      - A transfer in the first cycle after hresetn or dfab_rst_n rises is lost behind a reset synchronizer.
      - Serious
@@ -44,7 +46,9 @@ the runs listed in ``runs/``.
      - The timing loop adopts the new part at the first arrival boundary after the commit, and each symbol
        carries its own descriptor.
      - Bench run switch, and the mode-switch netlist simulation
-     - Open: the RTL run passes, the netlist simulation is not written yet.
+     - Closed: the RTL run passes at 30.72 MS/s, and on the routed netlists 512, 2,048 and 512 points at
+       100 MS/s give 12 of 12 exact symbols, switches 9.8 ns after the select change and no core_clk
+       phase under 452 ps (``make mode-switch``, ``runs/mode_switch.rst``).
    * - R5
      - Test and reset ports are unconstrained in the functional modes once scan is stitched.
      - Serious
@@ -64,8 +68,9 @@ the runs listed in ``runs/``.
      - Serious
      - The scan clock enters the final OR3, the mux stands at the die centre, clock cells are SLVT on upper
        layers, and each stage has a budget.
-     - Tree trial on the first placement, in wide and narrow
-     - Closed for the trial: 314.5 and 316.0 ps of insertion. The final tree is open.
+     - Tree trial on the first placement, in wide and narrow; the clock report on the final layout
+     - Closed: on the extracted final layout of commit e701188, 255.1 and 254.0 ps of insertion, 43.7 ps of
+       skew and 1.1 ps between the two sources at SS (``make final-clock-report``).
    * - R8
      - The TRS of the first symbol of a pair has no storage.
      - Serious
@@ -89,8 +94,8 @@ the runs listed in ``runs/``.
      - The setup uncertainty limits were rounded above 3%.
      - Minor
      - The limits hold 3% rounded down.
-     - The sdc item of the early sign-off run
-     - Closed: 34 of 34 sdc items pass.
+     - The sdc item of the early and the whole sign-off run
+     - Closed: 34 of 34 sdc items pass in both.
    * - R12
      - The starting utilization was taken from the area after repair.
      - Minor
