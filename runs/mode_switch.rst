@@ -12,8 +12,9 @@ defines it. The bench alone times a switch at core_clk_out only.
 Figures
 -------
 
-Every run gave the same figures. The netlists were those of the global routing and final stages of the
-flow at 21:48, 22:15, 23:17 and 23:26 (the last two with the crossbar of commit 80392c2):
+Every run gave the same figures. The netlists were those of the global routing and final stages of four
+layouts before the power grid change, and the final netlist of commit e701188, the layout of the whole
+sign-off run (``make mode-switch``, 3,424 s):
 
 ================================================= ==================== ===========
 Figure                                            Limit                Measured
