@@ -12,6 +12,7 @@ Bench of commit d9cbe26                 25 of 30       passed         FAIL
 Bench of commit 0313b02                 26 of 30       passed         PASS
 Bench with the test-mode phase and the  27 of 30       19 of 20       PASS
 narrowed TRS of the tracking case
+Whole sign-off run, commit e701188      29 of 30       19 of 20       PASS
 ======================================= ============== ============== ===========
 
 Between the two runs the bench gained a check that a scan chain of no flops does not invert. The first run's
@@ -47,3 +48,6 @@ Number   Mutant                                            Reading
 
 The survivors of the third run are 11, 13 and 17, which change no output, and 104, which changes none in
 use.
+
+In the whole sign-off run on commit e701188 only 13 and 104 survive. Mutant 17 sat on the variable-index
+write of the FFT crossbar, which commit 80392c2 replaced with two muxes; 11 was not drawn again.
