@@ -112,11 +112,15 @@ for port in scan_outputs:
 body, dropped = re.subn(r"^\s*\w+\s+\\?\S+\s*\(\s*\);\n", "", body, flags=re.M)
 print(f"equiv: {dropped} cells without pins left out")
 
-# Spoil the first AND2 that drives an output port, for the self-test
+# Spoil the first AND2 that drives an output port, straight or through its port buffer, for the self-test
 if spoil:
     outputs = set()
     for match in re.finditer(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, flags=re.M):
         outputs.add(match.group(1))
+    buffer = re.compile(r"^\s*BUF\w+\s+\\?\S+\s*\(\s*\.A\((\w+)\)\s*,\s*\.Y\((\w+)[^)]*\)\s*\);", re.M)
+    for match in buffer.finditer(body):
+        if match.group(2) in outputs:
+            outputs.add(match.group(1))
     pattern = re.compile(r"^(\s*)AND2(x\d+_ASAP7_75t_\w+)(\s+(\\?\S+)\s*\([^;]*?\.Y\((\w+)[^)]*\)[^;]*;)", re.M)
     for match in pattern.finditer(body):
         if match.group(5) in outputs:
