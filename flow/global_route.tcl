@@ -82,29 +82,9 @@ set hold_margin 12
 set hold_buffer_percent 8
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 
-# Repair the slew behind the new delay cells, whose outputs are slow
-repair_design -slew_margin 10 -cap_margin 10
-
-# Size up every inverter and buffer of the scan_en tree
-# Case analysis holds scan_en in the functional modes, so repair leaves its nets alone, and sign-off
-# found them up to 46 ps over the slew limit at SS.
-set tree_cells [dict create INV INVx8_ASAP7_75t_R BUF BUFx8_ASAP7_75t_R]
-set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-set sized 0
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set kind [string range [[$inst getMaster] getName] 0 2]
-    if {[$iterm isInputSignal] && [dict exists $tree_cells $kind]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $tree_cells $kind]]
-      incr sized
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
-puts "global route: $sized cells of the $scan_enable_port tree sized up"
+# Repair the slew behind the new delay cells, whose outputs are slow, and on the scan_en tree
+# Case analysis holds scan_en in the functional modes, so only -case_ports brings its nets into repair.
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
 detailed_placement
 tee -file $dir/congestion.txt [list global_route -end_incremental -verbose -congestion_report_file $dir/congestion.rpt]
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
