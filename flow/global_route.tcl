@@ -82,9 +82,8 @@ set hold_margin 12
 set hold_buffer_percent 8
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 
-# Repair the slew behind the new delay cells, whose outputs are slow, and on the scan_en tree
-# Case analysis holds scan_en in the functional modes, so only -case_ports brings its nets into repair.
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+# Repair the slew behind the new delay cells, whose outputs are slow
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 tee -file $dir/congestion.txt [list global_route -end_incremental -verbose -congestion_report_file $dir/congestion.rpt]
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
