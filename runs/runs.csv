@@ -29,3 +29,5 @@ final_grid,2026-12-20,385c664,final,all,32.97,0.00,5.39,,0,61062,,"Power grid wi
 signoff_run3,2026-12-21,560ade5,signoff,all,,,,,,61062,,"Stopped after structure: loops and fighting drivers where the port buffers left the logic on a net named like the port (commit e701188 mends it)"
 signoff_whole,2026-12-21,e701188,signoff,all,41.50,0.00,4.30,,0,61062,9002.38,"Whole sign-off run: every check passes but electrical (40 pins over the 320 ps slew limit at SS, scan_en tree and HB cells); IR 1.85% VDD, 1.68% VSS; 186 mW"
 signoff_electrical,2026-12-21,e2e40cf,signoff,all,40.62,0.00,2.59,,,61065,9002.38,"--only electrical,slack after a repair_design behind hold repair: 43 pins still over, all on the scan_en tree"
+signoff_case_ports,2026-12-21,f8b6fda,global_route,all,22.23,0.00,9.81,98,,61065,9002.38,"repair_design -case_ports after hold repair: the stage wrote the same layout as commit e2e40cf"
+signoff_x8_tree,2026-12-21,5a66c75,signoff,all,41.33,0.00,1.95,,0,,,"--only electrical,slack with the scan_en tree at x8: 22 pins up to 527 ps over the slew limit at every corner, worse; taken back"

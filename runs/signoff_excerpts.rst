@@ -75,4 +75,15 @@ repairs slew again after hold repair:
    PASS  slack        63 of 63 items passed, 1334 s
    figures: period_ns=0.90422 setup_slack_ns=0.040621 hold_slack_ns=0.002593
 
-All 43 pins lie on the scan_en buffer tree. Earlier partial runs are recorded in ``runs/signoff_first.rst``.
+All 43 pins lie on the scan_en buffer tree. The same check on the layout of commit 5a66c75, which made
+every cell of that tree an x8 cell, found it worse, and the change was taken back:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 1005 s
+           fail slew/wide/SS: 22 pins over; worst rebuffer582/A 0.5269 ns (at most 0.32), rebuffer572/A 0.5267 ns (at most 0.32)
+           fail slew/wide/FF: 22 pins over; worst rebuffer582/A 0.5362 ns (at most 0.32), rebuffer572/A 0.536 ns (at most 0.32)
+   PASS  slack        63 of 63 items passed, 1008 s
+   figures: period_ns=0.90422 setup_slack_ns=0.041332 hold_slack_ns=0.001947
+
+Earlier partial runs are recorded in ``runs/signoff_first.rst``.
