@@ -87,9 +87,9 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_CO
 	$(stamp)
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/detail_route/inputs.sha256: $(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SCENE_COMMON) FORCE
+$(BUILD)/detail_route/inputs.sha256: $(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl flow/routing.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/route_eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb flow/route_eco.tcl $(SCENE_COMMON) FORCE
+$(BUILD)/route_eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb flow/route_eco.tcl flow/routing.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final/inputs.sha256: $(BUILD)/route_eco/$(DESIGN).odb flow/final.tcl $(SCENE_COMMON) FORCE
 	$(stamp)

@@ -352,7 +352,7 @@ Supplies
 The block has one supply pair, VDD and VSS. Each is presented as 14 horizontal M8 straps, 1.6 um wide and
 10.8 um apart, across the core from x = 2.160 to 195.912 um. The VDD straps are centred at y = 10.16 +
 10.8 k um and the VSS straps at y = 7.56 + 10.8 k um, for k = 0 to 13. Connect every strap from the chip's
-grid. Signal routing uses M1 to M7, so the chip may route over the block on M8 between the straps and
+grid. Signal routing uses M2 to M7, so the chip may route over the block on M8 between the straps and
 above.
 
 The sign-off run of release 1.0 (commit 476530f) read a static drop at SS (0.63 V) in the wide mode of

@@ -508,7 +508,9 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails along the rows, an M5 and M6 mesh, M7 straps that join M6 to M8, and M8
-straps that are the block's supply pins. Signals use M1 to M7.
+straps that are the block's supply pins. Signals are routed on M2 to M7, inside the requirements' M1 to
+M7. M1 is left to the cells' pins, because a router wire on M1 that crosses another pin over the cell's V0
+widens the metal around that V0, which the V0 width rule of the kit's deck (V0.M1.AUX.3) forbids.
 
 ========= =========== ========= ============== ===================================
 Layer     Direction   Width     Pitch (pair)   Joins

@@ -2,6 +2,7 @@
 
 set from_stage global_route
 source flow/load_scenes.tcl
+source flow/routing.tcl
 set stage detail_route
 set dir $build_dir/$stage
 file mkdir $dir
@@ -9,7 +10,7 @@ set block [ord::get_db_block]
 
 # Take the guides of global routing
 read_guides $build_dir/global_route/$design.guide
-set_routing_layers -signal M1-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Fill the rows before routing, so that no decap meets a wire later
 # Each Vt implant needs fill of its own flavour, decaps first
@@ -21,31 +22,13 @@ filler_placement $fill_cells
 global_connect
 
 # Keep the router's vias off the macro pins
-# A V4 via dropped straight onto a macro pin comes within the spacing rule of the macro's own M4 supply
-# stubs, which start 48 nm behind the pin edge. An M5 blockage along each pin edge makes every pin leave
-# on M4 first, and is taken away again after routing.
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set m5 [$tech findLayer M5]
-set strip [expr {round(0.1 * $dbu)}]
-set pin_blockages {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
-    lappend pin_blockages [odb::dbObstruction_create $block $m5 [expr {$edge - $strip}] [$box yMin] \
-                             [expr {$edge + $strip}] [$box yMax]]
-  }
-}
-puts "detailed route: M5 blockages along [llength $pin_blockages] macro pin edges"
+set pin_blockages [block_macro_pin_edges $block]
 
-# Route signals up to M7, with the grid's M8 straps above
-puts "detailed route: M1 to M7, [llength [$block getNets]] nets"
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/drc.rpt -verbose 1
+# Route signals on M2 to M7, with the grid's M8 straps above
+puts "detailed route: M2 to M7, [llength [$block getNets]] nets"
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/drc.rpt -verbose 1
 
-foreach blockage $pin_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+free_macro_pin_edges $pin_blockages
 
 # Count what is left
 detailed_route -check_only -output_drc $dir/drc_check.rpt -verbose 0

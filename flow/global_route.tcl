@@ -42,11 +42,12 @@ proc bus_nets {block} {
 }
 puts "global route: [llength $pll_nets] PLL wires, [llength [bus_nets $block]] pass-through nets"
 
-# Route signals on M1 to M7 and clock trunks on M6 and M7
-set_routing_layers -signal M1-M7 -clock M6-M7
+# Route signals on M2 to M7 and clock trunks on M6 and M7
+# M1 stays for pin access only. A router wire on M1 that crosses another pin over the cell's V0 widens
+# the M1 around that V0, which the V0 width rule (V0.M1.AUX.3) forbids.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Keep room for pin access on the lower layers
-set_global_routing_layer_adjustment M1 0.6
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.15
@@ -60,7 +61,7 @@ foreach net [bus_nets $block] {
 }
 
 # Route
-puts "global route: signals on M1-M7, clock trunks on M6-M7"
+puts "global route: signals on M2-M7, clock trunks on M6-M7"
 tee -file $dir/congestion_first.txt \
   [list global_route -allow_congestion -verbose -congestion_report_file $dir/congestion_first.rpt]
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@
 
 set from_stage detail_route
 source flow/load_scenes.tcl
+source flow/routing.tcl
 set stage route_eco
 set dir $build_dir/$stage
 file mkdir $dir
@@ -54,7 +55,8 @@ proc save_checkpoint {} {
 
 # Time every scene on the extracted wires
 save_checkpoint
-set violations [router_violations $dir/drc_start.rpt]
+set violation_file $dir/drc_start.rpt
+set violations [router_violations $violation_file]
 extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_scenes $timing_modes $dir/scenes_before.txt
 
@@ -100,6 +102,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       }
     }
   }
+
+  # Route again the nets that the router left in violation
+  # Without this, a marker between unchanged nets stays through every round.
+  if {$violations > 0} {
+    set marked [nets_in_violations $block $violation_file]
+    puts "route eco: round $round also routes [dict size $marked] nets named in $violation_file"
+    set touched [dict merge $touched $marked]
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -108,9 +118,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "route eco: round $round routes [dict size $touched] nets again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $dir/route_round$round.rpt -verbose 1
+  set pin_blockages [block_macro_pin_edges $block]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/route_round$round.rpt -verbose 1
+  free_macro_pin_edges $pin_blockages
   save_checkpoint
-  set violations [router_violations $dir/drc_round$round.rpt]
+  set violation_file $dir/drc_round$round.rpt
+  set violations [router_violations $violation_file]
   extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 }
 
