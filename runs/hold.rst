@@ -34,6 +34,25 @@ Other, D pins on one tree  192           120    7.1         133       12.6 / -0.
 Total                      3,996         3,400  220.0
 ========================== ============= ====== =========== ========= ================= =====
 
+The layout of commit 55d46c2, with signals on M2 to M7 (``runs/routing_layers.rst``), holds 3,228 cells
+(202.4 um2), by the same report in its clean-checkout ``make signoff`` run:
+
+========================== ====== =========== ========= =====
+Class                      Cells  Area (um2)  Endpoints Met
+========================== ====== =========== ========= =====
+Macro inputs               1,257  79.6        1,416     724
+Pass-through, dfab_in      255    18.1        248       22
+Pass-through, dfab_out     419    24.6        257       241
+Shift crossings            212    15.6        73        2
+Scan inputs (SI)           800    47.7        729       650
+Other, input ports         86     5.2         320       290
+Other, D pins on one tree  199    11.8        175       174
+Total                      3,228  202.4
+========================== ====== =========== ========= =====
+
+A cell takes the class of the tightest endpoint that it reaches, so a new routing moves cells between
+classes as well as adding or removing them. The report does not tell these apart.
+
 Cause
 -----
 

@@ -18,26 +18,30 @@ the round trip meets in both modes at both corners.
 Results
 -------
 
-``flow/link_report.tcl`` times the link on the final layout of commit 476530f with the flow's extraction,
-one mode and corner in each session (``make link-report``), and writes the worst paths to
-``build/flow/final/link``. Slack is in ps; the
-core_clk_out arrival is at the port, from the PLL pin's edge.
+``flow/link_report.tcl`` times the link on the final layout with the flow's extraction, one mode and
+corner in each session (``make link-report``), and writes the worst paths to ``build/flow/final/link``.
+The table is from the layout of commit 55d46c2, the first with signals on M2 to M7
+(``runs/routing_layers.rst``). Slack is in ps; the core_clk_out arrival is at the port, from the PLL
+pin's edge.
 
 ====== ====== ============== ============= ============== ============ =================
 Mode   Corner el_ready setup el_ready hold outputs setup  outputs hold core_clk_out at
                                                                        the port
 ====== ====== ============== ============= ============== ============ =================
-wide   SS     +44.9          +131.2        +144.5         +79.6        293.9 ps
-wide   FF     +239.3         +62.5         +287.1         +38.7        183.3 ps
-narrow SS     +922.0         +131.2        +1,021.6       +79.6        289.8 ps
-narrow FF     +1,116.4       +62.5         +1,164.2       +38.7        179.0 ps
+wide   SS     +70.2          +136.7        +128.9         +87.6        291.9 ps
+wide   FF     +252.4         +61.3         +280.2         +41.5        180.6 ps
+narrow SS     +947.3         +136.7        +1,006.0       +87.6        290.9 ps
+narrow FF     +1,129.5       +61.3         +1,157.3       +41.5        179.9 ps
 ====== ====== ============== ============= ============== ============ =================
 
 The worst el_ready path in wide at SS goes to the demapper's skid buffer
-(``u_demapper/skid_data[3][7]``): core_clk_out at the port at 293.9 ps, 400 ps of budget, 11 ps to the
-port buffer, and the capture register clocked at 1,111.3 ps after the next edge, 44.9 ps to spare. The
-worst hold of the offered words at FF is ``el_data[30]``: its register is clocked at 136.0 ps and the word
-reaches the port at 222.5 ps, against core_clk_out at 183.3 ps, 38.7 ps to spare.
+(``u_demapper/skid_data[5][4]``): core_clk_out at the port at 291.9 ps, 400 ps of budget, 11.7 ps to
+the port, and the capture register clocked at 1,117.7 ps after the next edge, 70.2 ps to spare. The
+worst hold of the offered words at FF is ``el_data[6]``: its register is clocked at 134.5 ps and the word
+reaches the port at 223.2 ps, against core_clk_out at 180.6 ps, 41.5 ps to spare.
+
+The layout of commit 476530f (release 1.0), with signals on M1 to M7, gave +44.9 ps for el_ready at SS
+and +38.7 ps for the output hold at FF, with core_clk_out at 293.9 ps (SS) and 183.3 ps (FF).
 
 The sign-off command takes the budget against the forwarded clock: its slack and sdc checks read these
-constraints in the --only run of the same layout (``runs/signoff_excerpts.rst``).
+constraints in the release run (``runs/signoff_excerpts.rst``).

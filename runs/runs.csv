@@ -40,3 +40,8 @@ clocks_pll_sync,2026-12-21,476530f,signoff,all,20.19,0.00,1.98,,,60018,8948.24,"
 drc_seed2,2026-12-21,476530f,signoff,all,,,,,1,60018,8948.24,"--only drc --seed 2 on the release layout: 1 marker of V0.M1.AUX.3 at (10.66, 138.92), the router's M1 across a scan_en tree buffer's pin over its V0"
 drc_seed3,2026-12-21,476530f,signoff,all,,,,,1,60018,8948.24,"--only drc --seed 3 on the release layout: 1 marker of V0.M1.AUX.3 at (40.58, 16.07), the router's M1 across a hold cell's pin over its V0"
 release_1.0,2026-12-21,476530f,signoff,all,20.19,0.00,1.98,,2,60018,8948.24,"make signoff on a fresh clone with an empty build folder, 76 min: SIGNOFF FAIL with 27 checks passed and drc failed (the same 2 markers of V0.M1.AUX.3); all 18 own checks pass; IR 1.85%/1.68% and 186.9 mW are estimates (runs/signoff_excerpts.rst)"
+route_m2_first,2026-12-21,55d46c2,route_eco,all,33.37,0.00,10.43,138,67,,,"Signals on M2 to M7, before the repair stage got the macro pin blockages in the same commit: the routed-stage repair rerouted 268 nets and left 67 markers after 3 rounds, at macro pins and north-west of the capture block (runs/routing_layers.rst)"
+route_m2,2026-12-21,55d46c2,final,all,33.35,0.00,5.87,138,0,59830,8937.53,"Signals on M2 to M7 and the repair stage's reroute with the macro pin blockages: no M1 wire segment in the DEF, one repair round, 0 router violations; flow's own extraction"
+drc_m2_seed2,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 2 on the layout with signals on M2 to M7: drc passes, the window of the earlier marker at (10.66, 138.92) included"
+drc_m2_seed3,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 3 on the layout with signals on M2 to M7: drc passes"
+signoff_m2,2026-12-21,55d46c2,signoff,all,38.44,0.00,4.52,,0,59830,8937.53,"make signoff on a fresh clone, 59 min: SIGNOFF FAIL only because nothing failed under the drc pending row any more (drc passed its own draw); all 18 own checks pass; IR 1.85%/1.68% and 187.0 mW are estimates"

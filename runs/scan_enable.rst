@@ -50,5 +50,9 @@ own clock buffers (commit d89c132) had 298 buffers, 251.3 ps and 155.8 ps of wor
 root as a BUFx2 and split some leaves, so the tree has six levels rather than the four that were planned.
 The worst slew is at a rotator flop whose leaf also serves pass-through flops on the west edge.
 
+With signals on M2 to M7 (commit 55d46c2, ``runs/routing_layers.rst``) the same tree of 284 buffers in 6
+levels reads 256.9 ps of worst slew at SS and 156.3 ps at FF, an arrival spread of 340.5 ps at SS and
+174.1 ps at FF, and +88.9 ps of worst hold at the SE pins at FF.
+
 Leaving scan_en free in shift also times the capture paths under scan_clk. Their hold across trees adds
 to the delay cells of the shift crossings (``runs/hold.rst``).
