@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it, working concrete cases through
 it. A second review of the plan added cases S1 to S5. Each row gives the failing case, its severity, the fix
 now in the plan (or the reason for none), the test or run that covers it, and its state. The states refer to
-the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of the release run of release 1.0
-(commit 476530f) unless a row names another run.
+the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of the release run of release 1.1
+(commit dbbc1d7) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of t
      - The timing loop adopts the new part at the first arrival boundary after the commit, and each symbol
        carries its own descriptor.
      - Bench run switch, and the mode-switch netlist simulation
-     - Closed: the RTL run passes at 30.72 MS/s, and on the release netlist (commit 476530f) 512, 2,048 and
+     - Closed: the RTL run passes at 30.72 MS/s, and on the release netlist (commit dbbc1d7) 512, 2,048 and
        512 points at 100 MS/s give 12 of 12 exact symbols, switches 9.8 ns after the select change and no
        core_clk phase under 452 ps (``make mode-switch``, ``runs/mode_switch.rst``).
    * - R5
@@ -72,8 +72,8 @@ the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of t
      - The scan clock enters the final OR3, the mux stands at the die centre, clock cells are SLVT on upper
        layers, and each stage has a budget.
      - Tree trial on the first placement, in wide and narrow; the clock report on the final layout
-     - Closed: on the extracted release layout of commit 476530f, 268.3 and 264.2 ps of insertion, 37.5 ps
-       of skew and 4.1 ps between the two sources at SS (``make final-clock-report``).
+     - Closed: on the extracted release layout of commit dbbc1d7, 267.3 and 266.3 ps of insertion,
+       38.6 ps of skew and 1.0 ps between the two sources at SS (``make final-clock-report``).
    * - R8
      - The TRS of the first symbol of a pair has no storage.
      - Serious
@@ -121,7 +121,7 @@ the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of t
      - Bench run switch (words counted at core_clk_out), the link report and the slack check of the
        release run
      - Closed: the bench takes every word at core_clk_out, and the link meets against core_clk_out at SS
-       and FF, with +44.9 ps on el_ready and +38.7 ps of output hold at worst (``runs/link.rst``).
+       and FF, with +70.2 ps on el_ready and +41.5 ps of output hold at worst (``runs/link.rst``).
    * - S2
      - A switch withdraws an offered element-link word that the modem has not accepted.
      - Serious

@@ -6,10 +6,8 @@ interface to the south and the modem to the north. The 288-bit fabric write bus 
 crosses the block west to east. The die is 198.072 x 159.300 um. This page tells you what the chip must
 provide, what it can rely on, and which of the block's constraints its own timing can reuse.
 
-The figures describe the routed layout of release 1.0 (commit 476530f), from its clean-checkout sign-off
-run unless they name another. That layout is not signed off, because the run's DRC found two markers of
-one rule at two cell pins (the README lists them). It passed every other check that applies to the
-block.
+The figures describe the routed layout of release 1.1 (commit dbbc1d7), from its clean-checkout
+sign-off run unless they name another. That run signed the block off in all three modes.
 
 Clocks
 ------
@@ -36,17 +34,17 @@ pll_fast_clk. A switch stops it for up to 16 pll_slow_clk cycles (28.9 ns), and 
 half a pll_fast_clk period.
 
 The constraints give each clock a setup uncertainty of 3% of its period and a hold uncertainty of 8 ps.
-The clock report of the final layout of commit 476530f at SS gives these insertion delays from the
+The clock report of the final layout of commit dbbc1d7 at SS gives these insertion delays from the
 clock pins:
 
 =============== ========================================================================================
 Clock           Insertion at SS
 =============== ========================================================================================
-core_clk        268.3 ps longest from pll_fast_clk and 264.2 ps from pll_slow_clk (4.1 ps apart),
-                37.5 ps of skew over 9,127 sinks
-rf_clk          135.4 to 140.3 ps
-hclk            126.6 to 138.6 ps
-dfab_clk        197.9 to 208.4 ps
+core_clk        267.3 ps longest from pll_fast_clk and 266.3 ps from pll_slow_clk (1.0 ps apart),
+                38.6 ps of skew over 9,127 sinks
+rf_clk          135.7 to 140.4 ps
+hclk            128.9 to 142.8 ps
+dfab_clk        198.6 to 209.3 ps
 =============== ========================================================================================
 
 Element link and core_clk_out
@@ -328,7 +326,7 @@ selects shift (1) or capture (0). In capture the design works as in the function
 Each scan_out is 0 while test_mode is 0, and test_mode must be 0 in the functional modes.
 
 The 16 chains run from scan_in[i] to scan_out[i], each within one clock domain. Their lengths come from
-the scan shift simulation of the final netlist of commit 476530f, which traced 10,804 scan flops, shifted
+the scan shift simulation of the final netlist of commit dbbc1d7, which traced 10,804 scan flops, shifted
 a pattern through every chain and compared 12,604 bits with no mismatch:
 
 =========== ========== ============ ================================================================
@@ -355,15 +353,16 @@ The block has one supply pair, VDD and VSS. Each is presented as 14 horizontal M
 grid. Signal routing uses M2 to M7, so the chip may route over the block on M8 between the straps and
 above.
 
-The sign-off run of release 1.0 (commit 476530f) read a static drop at SS (0.63 V) in the wide mode of
-1.85% on VDD (11.7 mV) and 1.68% on VSS (10.6 mV), with ideal supplies at the M8 straps and 186.9 mW in all. These
+The sign-off run of release 1.1 (commit dbbc1d7) read a static drop at SS (0.63 V) in the wide mode
+of 1.85% on VDD (11.7 mV) and 1.68% on VSS (10.6 mV), with ideal supplies at the M8 straps and 187.0 mW in
+all. These
 are estimates, because the sign-off command adds the specification's macro powers to each macro's own
 power from its typical-only view: 3.0 mW for each of the four 256x64 capture macros, 2.5 mW for each of
 the sixteen 128x64 bank macros and 1.5 mW for each of the two 256x32 twiddle macros.
 
 The limit of 3% holds from the chip's supply to the cells, and the drops of the two levels add. The chip's
 grid may therefore drop at most 1.15% (7.2 mV) on VDD and 1.32% (8.3 mV) on VSS at the worst M8 strap of
-the block, at SS, with the block's 186.9 mW drawn. If the macros draw more than the specification says,
+the block, at SS, with the block's 187.0 mW drawn. If the macros draw more than the specification says,
 the block's share grows and the chip's shrinks.
 
 Estimates

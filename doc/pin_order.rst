@@ -1,7 +1,7 @@
 Walpolar-DFE pin order
 ======================
 
-This page is generated from the floorplan layout of commit d97227f by ``flow/pin_order.tcl`` and
+This page is generated from the floorplan layout of commit dbbc1d7 by ``flow/pin_order.tcl`` and
 ``flow/pin_order.py``. Do not edit it by hand: ``make doc/pin_order.rst`` rewrites it, and
 ``python3 flow/pin_order.py check`` compares it with the pins of the final layout.
 

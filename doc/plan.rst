@@ -574,8 +574,9 @@ FF. Three groups of paths need hold padding there:
 
 The repair may use the kit's HB1 to HB4 delay cells, which are barred from every other step, and keeps
 12 ps of hold margin on global-route wires, since the routed wires came out 4 to 7 ps faster at FF. On the
-extracted wires of the routed layout, hold must stay 2 ps clear in every scene, above the step of up to
-1.1 ps from the flow's extraction to the sign-off's, or the routed stage repairs again.
+extracted wires of the routed layout, hold must stay 2 ps clear in every scene, above the step from the
+flow's extraction to the sign-off's (1.05 and 1.35 ps on the two release layouts), or the routed stage
+repairs again.
 
 The scan_en tree is built at placement from the places of its 11,051 SE pins, since case analysis keeps
 the net out of the functional modes' repair: leaves of at most 44 pins, then 16 and 4 buffers a driver.
@@ -587,6 +588,8 @@ hand for the step to extracted wires.
 The rows are filled, decaps first, before detailed routing, so that no fill cell meets a wire later. During
 detailed routing an M5 blockage 0.1 um either side of each macro pin edge keeps vias off the pins: a via on
 a pin comes within the spacing rule of the macro's own M4 supply stubs, which start 48 nm behind the edge.
+The repair on the routed design routes its changed nets under the same blockages, and reroutes every net
+that the router still reports.
 
 RTL freeze
 ----------
@@ -594,9 +597,13 @@ RTL freeze
 The RTL is frozen at commit 80392c2, which removed a false loop in the FFT crossbar that the sign-off
 rtl check reported. Later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0, tagged v1.0, is the design of commit 476530f; the commits after it up to the tag change
-documents only. Its figures come from one ``make signoff`` on a fresh clone of that commit with an empty
-build folder, and the README lists them with the checks that stay open.
+Release 1.1, tagged v1.1, is the design of commit dbbc1d7, and is signed off. Its figures come from
+one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the README lists them.
+It routes signals on M2 to M7 (see Power grid), and has the same RTL, synthesized netlist, placement and
+clock tree as release 1.0.
+
+Release 1.0, tagged v1.0, is the design of commit 476530f. Its sign-off run failed drc alone, on two
+markers of the V0 width rule where the router's M1 wires crossed cell pins.

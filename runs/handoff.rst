@@ -92,13 +92,26 @@ and scan_en and scan_out in wide and narrow) and the unread AHB inputs are not t
 reference registers chosen at SS, and these serve at FF too. The GDS was opened but not checked for DRC or
 LVS, the abstract has no antenna values, and no top was routed to its pins.
 
-Release run
------------
+Release runs
+------------
 
-In the clean-checkout ``make signoff`` of commit 476530f, ``make handoff-check`` read back the views of the
-release layout and passed (108 s), and its self-test caught every spoiled view (33 s). The worst slack per
-interface through the views, against flat timing of the block, in ps (a negative gap means the view is
-the more pessimistic):
+In the clean-checkout ``make signoff`` of commit 55d46c2, the layout of release 1.1 (signals on M2 to
+M7), ``make handoff-check`` read back the views and passed (66 s), and its self-test caught every spoiled
+view (16 s). The worst slack per interface through the views, against flat timing of the block, in ps (a
+negative gap means the view is the more pessimistic):
+
+.. code-block:: text
+
+   mode    corner interface     ports    setup     hold flat setup flat hold gap setup gap hold
+   wide    ss     element link     90    47.87    67.00      70.21     87.58    -11.58   -11.63
+   wide    ss     pass-through    577   151.86    38.18     150.02     40.64      2.09    -1.04
+   wide    ff     element link     90   235.81    32.54     252.44     41.53     -7.06    -7.06
+   wide    ff     pass-through    577   298.61     8.65     296.81     10.88      2.01    -0.38
+   wide    ff     AHB-Lite         86  2073.39    16.14    2079.72     16.19      0.07     1.19
+   shift   ff     AHB-Lite         86  6163.15     6.12    6167.65      5.87     -0.13     1.48
+   shift   ff     pass-through    577  6454.68    24.51    6454.87     24.49      0.03     1.87
+
+The same check on the release 1.0 layout (commit 476530f) passed in 108 s, with its self-test in 33 s:
 
 .. code-block:: text
 
@@ -110,5 +123,5 @@ the more pessimistic):
    wide    ff     AHB-Lite         86  2080.70     9.15    2086.85      9.16      0.06     0.80
    shift   ff     pass-through    577  6456.35    11.39    6456.54     20.35      0.02     2.34
 
-No port read more than 2.5 ps better through a view than flat, within the 5 ps that the check allows.
+In both, no port read more than 2.5 ps better through a view than flat, within the 5 ps that the check allows.
 

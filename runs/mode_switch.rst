@@ -13,9 +13,10 @@ Figures
 -------
 
 Every run gave the same figures. The netlists were those of the global routing and final stages of four
-layouts before the power grid change, the final netlist of commit e701188 (3,424 s), and the final netlist
-of commit 476530f, the release layout, in its clean-checkout ``make signoff`` (``make mode-switch``,
-3,183 s; its self-test passed in 460 s):
+layouts before the power grid change, the final netlist of commit e701188 (3,424 s), the final netlist
+of commit 476530f, the release 1.0 layout, in its clean-checkout ``make signoff`` (``make mode-switch``,
+3,183 s; its self-test passed in 460 s), and the final netlist of commit 55d46c2, the release 1.1 layout,
+in its clean-checkout ``make signoff`` (2,570 s; self-test 364 s):
 
 ================================================= ==================== ===========
 Figure                                            Limit                Measured

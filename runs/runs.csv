@@ -45,3 +45,4 @@ route_m2,2026-12-21,55d46c2,final,all,33.35,0.00,5.87,138,0,59830,8937.53,"Signa
 drc_m2_seed2,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 2 on the layout with signals on M2 to M7: drc passes, the window of the earlier marker at (10.66, 138.92) included"
 drc_m2_seed3,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 3 on the layout with signals on M2 to M7: drc passes"
 signoff_m2,2026-12-21,55d46c2,signoff,all,38.44,0.00,4.52,,0,59830,8937.53,"make signoff on a fresh clone, 59 min: SIGNOFF FAIL only because nothing failed under the drc pending row any more (drc passed its own draw); all 18 own checks pass; IR 1.85%/1.68% and 187.0 mW are estimates"
+release_1.1,2026-12-21,dbbc1d7,signoff,all,38.44,0.00,4.52,,0,59830,8937.53,"make signoff on a fresh clone with an empty build folder, 57 min: SIGNOFF PASS with 28 checks passed; all 18 own checks pass; IR 1.85%/1.68% and 187.0 mW are estimates (runs/signoff_excerpts.rst)"

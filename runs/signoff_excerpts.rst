@@ -1,13 +1,115 @@
 Sign-off report excerpts
 ========================
 
-Release run
------------
+Release 1.1 run
+---------------
+
+``make signoff`` on a fresh clone of commit dbbc1d7, with an empty build folder and an empty HOME, rebuilt
+the layout to GDS and the hand-off views in about 12 minutes, then ran ``signoff run
+signoff/walpolar_dfe.toml -j 10 --record`` and the own checks beside it, in 57 minutes in all. Its figures
+are in ``runs/signoff.csv``. The command's lines, less the notes on each scan input that crossings prints:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 84 s
+           note: unread inputs that are listed: 9
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 349 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  parasitics   3 of 3 items passed, 399 s
+   PASS  electrical   19 of 19 items passed, 399 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  lvs          7 of 7 items passed, 409 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  slack        63 of 63 items passed, 409 s
+           note: paths that touch fakeram7_256x32, fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 409 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  crossings    16 of 16 items passed, 554 s
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  bench        19 of 19 items passed, 825 s
+   PASS  routing      5 of 5 items passed, 925 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  coverage     3 of 3 items passed, 1429 s
+           note: 36 points in constant functions, or in code that constants switch off, are not counted
+   PASS  macros       15 of 15 items passed, 1672 s
+   PASS  rtl          7 of 7 items passed, 1899 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 899 of 35605 compare points rest on 20000 random cycles (u_fft.g_bfu[0].u_bfu.part_im[0][10], u_fft.g_bfu[0].u_bfu.part_im[0][11], u_fft.g_bfu[0].u_bfu.part_im[0][12] and 896 more)
+   PASS  power        7 of 7 items passed, 2268 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeregfile_128x64, fakeram7_256x32 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  drc          3 of 3 items passed, 2286 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 64 of the die's 320 windows; --seed draws others
+           note: 71401 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  constrained  26 of 26 items passed, 2321 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, rf_rst_n
+   PASS  clocks       33 of 33 items passed, 2321 s
+   PASS  exceptions   3 of 3 items passed, 2321 s
+   PASS  sdc          34 of 34 items passed, 2324 s
+   PASS  ir           2 of 2 items passed, 2465 s
+           note: static, with ideal supplies: VDD over its 14 pin shapes on M8; VSS over its 14 pin shapes on M8
+   PASS  gatesim      22 of 22 items passed, 2512 s
+   PASS  mutants      2 of 2 items passed, 2656 s
+           note: survivor 13 (all): rtl/dfe_twiddle.sv:148: 'read_1[copy] <= 1'b0' stuck at 0, in the logic of u_fft.u_twiddle.read_1
+           note: survivor 104 (control): rtl/dfe_fft.sv:177: '!core_rst_sync_n' stuck at 0 in '!core_rst_sync_n || desc_take', in the logic of u_fft.aborted
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_fft2048_cycles=5709 bench_rate100_peak_fill=510 synth_cells=51053 die_area_um2=31553 core_area_um2=30028 cell_area_um2=8937.5 wire_length_um=5.2159e+05 power_mw=187.03 period_ns=0.90422 setup_slack_ns=0.03844 hold_slack_ns=0.004522 timed_endpoints=82858 exceptions=41 excepted_endpoints=2518 max_delays_ns=4.058
+   SIGNOFF PASS walpolar_dfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of the same run, from ``build/signoff_logs/summary.txt``:
+
+.. code-block:: text
+
+   signoff: figures                  PASS      2 s
+   signoff: figures-selftest         PASS      5 s
+   signoff: check                    PASS      7 s
+   signoff: check-selftest           PASS     14 s
+   signoff: final-clock-report       PASS     45 s
+   signoff: clock-report-selftest    PASS     61 s
+   signoff: scan-shift               PASS    107 s
+   signoff: reset-x                  PASS     95 s
+   signoff: reset-x-selftest         PASS    102 s
+   signoff: pin-order-check          PASS      1 s
+   signoff: pin-order-selftest       PASS      2 s
+   signoff: handoff-check            PASS     62 s
+   signoff: scan-shift-selftest      PASS    222 s
+   signoff: handoff-check-selftest   PASS     18 s
+   signoff: hold-report              PASS     88 s
+   signoff: hold-report-selftest     PASS     87 s
+   signoff: mode-switch-selftest     PASS    366 s
+   signoff: mode-switch              PASS   2483 s
+
+Some of these figures are estimates. Slack on paths through the macros rests on their typical-only timing
+views, the power (187.0 mW) and the IR drop (1.85% on VDD, 1.68% on VSS) on the macro powers of the
+specification, and the LVS and DRC passes around the macros on their abstracts, which both checks take as
+black boxes with LEF pins. The worst hold (+4.5 ps, shift at FF) is on an AHB write data input and does
+not pass through a macro.
+
+Release 1.0 run
+---------------
 
 ``make signoff`` on a fresh clone of commit 476530f, with an empty build folder and an empty HOME, rebuilt
 the layout to GDS and the hand-off views in about 18 minutes, then ran ``signoff run
 signoff/walpolar_dfe.toml -j 10 --record`` and the own checks beside it, in 76 minutes in all. Its figures
-are in ``runs/signoff.csv``. The command's lines, less the notes on each scan input that crossings prints:
+stood in ``runs/signoff.csv`` until the release 1.1 run (the release_1.0 row of ``runs/runs.csv`` keeps
+the main ones). The command's lines, less the notes on each scan input that crossings prints:
 
 .. code-block:: text
 
@@ -102,8 +204,8 @@ views (the worst hold, +2.0 ps, is on a twiddle macro's write enable), the power
 (1.85% on VDD, 1.68% on VSS) on the macro powers of the specification, and the LVS and DRC passes around
 the macros on their abstracts, which both checks take as black boxes with LEF pins.
 
-DRC with further draws
-----------------------
+DRC with further draws on the release 1.0 layout
+------------------------------------------------
 
 The deck runs on 64 of the die's 320 windows, as the command draws them. On the final layout of commit
 476530f (the layout of the release run, equal in its DEF and, by KLayout's layout comparison, in its GDS
@@ -146,6 +248,44 @@ must be mended there. That has not been done: it needs those nets
 routed again without M1 wires on the pins, and a new release run. The release run's own draw found the
 same two markers, so three draws of 64 windows found two in all; a few more may lie in the windows that no
 draw has checked. The miss stands in ``signoff/pending``.
+
+DRC draws with signals on M2 to M7
+----------------------------------
+
+With signals routed on M2 to M7 (commit 55d46c2, ``runs/routing_layers.rst``), the router leaves no wire
+on M1. The same three draws ran on that layout: the default draw inside the clean-checkout ``make
+signoff`` of 55d46c2, and ``--only drc --seed 2`` (6 threads) and ``--seed 3`` (3 threads), each with its
+own ``--out``, on a layout with the same DEF and netlist built in the working tree:
+
+.. code-block:: text
+
+   default: FAIL  drc     3 of 4 items passed, 2372 s
+              fail pending/*: nothing fails under the pending row walpolar_dfe:drc: remove the row
+              note: 71401 markers lie in 14 rules that stock blocks break too, and are not judged
+   seed 2:  PASS  drc     3 of 3 items passed, 970 s
+              note: 74174 markers lie in 14 rules that stock blocks break too, and are not judged
+   seed 3:  PASS  drc     3 of 3 items passed, 1703 s
+              note: 69829 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The windows, read back as above (from the M4 and M5 shapes where a window over a macro has no M2 or M3):
+
+.. code-block:: text
+
+   default: r0c1 r0c2 r0c6 r0c9 r0c19 r1c1 r1c4 r1c9 r1c10 r1c11 r1c18 r1c19 r2c2 r2c5 r2c15 r3c2 r3c18 r4c1
+           r4c2 r4c4 r4c5 r4c19 r5c2 r5c11 r6c7 r6c8 r6c15 r7c7 r7c13 r8c1 r8c2 r8c7 r8c12 r8c13 r8c18 r9c8
+           r9c9 r9c10 r11c9 r12c0 r12c1 r13c0 r13c1 r13c2 r13c5 r13c14 r14c0 r14c2 r14c4 r14c8 r14c9 r14c11
+           r14c12 r14c14 r14c15 r14c19 r15c2 r15c3 r15c8 r15c12 r15c15 r15c16 r15c17 r15c19
+   seed 2 : r0c4 r0c12 r0c17 r1c1 r1c5 r1c6 r1c7 r1c9 r1c10 r1c12 r1c16 r2c1 r2c2 r2c4 r2c6 r2c18 r3c5 r3c13
+           r3c18 r4c0 r4c2 r4c3 r4c6 r4c11 r4c19 r5c14 r6c8 r6c9 r6c11 r6c17 r7c12 r7c13 r8c2 r8c7 r8c9 r8c13
+           r9c8 r9c18 r10c7 r10c17 r12c1 r12c2 r12c13 r13c0 r13c1 r13c2 r13c6 r14c0 r14c1 r14c2 r14c4 r14c7
+           r14c8 r14c10 r14c13 r14c14 r14c15 r14c17 r14c18 r15c3 r15c5 r15c6 r15c7 r15c10
+   seed 3 : r0c5 r0c10 r0c16 r0c17 r1c1 r1c2 r1c4 r1c5 r1c10 r1c11 r1c12 r1c13 r1c16 r1c17 r2c5 r2c8 r3c0 r3c6
+           r3c7 r4c0 r4c1 r4c3 r4c5 r6c9 r6c14 r7c6 r7c9 r7c12 r7c13 r8c2 r8c6 r8c8 r8c12 r9c1 r9c7 r9c10 r10c1
+           r10c7 r10c9 r10c12 r10c15 r11c0 r11c2 r11c9 r11c12 r12c8 r13c0 r13c2 r13c12 r13c19 r14c0 r14c1 r14c5
+           r14c7 r14c10 r14c11 r14c16 r14c18 r14c19 r15c1 r15c3 r15c5 r15c9 r15c13
+
+Together they cover about 136 of the 320 grid cells, among them both cells that held the earlier
+markers. The rest of the die was not checked by the deck.
 
 Whole run on the layout of commit e701188
 -----------------------------------------
