@@ -46,3 +46,8 @@ drc_m2_seed2,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --se
 drc_m2_seed3,2026-12-21,55d46c2,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 3 on the layout with signals on M2 to M7: drc passes"
 signoff_m2,2026-12-21,55d46c2,signoff,all,38.44,0.00,4.52,,0,59830,8937.53,"make signoff on a fresh clone, 59 min: SIGNOFF FAIL only because nothing failed under the drc pending row any more (drc passed its own draw); all 18 own checks pass; IR 1.85%/1.68% and 187.0 mW are estimates"
 release_1.1,2026-12-21,dbbc1d7,signoff,all,38.44,0.00,4.52,,0,59830,8937.53,"make signoff on a fresh clone with an empty build folder, 57 min: SIGNOFF PASS with 28 checks passed; all 18 own checks pass; IR 1.85%/1.68% and 187.0 mW are estimates (runs/signoff_excerpts.rst)"
+drc_m2_seed4,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 4 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1760 s at 3 threads"
+drc_m2_seed5,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 5 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1592 s at 3 threads"
+drc_m2_seed6,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 6 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1608 s at 3 threads"
+drc_m2_seed7,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 7 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1776 s at 3 threads"
+drc_m2_seed8,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 8 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1739 s at 3 threads"

@@ -255,7 +255,10 @@ DRC draws with signals on M2 to M7
 With signals routed on M2 to M7 (commit 55d46c2, ``runs/routing_layers.rst``), the router leaves no wire
 on M1. The same three draws ran on that layout: the default draw inside the clean-checkout ``make
 signoff`` of 55d46c2, and ``--only drc --seed 2`` (6 threads) and ``--seed 3`` (3 threads), each with its
-own ``--out``, on a layout with the same DEF and netlist built in the working tree:
+own ``--out``, on a layout with the same DEF and netlist built in the working tree. Seeds 4 to 8 followed
+on the release 1.1 layout, rebuilt by ``make final handoff`` from commit 6fb2983 on a new machine (8
+threads, 8 minutes 44 seconds, the same DEF as the release run, sha256 fd0348593de17e33...), five side by
+side at 3 threads each:
 
 .. code-block:: text
 
@@ -266,6 +269,16 @@ own ``--out``, on a layout with the same DEF and netlist built in the working tr
               note: 74174 markers lie in 14 rules that stock blocks break too, and are not judged
    seed 3:  PASS  drc     3 of 3 items passed, 1703 s
               note: 69829 markers lie in 15 rules that stock blocks break too, and are not judged
+   seed 4:  PASS  drc     3 of 3 items passed, 1760 s
+              note: 71369 markers lie in 13 rules that stock blocks break too, and are not judged
+   seed 5:  PASS  drc     3 of 3 items passed, 1592 s
+              note: 69693 markers lie in 15 rules that stock blocks break too, and are not judged
+   seed 6:  PASS  drc     3 of 3 items passed, 1608 s
+              note: 67570 markers lie in 13 rules that stock blocks break too, and are not judged
+   seed 7:  PASS  drc     3 of 3 items passed, 1776 s
+              note: 69750 markers lie in 12 rules that stock blocks break too, and are not judged
+   seed 8:  PASS  drc     3 of 3 items passed, 1739 s
+              note: 72660 markers lie in 14 rules that stock blocks break too, and are not judged
 
 The windows, read back as above (from the M4 and M5 shapes where a window over a macro has no M2 or M3):
 
@@ -283,9 +296,29 @@ The windows, read back as above (from the M4 and M5 shapes where a window over a
            r3c7 r4c0 r4c1 r4c3 r4c5 r6c9 r6c14 r7c6 r7c9 r7c12 r7c13 r8c2 r8c6 r8c8 r8c12 r9c1 r9c7 r9c10 r10c1
            r10c7 r10c9 r10c12 r10c15 r11c0 r11c2 r11c9 r11c12 r12c8 r13c0 r13c2 r13c12 r13c19 r14c0 r14c1 r14c5
            r14c7 r14c10 r14c11 r14c16 r14c18 r14c19 r15c1 r15c3 r15c5 r15c9 r15c13
+   seed 4 : r0c2 r0c6 r0c9 r0c15 r0c19 r1c10 r1c11 r1c12 r1c15 r1c18 r2c3 r2c4 r2c11 r2c14 r2c18 r3c1 r3c4
+           r3c6 r4c1 r4c6 r5c1 r5c18 r6c12 r6c13 r6c17 r7c12 r7c18 r8c1 r8c2 r8c12 r8c13 r8c18 r9c7 r9c8
+           r9c9 r9c11 r9c15 r9c19 r10c9 r11c1 r12c9 r12c12 r13c0 r13c3 r14c0 r14c1 r14c2 r14c3 r14c7 r14c9
+           r14c10 r14c11 r14c12 r14c13 r14c14 r14c15 r14c17 r14c18 r15c3 r15c5 r15c7 r15c10 r15c17 r15c18
+   seed 5 : r0c1 r0c3 r0c6 r0c10 r1c2 r1c3 r1c4 r1c10 r1c15 r2c1 r2c3 r3c4 r3c12 r3c15 r4c0 r4c3 r4c4 r4c9
+           r4c17 r5c2 r5c18 r6c9 r6c10 r6c13 r6c15 r6c18 r7c2 r7c9 r7c10 r7c12 r7c13 r8c6 r8c7 r8c13 r9c2
+           r9c8 r9c9 r9c12 r9c17 r11c0 r11c11 r11c17 r12c1 r12c2 r12c15 r13c1 r13c2 r13c6 r13c9 r13c12
+           r13c13 r13c17 r13c18 r14c1 r14c3 r14c6 r14c11 r14c13 r14c18 r15c3 r15c6 r15c9 r15c17 r15c18
+   seed 6 : r0c0 r0c1 r0c2 r0c3 r0c10 r0c11 r0c19 r1c1 r1c2 r1c6 r1c9 r1c16 r1c17 r2c4 r2c7 r2c18 r3c14
+           r3c18 r3c19 r4c0 r4c1 r4c3 r4c5 r5c2 r5c18 r6c6 r6c14 r7c8 r7c10 r7c12 r7c13 r8c0 r8c2 r8c8
+           r8c9 r8c11 r8c12 r9c6 r9c8 r10c8 r10c18 r11c1 r11c2 r11c15 r12c2 r12c17 r13c0 r13c1 r13c3 r14c3
+           r14c4 r14c6 r14c7 r14c11 r14c15 r14c19 r15c2 r15c3 r15c5 r15c7 r15c8 r15c9 r15c12 r15c13
+   seed 7 : r0c1 r0c2 r0c3 r0c5 r0c6 r1c2 r1c5 r1c8 r1c9 r1c10 r1c12 r1c17 r1c18 r2c4 r2c5 r2c10 r2c17 r3c4
+           r3c5 r3c6 r4c0 r4c3 r4c4 r5c0 r6c9 r6c17 r6c18 r7c8 r7c10 r7c17 r8c5 r8c9 r8c10 r8c12 r9c2 r9c7
+           r9c11 r9c13 r11c2 r12c1 r12c19 r13c0 r13c2 r14c2 r14c3 r14c4 r14c5 r14c7 r14c8 r14c9 r14c11
+           r14c12 r14c14 r15c3 r15c4 r15c5 r15c7 r15c8 r15c9 r15c10 r15c13 r15c14 r15c17 r15c18
+   seed 8 : r0c2 r0c5 r0c17 r0c18 r1c1 r1c4 r1c5 r1c9 r1c15 r1c16 r1c17 r1c18 r2c0 r2c2 r2c4 r2c18 r3c1
+           r4c0 r4c1 r4c11 r4c14 r4c18 r6c1 r6c7 r6c8 r6c9 r6c12 r6c18 r7c10 r7c13 r8c0 r8c1 r8c8 r8c10
+           r8c13 r8c18 r9c3 r9c8 r9c9 r9c11 r9c13 r9c18 r10c1 r10c2 r10c10 r13c0 r13c1 r13c2 r13c6 r13c9
+           r13c12 r13c19 r14c2 r14c4 r14c5 r14c8 r14c15 r14c17 r15c4 r15c5 r15c6 r15c13 r15c15 r15c19
 
-Together they cover about 136 of the 320 grid cells, among them both cells that held the earlier
-markers. The rest of the die was not checked by the deck.
+The eight draws cover 211 of the 320 grid cells, among them both cells that held the earlier markers.
+The other 109 were not checked by the deck.
 
 Whole run on the layout of commit e701188
 -----------------------------------------
