@@ -61,7 +61,7 @@ extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_scenes $timing_modes $dir/scenes_before.txt
 
 # Repair in rounds while a scene misses
-# Hold must stay 2 ps clear in every scene, above the step of up to 1.1 ps from these wires to the
+# Hold must stay 2 ps clear in every scene, above the step of 1.05 to 1.35 ps from these wires to the
 # sign-off extraction, and the repair aims at 4 ps.
 set hold_floor 2
 set hold_margin 4
