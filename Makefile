@@ -250,6 +250,11 @@ final-clock-report: $(BUILD)/final/$(DESIGN).odb
 	done; \
 	exit $$status
 
+# Grid cells that drc runs drew, from their --out folders given as DRC_RUNS="LABEL=FOLDER ..."
+drc-windows: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON_EXE) flow/drc_windows.py --def $(BUILD)/final/$(DESIGN).def \
+	  $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) $(DRC_RUNS)
+
 # SLVT share and outline of the final layout, and their own test on spoiled layouts
 figures: $(BUILD)/final/$(DESIGN).odb
 	FIGURES_DEF=$(BUILD)/final/$(DESIGN).def $(PNR_RUN) flow/layout_figures.tcl 2>&1 | tee $(BUILD)/final/figures.log
@@ -450,4 +455,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest own-checks \
   pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest \
-  link-report enable-report mutant-equiv mutant-equiv-selftest
+  link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
