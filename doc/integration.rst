@@ -375,4 +375,4 @@ Some figures of the block rest on the macros' views, which are abstracts, and ar
 - Power and the static drop, because they use the specification's macro powers.
 - LVS and DRC around the macros, because the macros are black boxes that both checks take as their LEF
   pins. LVS traced the metal to the pins without extracting devices, and the DRC deck of each run covers
-  64 of the die's 320 windows; eight draws on the release layout covered 211 of them.
+  64 of the die's 320 windows; twenty draws on the release layout covered 260 of them.

@@ -1,25 +1,20 @@
 #!/usr/bin/env python3
 # DRC window read-back
-#
-# The sign-off command's drc check runs its deck on 64 of the die's 320 windows and keeps each clipped
-# window as drc/windowN.gds in the run's --out folder, with no list of where they lie. This script
-# places each window in a grid of 20 columns by 16 rows over the die and prints, for each run given,
-# the grid cells that it drew, then a map of how often each cell was drawn. Cells not drawn are shown
-# as '.' over logic and 'm' where macros cover more than half of the cell.
-#
-# Usage: flow/drc_windows.py --def DEF --lef MACRO.lef ... LABEL=OUTDIR ...
 
 import argparse
 import glob
 import json
+import multiprocessing
 import os
 import re
 import sys
+import textwrap
 
 import klayout.db as db
 
 COLUMNS = 20
 ROWS = 16
+REACH = 1.0
 
 
 def fail(message):
@@ -64,29 +59,37 @@ def read_floorplan(def_path, lef_paths):
     return die, macros
 
 
-# Place one clipped window by the middle of its shapes
+# Place one window by the grid cell that its shapes touch
 def window_cell(path, die):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    touches = {}
+    shapes = 0
+    for layer in layout.layer_indexes():
+        # The die outline covers every cell
+        if layout.get_info(layer).layer == 235:
+            continue
+        shape = top.begin_shapes_rec(layer)
+        while not shape.at_end():
+            # Shapes are taken whole where they touch the window, so count each against every cell within reach
+            box = shape.shape().dbbox().transformed(shape.dtrans()).enlarged(REACH, REACH)
+            shapes += 1
+            for row in range(max(0, int((box.bottom - die[1]) // height)), min(ROWS - 1, int((box.top - die[1]) // height)) + 1):
+                for column in range(max(0, int((box.left - die[0]) // width)), min(COLUMNS - 1, int((box.right - die[0]) // width)) + 1):
+                    touches[(row, column)] = touches.get((row, column), 0) + 1
+            shape.next()
 
-    def middle(layer_number):
-        layer = layout.find_layer(layer_number, 0)
-        if layer is None:
-            return None
-        box = top.dbbox_per_layer(layer)
-        return None if box.empty() else box.center()
-
-    # M3 runs across and M2 up, so their middles fall inside the window; M5 and M4 serve over a macro
-    across = middle(30) or middle(50) or middle(40)
-    up = middle(20) or middle(50) or middle(40)
-    if across is None or up is None:
-        fail(f"{path} has no M2 to M5 shapes to place it by")
-    column = int((across.x - die[0]) // ((die[2] - die[0]) / COLUMNS))
-    row = int((up.y - die[1]) // ((die[3] - die[1]) / ROWS))
-    if not (0 <= column < COLUMNS and 0 <= row < ROWS):
-        fail(f"{path} lies outside the die")
-    return row, column
+    if not shapes:
+        raise ValueError(f"{path} holds no shapes")
+    ranked = sorted(touches.items(), key=lambda item: -item[1])
+    best = ranked[0][1] / shapes
+    second = ranked[1][1] / shapes if len(ranked) > 1 else 0.0
+    if best < 0.95 or second > best - 0.1:
+        raise ValueError(f"{path} fits no one grid cell: {best:.1%} of its shapes reach the best, {second:.1%} the next")
+    return ranked[0][0]
 
 
 def macro_share(row, column, die, macros):
@@ -108,7 +111,8 @@ def main():
     arguments = parser.parse_args()
     die, macros = read_floorplan(arguments.def_path, arguments.lef)
 
-    # Read each run's verdict and windows
+    # Place each run's windows, since the command keeps them as GDS with no list of where they lie
+    pool = multiprocessing.get_context("spawn").Pool(int(os.environ.get("THREADS", "4")))
     drawn = {}
     for run in arguments.runs:
         label, _, folder = run.partition("=")
@@ -121,13 +125,21 @@ def main():
         windows = glob.glob(os.path.join(folder, "drc", "window*.gds"))
         if not windows:
             fail(f"{folder} holds no window files")
-        cells = sorted({window_cell(path, die) for path in windows})
+        # A worker's exit would stall the pool, so its faults come back as exceptions
+        try:
+            cells = sorted(set(pool.starmap(window_cell, [(path, die) for path in windows])))
+        except ValueError as fault:
+            pool.terminate()
+            fail(str(fault))
         print(f"{label}: drc {status}, {len(windows)} windows in {len(cells)} grid cells")
-        print("    " + " ".join(f"r{row}c{column}" for row, column in cells))
+        print(textwrap.fill(" ".join(f"r{row}c{column}" for row, column in cells), width=104,
+                            initial_indent="    ", subsequent_indent="    "))
         for cell in cells:
             drawn[cell] = drawn.get(cell, 0) + 1
 
-    # Print the map, north at the top
+    pool.close()
+
+    # Print the map, north at the top, with '.' for undrawn cells and 'm' for those mostly under macros
     print()
     print("       " + "".join(f"{column:>3}" for column in range(COLUMNS)))
     for row in reversed(range(ROWS)):

@@ -79,10 +79,9 @@ row that still listed the two markers:
 Every other check and all 18 own checks passed, with setup +38.4 ps and hold +4.5 ps. The same layout
 (equal DEF and netlist) passed ``--only drc --seed 2`` (970 s at 6 threads) and ``--seed 3`` (1,703 s at
 3 threads), which drew the windows of the release run's further draws, including those of both earlier
-markers. The pending row was then removed. On the release 1.1 layout, seeds 4 to 8 passed as well
+markers. The pending row was then removed. On the release 1.1 layout, seeds 4 to 20 passed as well
 (``runs/signoff_excerpts.rst``).
 
-Not checked: the deck ran on eight draws of 64 of the die's 320 windows, which cover 211 of them, not on
-the whole die. The
-rerouting of nets named in the router's report has not run on a real marker, since the rebuilt layout
-had none.
+Not checked: the deck ran on twenty draws of 64 of the die's 320 windows, which cover 260 of them, not on
+the whole die. The rerouting of nets named in the router's report has not run on a real marker, since
+the rebuilt layout had none.

@@ -51,3 +51,18 @@ drc_m2_seed5,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --se
 drc_m2_seed6,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 6 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1608 s at 3 threads"
 drc_m2_seed7,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 7 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1776 s at 3 threads"
 drc_m2_seed8,2026-12-21,6fb2983,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 8 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1739 s at 3 threads"
+drc_m2_default_rebuilt,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc (default draw) on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1854 s at 3 threads"
+drc_m2_seed2_rebuilt,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 2 again on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1876 s at 3 threads"
+drc_m2_seed3_rebuilt,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 3 again on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1741 s at 3 threads"
+drc_m2_seed9,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 9 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1557 s at 3 threads"
+drc_m2_seed10,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 10 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1492 s at 3 threads"
+drc_m2_seed11,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 11 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1625 s at 3 threads"
+drc_m2_seed12,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 12 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1638 s at 3 threads"
+drc_m2_seed13,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 13 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1575 s at 3 threads"
+drc_m2_seed14,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 14 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1810 s at 3 threads"
+drc_m2_seed15,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 15 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1790 s at 3 threads"
+drc_m2_seed16,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 16 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1822 s at 3 threads"
+drc_m2_seed17,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 17 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1855 s at 3 threads"
+drc_m2_seed18,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 18 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1862 s at 3 threads"
+drc_m2_seed19,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 19 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1850 s at 3 threads"
+drc_m2_seed20,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 20 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1878 s at 3 threads"
