@@ -183,6 +183,27 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
+# Power of the sign-off run by group and unit, beside an earlier run's where POWER_BASE names one
+POWER_DIR ?= build/signoff/$(DESIGN)/power
+POWER_BASE ?=
+POWER_OUT := build/power
+power-report:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON_EXE) flow/power_report.py $(POWER_DIR) $(if $(POWER_BASE),--base $(POWER_BASE)) \
+	  --out $(POWER_OUT)/report.txt
+
+power-report-selftest:
+	@mkdir -p $(POWER_OUT)/selftest
+	@if $(PYTHON_EXE) flow/power_report.py $(POWER_OUT)/selftest/missing > $(POWER_OUT)/selftest/missing.log 2>&1 \
+	    || ! grep -q "is missing" $(POWER_OUT)/selftest/missing.log; then \
+	  echo "power-report-selftest: a missing table was not caught"; exit 1; fi
+	@mkdir -p $(POWER_OUT)/selftest/damaged
+	@sed '3s/\t[^\t]*$$/\tnone/' $(POWER_DIR)/instances.tsv > $(POWER_OUT)/selftest/damaged/instances.tsv
+	@if $(PYTHON_EXE) flow/power_report.py $(POWER_OUT)/selftest/damaged > $(POWER_OUT)/selftest/damaged.log 2>&1 \
+	    || ! grep -q "line 3: a power is not a number" $(POWER_OUT)/selftest/damaged.log; then \
+	  echo "power-report-selftest: an unparsed line was not caught"; exit 1; fi
+	@echo "power-report-selftest: the missing and the damaged table were caught"
+
 # Pictures of a stage, and the units of the placement
 $(BUILD)/%/layout.png: $(BUILD)/%/$(DESIGN).odb flow/layout_image.tcl
 	@rm -f $@
@@ -370,6 +391,8 @@ OWN_JOBS ?= 4
 OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest \
   pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest
+# The power report reads the command's own output, so it runs once the command has finished
+OWN_AFTER := power-report power-report-selftest
 OWN_HELD := $(foreach stage,place cts_trial final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(BUILD)/cts_trial/$(DESIGN).odb
@@ -380,6 +403,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(BUILD)/cts_trial/
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) $(OWN_HELD) THREADS=1 own-checks || status=1; \
 	wait $$command || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_HELD) $(addprefix own-,$(OWN_AFTER)) || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/signoff.log; \
 	sort $(SIGNOFF_LOGS)/summary.txt; \
 	echo "signoff: done after $$((SECONDS - start)) s"; \
@@ -448,7 +472,7 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest check check-selftest \
+.PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest power-report power-report-selftest check check-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \

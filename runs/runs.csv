@@ -66,3 +66,4 @@ drc_m2_seed17,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --s
 drc_m2_seed18,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 18 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1862 s at 3 threads"
 drc_m2_seed19,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 19 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1850 s at 3 threads"
 drc_m2_seed20,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 20 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1878 s at 3 threads"
+power_r11,2026-12-21,a26f271,signoff,wide,,,,,,59830,8937.53,"--only power on the release 1.1 layout (design dbbc1d7, same DEF): 187.03 mW, of which 115.9 mW is the macros' own clock-pin power; baseline of make power-report (runs/power.rst)"
