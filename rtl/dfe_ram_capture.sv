@@ -9,8 +9,17 @@ module dfe_ram_capture (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only on the edge that takes an access
+  dfe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -9,8 +9,17 @@ module dfe_ram_twiddle (
   output logic [31:0] read_data
 );
 
+  logic macro_clk;
+
+  // Clock the macro only on the edge that takes an access
+  dfe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),
