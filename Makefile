@@ -183,6 +183,20 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
+# Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
+macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
+	$(PNR_RUN) flow/macro_gate_report.tcl 2>&1 | tee $(BUILD)/cts_trial/macro_gate_report.log
+
+final-macro-gate-report: $(BUILD)/final/$(DESIGN).odb
+	GATE_LAYOUT=$(BUILD)/final/$(DESIGN).odb GATE_REPORT_DIR=$(BUILD)/final GATE_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	  $(PNR_RUN) flow/macro_gate_report.tcl 2>&1 | tee $(BUILD)/final/macro_gate_report.log
+
+macro-gate-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
+	@if GATE_SPOIL=1 GATE_REPORT_DIR=$(BUILD)/cts_trial/selftest_gates $(PNR_RUN) flow/macro_gate_report.tcl \
+	    > $(BUILD)/cts_trial/macro_gate_selftest.log 2>&1 || ! grep -q "not a clock gate" $(BUILD)/cts_trial/macro_gate_selftest.log; then \
+	  echo "macro-gate-report-selftest: a macro pin clocked from ahead of its gate was not caught"; exit 1; fi
+	@echo "macro-gate-report-selftest: the ungated macro pin was caught"
+
 # Power of the sign-off run by group and unit, beside an earlier run's where POWER_BASE names one
 POWER_DIR ?= build/signoff/$(DESIGN)/power
 POWER_BASE ?=
@@ -390,7 +404,8 @@ SIGNOFF_THREADS ?= 10
 OWN_JOBS ?= 4
 OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest \
-  pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest
+  pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest \
+  macro-gate-report macro-gate-report-selftest final-macro-gate-report
 # The power report reads the command's own output, so it runs once the command has finished
 OWN_AFTER := power-report power-report-selftest
 OWN_HELD := $(foreach stage,place cts_trial final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
@@ -472,7 +487,7 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest power-report power-report-selftest check check-selftest \
+.PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest power-report power-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report check check-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \
