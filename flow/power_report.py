@@ -174,8 +174,8 @@ def summarize(folder, config):
     return result
 
 
-def line(label, values, width=38):
-    cells = "".join(f"{value:>12.3f}" if isinstance(value, float) else f"{value:>12}" for value in values)
+def line(label, values, width=44, digits=3):
+    cells = "".join(f"{value:>12.{digits}f}" if isinstance(value, float) else f"{value:>12}" for value in values)
     return f"{label:<{width}}{cells}"
 
 
@@ -200,7 +200,7 @@ def report(now, base):
     # Groups
     out.append(line("Group", [*heads, "cells"]))
     for name in GROUPS:
-        values = [run["groups"][name][1] for run in runs]
+        values = [run["groups"][name][1] if run["groups"][name][0] else "none" for run in runs]
         out.append(line(name, [*values, runs[-1]["groups"][name][0]]))
     out.append("")
 
@@ -222,10 +222,10 @@ def report(now, base):
     for name in sorted(runs[-1]["macros"]):
         cell = runs[-1]["macros"][name][0]
         out.append(line(f"{name.rsplit('/', 1)[0]} ({cell})",
-                        [run["macros"].get(name, (cell, 0.0))[1] for run in runs]))
+                        [run["macros"].get(name, (cell, 0.0))[1] for run in runs], digits=4))
         for pin in ["rclk", "wclk", "clk"]:
             if any((name, pin) in run["gates"] for run in runs):
-                out.append(line(f"  gate of {pin}", [run["gates"].get((name, pin), 0.0) for run in runs]))
+                out.append(line(f"  gate of {pin}", [run["gates"].get((name, pin), "none") for run in runs], digits=4))
     return "\n".join(out)
 
 
