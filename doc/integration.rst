@@ -47,6 +47,12 @@ hclk            128.9 to 142.8 ps
 dfab_clk        198.6 to 209.3 ps
 =============== ========================================================================================
 
+Each macro clock pin has its own integrated clock gate inside the block, opened only on the edges on which
+that macro port takes an access, so the macros draw clock power in proportion to their traffic. The gates
+need nothing from the chip. In shift they are held open by scan_en, as the block's other clock gates are,
+and the macros see scan_clk as before. A power figure of the block therefore depends on the traffic: the
+figures under Supplies are those of the workload run.
+
 Element link and core_clk_out
 -----------------------------
 

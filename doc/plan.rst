@@ -413,6 +413,32 @@ samples that arrive meanwhile. The new part itself is taken at the first arrival
 commit, and each descriptor carries its own N and NUM_RB, so the engine and the readout use the part of
 each symbol, whichever clock runs.
 
+Macro clocks
+------------
+
+Every macro clock pin has a clock gate of its own beside the macro, in the macro's wrapper: rclk and
+wclk of each bank macro, clk of each capture macro and clk of each twiddle macro, 38 gates in all. A
+gate is a latch-based integrated clock gate, and its enable is the registered enable of its port (ren,
+wen or ce), the same signal that the macro samples. That enable is launched on edge k and captured by
+the gate's latch while core_clk is low, so the gate passes edge k + 1, which is exactly the edge on which
+the macro takes the access. Every access reaches a macro this way: engine reads and write-backs, load
+writes, readout reads, capture writes and reads, the twiddle table load, and twiddle reads over AHB,
+which reach the twiddle macros through the core-side request. No enable comes from another clock domain,
+and no pipeline stage is added, since one more stage ahead of the macros would cost 11 cycles of a
+2,048-point symbol. A macro that is not accessed keeps its read data, as it does today with its enable
+low, so the gates change nothing that the ports or registers show.
+
+The gate's enable must meet setup at the gate's clock pin, which comes one gate delay ahead of the macro's
+own clock pin, so it has about 70 ps less time than the macro's own controls. In shift, the scan stage
+connects each gate's test enable to scan_en, as for the other clock gates, so the macros are clocked in
+shift as before.
+
+Register groups keep the synthesizer's clock gates, built from each group's own enable, which includes its
+resets and clears. No unit has an idle enable of its own, because it would block the edge that leaves
+idle (desc_take in the engine, the first element in the tracking unit) and the synchronous clears taken
+while the unit is idle (FREQ_CORR on CTRL.ENABLE = 0, FREQ_CORR and FFT_CYCLES on a core reset). A group
+gets an RTL enable only where the power report shows it loading without need.
+
 Resets
 ------
 
@@ -557,6 +583,31 @@ Clock cells are SLVT, and clock wires use the upper layers. Macro clock pins may
 by a stated offset to meet their hold times.
 In the routed layout the macros are clocked with the registers, with no offset, and their inputs meet hold
 with delay cells, by an estimate, since the macros have only a typical timing view.
+
+Each macro clock pin is reached through its clock gate (Macro clocks). The tree builder counts the time
+behind a gate when it balances the tree, so it taps each gate early enough that the macro pin lands among
+the registers: in the tree trial of the gated netlist each gate is about 50 ps ahead of its macro pin (the
+gate and one buffer), and the macro pins arrive at 243 to 280 ps, inside the registers' spread. No gate
+needs a place or a tree of its own. ``make macro-gate-report`` gives each gate's arrival, its macro pin's
+arrival and the setup slack of its enable.
+
+Power
+-----
+
+Power is judged on the workload run: wide mode at SS, 2,048-point two-antenna symbols at 30.72 MS/s,
+three symbols in 236.6 us. A symbol lasts about 78,900 core cycles, of which the engine needs 5,709. With
+four butterfly units each bank macro port is accessed about 1,400 times a symbol by the transform and 100
+to 200 times by the load or the readout, about 2% of the cycles. Each capture macro takes 512 writes and
+512 reads a symbol (1.3%), and each twiddle macro about 5,600 reads (7%).
+
+The macros' Liberty charges the internal power of each clock pin on every clock edge, accessed or not, and
+each bank macro has two clock pins. In release 1.1, with the macros clocked on every edge, they drew
+115.9 of the 187.0 mW, besides the specification's 55.0 mW of constant macro power (``runs/power.rst``).
+With the macro clocks gated (Macro clocks), their own power should fall with the access rate, to about
+2 mW for the bank macros, 0.2 mW for the capture macros and 0.5 mW for the twiddle macros, so the block
+should draw about 77 to 81 mW, over a floor of about 71 mW set by the constant macro powers and the
+logic. The release's target is at most 90 mW on the workload. ``make power-report`` breaks the sign-off
+run's figure down by group, unit and macro.
 
 Timing closure
 --------------
