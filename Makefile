@@ -195,7 +195,11 @@ macro-gate-report-selftest: $(BUILD)/cts_trial/$(DESIGN).odb
 	@if GATE_SPOIL=1 GATE_REPORT_DIR=$(BUILD)/cts_trial/selftest_gates $(PNR_RUN) flow/macro_gate_report.tcl \
 	    > $(BUILD)/cts_trial/macro_gate_selftest.log 2>&1 || ! grep -q "not a clock gate" $(BUILD)/cts_trial/macro_gate_selftest.log; then \
 	  echo "macro-gate-report-selftest: a macro pin clocked from ahead of its gate was not caught"; exit 1; fi
-	@echo "macro-gate-report-selftest: the ungated macro pin was caught"
+	@if GATE_SPOIL=enable GATE_REPORT_DIR=$(BUILD)/cts_trial/selftest_gates $(PNR_RUN) flow/macro_gate_report.tcl \
+	    > $(BUILD)/cts_trial/macro_gate_selftest_enable.log 2>&1 \
+	    || ! grep -q "not on the port's enable" $(BUILD)/cts_trial/macro_gate_selftest_enable.log; then \
+	  echo "macro-gate-report-selftest: a gate opened by another enable was not caught"; exit 1; fi
+	@echo "macro-gate-report-selftest: the ungated macro pin and the gate on a wrong enable were caught"
 
 # Power of the sign-off run by group and unit, beside an earlier run's where POWER_BASE names one
 POWER_DIR ?= build/signoff/$(DESIGN)/power

@@ -27,7 +27,15 @@ if {$spef ne ""} {
 }
 
 # Spoil the layout in memory for the self-test: clock one macro pin from ahead of its gate
-if {[setting GATE_SPOIL 0]} {
+if {[setting GATE_SPOIL 0] eq "enable"} {
+  set name [lindex $bank_macros(0) 0]
+  set macro [[ord::get_db_block] findInst $name]
+  set gate [[ord::get_db_block] findInst [file dirname $name]/u_read_gate/g_latched.u_icg]
+  set pin [$gate findITerm ENA]
+  $pin disconnect
+  $pin connect [[$macro findITerm wen_in] getNet]
+  puts "macro gates: spoiled, the gate of $name/rclk opens on the write enable"
+} elseif {[setting GATE_SPOIL 0]} {
   set name [lindex $bank_macros(0) 0]
   set macro [[ord::get_db_block] findInst $name]
   set gate [[ord::get_db_block] findInst [file dirname $name]/u_read_gate/g_latched.u_icg]
@@ -47,8 +55,21 @@ proc figure {pin property} {
   return $value
 }
 
+# Find the register behind a pin, through buffers and delay cells
+proc source_of {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set steps 0
+  while {[regexp {^(BUF|HB)} [get_property [get_property $driver instance] ref_name]] && $steps < 40} {
+    set input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    incr steps
+  }
+  return [get_full_name $driver]
+}
+
 # Find the gate ahead of each macro clock pin
 set clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk} fakeram7_256x32 {clk}}
+set enable_pins {rclk ren_in wclk wen_in clk ce_in}
 set rows {}
 foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_macros] {
   set macro [get_cells $name]
@@ -70,6 +91,13 @@ foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_ma
       error "macro gates: $name/$pin_name is driven by [get_full_name $driver] ($gate_master), not a clock gate"
     }
     set gate_name [get_full_name $gate]
+
+    # The gate must open on the macro port's own enable, so that it passes exactly the access edges
+    set enable_source [source_of [get_pins $gate_name/ENA]]
+    set port_source [source_of [get_pins $name/[dict get $enable_pins $pin_name]]]
+    if {$enable_source ne $port_source} {
+      error "macro gates: the gate of $name/$pin_name opens on $enable_source, not on the port's enable $port_source"
+    }
     set gate_clock [figure [get_pins $gate_name/CLK] arrival_max_rise]
     set macro_clock [figure $pin arrival_max_rise]
     set enable_slack [figure [get_pins $gate_name/ENA] slack_max]

@@ -170,3 +170,25 @@ RTL is that of 80392c2, took 887 s:
 Its report gives 96.667% (29 of 30 caught, 1 other proved equivalent) and 95% (19 of 20 caught), with the
 same draw and verdicts as the whole run. Neither survivor is killed, since no test was added: 104 is
 equivalent, and 13 shows only where the specification defines no value.
+
+Mutant 14 after the macro clock gates
+-------------------------------------
+
+The function checks of sign-off (``--only lock,design,bench,coverage,mutants``) on commit d890978, with the
+macro clock gates in the RTL, caught 28 of 30 mutants over all modules and 19 of 20 in control logic, so
+the check passes. Besides 13 and 104, mutant 14 survives:
+
+.. code-block:: text
+
+   note: survivor 14 (all): rtl/dfe_clock_gate.sv:12: u_fft.u_bank0_ram0.u_read_gate.enable stuck at 1 at pin ENA of u_fft.u_bank0_ram0.u_read_gate.g_latched.u_icg
+
+With its enable held at 1 the read gate of one bank macro passes every core_clk edge, as in release 1.1.
+The macro still reads only on the edges where its own read enable is 1 and holds its read data on the
+others, so no port and no register changes. The mutant costs only the power of that macro's read clock,
+which no run of the testbench measures, and the testbench is locked for this release, so no test was
+added. The layout check of the same fault is ``make macro-gate-report``, which fails where a gate's enable
+is not driven from its macro port's enable. Its self-test opens one read gate on the write enable and sees
+the report fail. It was not run on a layout of mutant 14 itself.
+
+No row stands in tb/pending for the mutant, because the mutant check passes and a pending row must name
+an item that fails.
