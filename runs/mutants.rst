@@ -174,7 +174,7 @@ equivalent, and 13 shows only where the specification defines no value.
 Mutant 14 after the macro clock gates
 -------------------------------------
 
-The function checks of sign-off (``--only lock,design,bench,coverage,mutants``) on commit d890978, with the
+The function checks of sign-off (``--only lock,design,bench,coverage,mutants``) on the RTL of commit c7821ee, with the
 macro clock gates in the RTL, caught 28 of 30 mutants over all modules and 19 of 20 in control logic, so
 the check passes. Besides 13 and 104, mutant 14 survives:
 
