@@ -67,8 +67,7 @@ foreach inst [$block getInsts] {
 }
 set sized_area [expr {$cell_area + $scan_area + $macro_area}]
 set core_target [expr {$sized_area / $core_utilization}]
-set core_height [snap [expr {sqrt($core_target / $core_aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $core_aspect}] $site_width]
+lassign $core_size core_width core_height
 set core_area [expr {$core_width * $core_height}]
 puts "floorplan: core size"
 puts [format "  other cells          %10.2f um2" $cell_area]

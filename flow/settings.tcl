@@ -41,6 +41,9 @@ set dont_use_cells {
 set core_utilization 0.54
 set core_aspect 1.25
 set core_margin 2.16
+# The outline was sized at RTL freeze, where the frozen netlist with scan flops and the macros filled 54.06%
+# of it. A later netlist keeps it, so that the die stays at 31,553 um2, and its own fill is only reported.
+set core_size {193.752 154.980}
 # Macro corners sit on sites, and on a 2.16 um grid in y so that rows and the M4 pin tracks line up.
 set macro_grid_x 0.054
 set macro_grid_y 2.16
