@@ -1,7 +1,7 @@
 Walpolar-DFE pin order
 ======================
 
-This page is generated from the floorplan layout of commit dbbc1d7 by ``flow/pin_order.tcl`` and
+This page is generated from the floorplan layout of commit dd40ee2 by ``flow/pin_order.tcl`` and
 ``flow/pin_order.py``. Do not edit it by hand: ``make doc/pin_order.rst`` rewrites it, and
 ``python3 flow/pin_order.py check`` compares it with the pins of the final layout.
 
@@ -23,25 +23,25 @@ Pin               Dir    Edge  Layer Position x, y (um) Step (um) Interface
 ahb_htrans[0]     input  north M5    0.732, 159.258               AHB-Lite
 ahb_hprot[3]      input  north M5    0.828, 159.258               AHB-Lite
 ahb_hprot[2]      input  north M5    0.924, 159.258               AHB-Lite
-hresetn           input  north M5    36.060, 159.258              AHB-Lite
-hclk              input  north M5    53.244, 159.258              AHB-Lite
-ahb_hrdata[0:31]  output north M5    62.652, 159.258    0.096     AHB-Lite
-ahb_hsize[1]      input  north M5    68.124, 159.258              AHB-Lite
-ahb_hsize[0]      input  north M5    68.508, 159.258              AHB-Lite
-ahb_hsize[2]      input  north M5    68.604, 159.258              AHB-Lite
-ahb_htrans[1]     input  north M5    70.524, 159.258              AHB-Lite
-ahb_hsel          input  north M5    70.620, 159.258              AHB-Lite
-ahb_hready        input  north M5    70.716, 159.258              AHB-Lite
-ahb_haddr[0:11]   input  north M5    70.812, 159.258    0.096     AHB-Lite
-ahb_hreadyout     output north M5    71.964, 159.258              AHB-Lite
-ahb_hwrite        input  north M5    72.060, 159.258              AHB-Lite
-ahb_hresp         output north M5    72.252, 159.258              AHB-Lite
-ahb_hwdata[0:31]  input  north M5    73.788, 159.258    0.096     AHB-Lite
-core_clk_out      output north M5    90.972, 159.258              element link
-el_valid          output north M5    98.268, 159.258              element link
-el_ready          input  north M5    98.364, 159.258              element link
+hresetn           input  north M5    29.916, 159.258              AHB-Lite
+ahb_haddr[0:11]   input  north M5    51.804, 159.258    0.096     AHB-Lite
+ahb_hwrite        input  north M5    54.396, 159.258              AHB-Lite
+ahb_htrans[1]     input  north M5    54.780, 159.258              AHB-Lite
+ahb_hsel          input  north M5    54.876, 159.258              AHB-Lite
+ahb_hready        input  north M5    55.356, 159.258              AHB-Lite
+ahb_hsize[1]      input  north M5    55.452, 159.258              AHB-Lite
+ahb_hsize[0]      input  north M5    55.644, 159.258              AHB-Lite
+ahb_hsize[2]      input  north M5    55.740, 159.258              AHB-Lite
+ahb_hreadyout     output north M5    55.836, 159.258              AHB-Lite
+hclk              input  north M5    56.508, 159.258              AHB-Lite
+ahb_hresp         output north M5    56.604, 159.258              AHB-Lite
+ahb_hrdata[0:31]  output north M5    69.468, 159.258    0.096     AHB-Lite
+el_valid          output north M5    77.820, 159.258              element link
+el_ready          input  north M5    78.972, 159.258              element link
+ahb_hwdata[0:31]  input  north M5    79.068, 159.258    0.096     AHB-Lite
+core_clk_out      output north M5    90.780, 159.258              element link
 el_tag[0:23]      output north M5    131.772, 159.258   0.096     element link
-el_data[0:63]     output north M5    151.356, 159.258   0.096     element link
+el_data[0:63]     output north M5    138.876, 159.258   0.096     element link
 ahb_hprot[1]      input  north M5    196.476, 159.258             AHB-Lite
 ahb_hprot[0]      input  north M5    196.572, 159.258             AHB-Lite
 ahb_hmastlock     input  north M5    196.668, 159.258             AHB-Lite
@@ -66,29 +66,29 @@ dfab_out[238:254] output east  M4    198.030, 129.564   0.528     pass-through o
 dfab_out[255:272] output east  M4    198.030, 138.588   0.528     pass-through out
 dfab_out[273:287] output east  M4    198.030, 148.140   0.528     pass-through out
 scan_en           input  south M5    0.732, 0.042                 clocks and test
-rx_ant1_q[0:15]   input  south M5    14.556, 0.042      0.096     RF samples
-rx_ant0_q[0:15]   input  south M5    20.700, 0.042      0.096     RF samples
-rx_valid          input  south M5    31.452, 0.042                RF samples
-rx_ant1_i[0:15]   input  south M5    35.580, 0.042      0.096     RF samples
-rx_ant0_i[0:15]   input  south M5    37.788, 0.042      0.096     RF samples
-rf_rst_n          input  south M5    50.652, 0.042                RF samples
-rf_clk            input  south M5    52.860, 0.042                RF samples
-scan_clk          input  south M5    53.532, 0.042                clocks and test
-test_mode         input  south M5    53.628, 0.042                clocks and test
-scan_in[0:15]     input  south M5    53.724, 0.042      0.096     clocks and test
-scan_out[0:15]    output south M5    55.260, 0.042      0.096     clocks and test
-core_rst_n        input  south M5    78.300, 0.042                clocks and test
+rx_ant0_i[0:15]   input  south M5    26.748, 0.042      0.096     RF samples
+rx_ant1_i[0:15]   input  south M5    31.068, 0.042      0.096     RF samples
+rx_valid          input  south M5    33.756, 0.042                RF samples
+rx_ant0_q[0:15]   input  south M5    35.772, 0.042      0.096     RF samples
+rx_ant1_q[0:15]   input  south M5    43.452, 0.042      0.096     RF samples
+rf_rst_n          input  south M5    51.420, 0.042                RF samples
+rf_clk            input  south M5    55.548, 0.042                RF samples
+scan_clk          input  south M5    56.988, 0.042                clocks and test
+test_mode         input  south M5    57.084, 0.042                clocks and test
+scan_in[0:15]     input  south M5    57.180, 0.042      0.096     clocks and test
+scan_out[0:15]    output south M5    58.716, 0.042      0.096     clocks and test
+core_rst_n        input  south M5    77.052, 0.042                clocks and test
 pll_fast_clk      input  south M5    98.556, 0.042                clocks and test
 pll_slow_clk      input  south M5    99.516, 0.042                clocks and test
 dfab_in[0:10]     input  west  M4    0.042, 3.228       0.528     pass-through in
 dfab_in[11:17]    input  west  M4    0.042, 9.084       0.528     pass-through in
 dfab_clk          input  west  M4    0.042, 12.636                pass-through in
 dfab_in[18:28]    input  west  M4    0.042, 12.780      0.528     pass-through in
-dfab_in[29:45]    input  west  M4    0.042, 18.636      0.528     pass-through in
+dfab_in[29:33]    input  west  M4    0.042, 18.636      0.528     pass-through in
+dfab_rst_n        input  west  M4    0.042, 20.892                pass-through in
+dfab_in[34:45]    input  west  M4    0.042, 21.276      0.528     pass-through in
 dfab_in[46:63]    input  west  M4    0.042, 27.660      0.528     pass-through in
-dfab_in[64:66]    input  west  M4    0.042, 37.212      0.528     pass-through in
-dfab_rst_n        input  west  M4    0.042, 38.364                pass-through in
-dfab_in[67:80]    input  west  M4    0.042, 38.796      0.528     pass-through in
+dfab_in[64:80]    input  west  M4    0.042, 37.212      0.528     pass-through in
 dfab_in[81:98]    input  west  M4    0.042, 46.236      0.528     pass-through in
 dfab_in[99:115]   input  west  M4    0.042, 55.788      0.528     pass-through in
 dfab_in[116:132]  input  west  M4    0.042, 64.812      0.528     pass-through in
