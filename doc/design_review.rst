@@ -149,3 +149,81 @@ the runs listed in ``runs/``. Bench, sign-off and netlist figures are those of t
        cleared its write pointer for this reset.
      - Bench run reset_core with a reset shorter than an rf_clk period
      - Closed: a 10 ns pulse between two rf_clk edges, then a fresh stream that matches the model.
+
+Release 1.2: macro clock gating
+-------------------------------
+
+The change that gates every macro clock pin (design plan, Macro clocks) was reviewed in the same way, by
+working cases through the plan and the signed-off design. Figures in this table come from the release run
+of release 1.2 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - P1
+     - Software reads a TWIDDLE row after the boot load. A gate that opens only for engine reads and table
+       writes gives the macro no edge for that read, so the row read back is stale or unknown.
+     - Serious
+     - Each gate's enable is the registered enable of its own port, which every access raises, the read
+       over AHB included. No enable comes from the bus side.
+     - Bench run twiddle, unchanged (it reads back every loaded row)
+     - Closed: the run passes on the RTL and on the netlists (bench and gatesim of the release run).
+   * - P2
+     - A unit-wide idle enable blocks the edge that leaves idle: the engine takes a descriptor (desc_take)
+       while its enable is still 0, so the symbol size and load count do not load and the old symbol is
+       transformed again.
+     - Serious
+     - No unit-wide idle enable. Register groups keep the synthesizer's gates, each built from its own
+       group's enable.
+     - Bench runs workload, switch and size512, and the four-state reset simulation
+     - Closed: all three runs pass, workload at 5,709 cycles, and the four-state reset leaves 6 of 6
+       control outputs known.
+   * - P3
+     - A unit-wide idle enable blocks synchronous clears: FREQ_CORR must clear while CTRL.ENABLE is 0, and
+       FREQ_CORR and FFT_CYCLES on a core reset between symbols.
+     - Serious
+     - As P2. The synthesizer's gate of each group includes the group's resets and clears.
+     - Bench run reset_core (status registers read after the core reset), and a register read after
+       CTRL.ENABLE = 0
+     - Partly open: reset_core passes and reads FFT_CYCLES and FREQ_CORR as 0 after the core reset. No
+       bench run reads FREQ_CORR after CTRL.ENABLE = 0, and the testbench is locked for this release. The
+       change adds no register enable, and the equivalence check proves the netlist's register gates equal
+       to the RTL.
+   * - P4
+     - The scan stage connects every clock gate's test enable to scan_en, so the new gates pass scan_clk
+       in shift, where the first plan said that they stay closed.
+     - Minor
+     - The plan now says that the macros are clocked in shift as before.
+     - Scan shift simulation, and the shift scenes of sign-off
+     - Closed: 16 of 16 chains, 12,604 bits with no mismatch, and the shift scenes of the release run
+       pass.
+   * - P5
+     - The first power estimate counted leakage twice and took a 7% duty for the bank and capture macros.
+     - Minor
+     - The estimate is corrected: about 77 to 81 mW, against a target of at most 90 mW.
+     - Sign-off power on the release 1.2 layout
+     - Closed: 74.9 mW, against 187.0 mW for release 1.1 (``runs/power.rst``).
+   * - P6
+     - An enable stage added ahead of the gates would cost 11 cycles of a 2,048-point symbol.
+     - Minor
+     - The enable is the port's own registered control, launched on the same edge.
+     - Bench run workload (FIGURE fft2048_cycles)
+     - Closed: 5,709 cycles, as in release 1.1.
+   * - P7
+     - Not settled by reading: whether the tree builder balances the macro pins behind their gates within
+       the skew and insertion limits, and what macro-input hold then needs.
+     - Open
+     - A clock tree trial on the gated netlist before the full layout.
+     - Tree trial (``make clock-report``, ``make macro-gate-report``), the final clock report and the hold
+       report
+     - Closed: the trial balanced the gates without a change to the tree plan (skew 32.3 ps, insertion
+       283.0 and 284.4 ps, match 1.4 ps, ``runs/cts_trial.rst``). On the final layout skew is 47.4 ps,
+       insertion 271.6 and 268.3 ps, and the macro inputs take 1,690 hold cells against 1,257
+       (``runs/hold.rst``).

@@ -34,17 +34,17 @@ pll_fast_clk. A switch stops it for up to 16 pll_slow_clk cycles (28.9 ns), and 
 half a pll_fast_clk period.
 
 The constraints give each clock a setup uncertainty of 3% of its period and a hold uncertainty of 8 ps.
-The clock report of the final layout of commit dbbc1d7 at SS gives these insertion delays from the
-clock pins:
+The clock report of the final layout of release 1.2 (commit 51ee1b5) at SS gives these insertion delays
+from the clock pins:
 
 =============== ========================================================================================
 Clock           Insertion at SS
 =============== ========================================================================================
-core_clk        267.3 ps longest from pll_fast_clk and 266.3 ps from pll_slow_clk (1.0 ps apart),
-                38.6 ps of skew over 9,127 sinks
-rf_clk          135.7 to 140.4 ps
-hclk            128.9 to 142.8 ps
-dfab_clk        198.6 to 209.3 ps
+core_clk        271.6 ps longest from pll_fast_clk and 268.3 ps from pll_slow_clk (3.3 ps apart),
+                47.4 ps of skew over 9,127 sinks, the 38 macro clock pins behind their gates included
+rf_clk          145.6 to 150.9 ps
+hclk            149.7 to 155.4 ps
+dfab_clk        198.2 to 207.8 ps
 =============== ========================================================================================
 
 Each macro clock pin has its own integrated clock gate inside the block, opened only on the edges on which
@@ -155,6 +155,11 @@ and the scan ports are on the south edge. The element link, core_clk_out and AHB
 edge. dfab_in, dfab_clk and dfab_rst_n are on the west edge and dfab_out on the east edge. The north and
 south pins are on M5, the east and west pins on M4. The position of every pin is in the Walpolar-DFE pin
 order, which is generated from the floorplan and checked against the final layout.
+
+The pin order of release 1.2 differs from that of release 1.1. Within their edges and bus order, the
+AHB, element-link and core_clk_out pins on the north edge, the RF, reset, test and scan pins on the south
+edge and dfab_rst_n on the west edge have moved. The PLL clock pins and the pass-through buses are where they were. If your floorplan was
+made for release 1.1, take the positions from the pin order of release 1.2.
 
 Timing at the ports
 -------------------
@@ -359,16 +364,16 @@ The block has one supply pair, VDD and VSS. Each is presented as 14 horizontal M
 grid. Signal routing uses M2 to M7, so the chip may route over the block on M8 between the straps and
 above.
 
-The sign-off run of release 1.1 (commit dbbc1d7) read a static drop at SS (0.63 V) in the wide mode
-of 1.85% on VDD (11.7 mV) and 1.68% on VSS (10.6 mV), with ideal supplies at the M8 straps and 187.0 mW in
-all. These
-are estimates, because the sign-off command adds the specification's macro powers to each macro's own
-power from its typical-only view: 3.0 mW for each of the four 256x64 capture macros, 2.5 mW for each of
-the sixteen 128x64 bank macros and 1.5 mW for each of the two 256x32 twiddle macros.
+The sign-off run of release 1.2 (commit 51ee1b5) read a static drop at SS (0.63 V) in the wide mode of
+1.53% on VDD (9.7 mV) and 1.27% on VSS (8.0 mV), with ideal supplies at the M8 straps and 74.9 mW in all,
+on the workload. These are estimates, because the sign-off command adds the specification's macro powers
+to each macro's own power from its typical-only view: 3.0 mW for each of the four 256x64 capture macros,
+2.5 mW for each of the sixteen 128x64 bank macros and 1.5 mW for each of the two 256x32 twiddle macros.
+The macros' own power follows their traffic (see Clocks).
 
 The limit of 3% holds from the chip's supply to the cells, and the drops of the two levels add. The chip's
-grid may therefore drop at most 1.15% (7.2 mV) on VDD and 1.32% (8.3 mV) on VSS at the worst M8 strap of
-the block, at SS, with the block's 187.0 mW drawn. If the macros draw more than the specification says,
+grid may therefore drop at most 1.47% (9.2 mV) on VDD and 1.73% (10.9 mV) on VSS at the worst M8 strap of
+the block, at SS, with the block's 74.9 mW drawn. If the macros draw more than the specification says,
 the block's share grows and the chip's shrinks.
 
 Estimates
@@ -381,4 +386,5 @@ Some figures of the block rest on the macros' views, which are abstracts, and ar
 - Power and the static drop, because they use the specification's macro powers.
 - LVS and DRC around the macros, because the macros are black boxes that both checks take as their LEF
   pins. LVS traced the metal to the pins without extracting devices, and the DRC deck of each run covers
-  64 of the die's 320 windows; twenty draws on the release layout covered 260 of them.
+  64 of the die's 320 windows. Twenty draws on the release 1.1 layout covered 260 of them, and the three
+  draws on release 1.2 (the default and seeds 2 and 3) passed.

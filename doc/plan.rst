@@ -587,7 +587,7 @@ with delay cells, by an estimate, since the macros have only a typical timing vi
 Each macro clock pin is reached through its clock gate (Macro clocks). The tree builder counts the time
 behind a gate when it balances the tree, so it taps each gate early enough that the macro pin lands among
 the registers: in the tree trial of the gated netlist each gate is about 50 ps ahead of its macro pin (the
-gate and one buffer), and the macro pins arrive at 243 to 280 ps, inside the registers' spread. No gate
+gate and one buffer), and the macro pins arrive at 260 to 283 ps, inside the registers' spread. No gate
 needs a place or a tree of its own. ``make macro-gate-report`` gives each gate's arrival, its macro pin's
 arrival and the setup slack of its enable.
 
@@ -626,8 +626,10 @@ FF. Three groups of paths need hold padding there:
 The repair may use the kit's HB1 to HB4 delay cells, which are barred from every other step, and keeps
 12 ps of hold margin on global-route wires, since the routed wires came out 4 to 7 ps faster at FF. On the
 extracted wires of the routed layout, hold must stay 2 ps clear in every scene, above the step from the
-flow's extraction to the sign-off's (1.05 and 1.35 ps on the two release layouts), or the routed stage
-repairs again.
+flow's extraction to the sign-off's (1.05 and 1.35 ps on the layouts of releases 1.0 and 1.1), or the
+routed stage repairs again. On the release 1.2 layout the flow read +6.3 ps and the sign-off run +3.0 ps,
+a step of 3.3 ps, so a layout that ends between 2 and 3.3 ps in the flow could miss hold at sign-off. The
+2 ps floor was kept for release 1.2, whose layout met hold, and is to be raised with the next layout.
 
 The scan_en tree is built at placement from the places of its 11,051 SE pins, since case analysis keeps
 the net out of the functional modes' repair: leaves of at most 44 pins, then 16 and 4 buffers a driver.
@@ -646,15 +648,25 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 80392c2, which removed a false loop in the FFT crossbar that the sign-off
-rtl check reported. Later RTL changes need a reason from a report, a review or a failing test.
+rtl check reported. Later RTL changes need a reason from a report, a review or a failing test. The one
+change since is the macro clock gates of release 1.2 (commit c7821ee), whose reason is the power report
+of release 1.1.
 
 Releases
 --------
 
-Release 1.1, tagged v1.1, is the design of commit dbbc1d7, and is signed off. Its figures come from
-one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the README lists them.
-It routes signals on M2 to M7 (see Power grid), and has the same RTL, synthesized netlist, placement and
-clock tree as release 1.0.
+Each release is named by its design commit, the commit that its release run was made from. A release's
+figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
+README lists them.
 
-Release 1.0, tagged v1.0, is the design of commit 476530f. Its sign-off run failed drc alone, on two
-markers of the V0 width rule where the router's M1 wires crossed cell pins.
+Release 1.2 is the design of commit 51ee1b5, and is signed off. It gates every macro clock pin (Macro
+clocks), which took the workload's power from 187.0 to 74.9 mW. Its RTL differs from the frozen RTL only
+in the three macro wrappers. It keeps the outline, power grid and routing layers of release 1.1, with the
+outline now a setting of the floorplan, and the pin placer moved some pins along their edges (see the pin
+order).
+
+Release 1.1 is the design of commit dbbc1d7, and is signed off. It routes signals on M2 to M7 (see Power
+grid), and has the same RTL, synthesized netlist, placement and clock tree as release 1.0.
+
+Release 1.0 is the design of commit 476530f. Its sign-off run failed drc alone, on two markers of the V0
+width rule where the router's M1 wires crossed cell pins.

@@ -141,26 +141,28 @@ Gated macro clocks (release 1.2)
 
 With a clock gate ahead of each of the 38 macro clock pins, the question was whether the tree builder
 balances the macro pins behind their gates with the registers, or whether the gates need places or trees
-of their own. The trial ran on the placement of the gated netlist (commit c7821ee with the reports of this
-section, ``make cts-trial clock-report macro-gate-report`` at 4 threads, SS):
+of their own. The trial ran on the placement of the release 1.2 layout (commit 51ee1b5, ``make cts-trial
+clock-report macro-gate-report``, SS):
 
 .. code-block:: text
 
-   PASS pin to mux output               95.6 ps  limit 120.0 ps  51.0 ps to u_clock_ctrl/u_gate_fast/g_latched.u_icg, 44.6 ps in the gate and OR3
-   PASS tree, longest                  185.7 ps  limit 230.0 ps  mean 169.5 ps
-   PASS insertion, longest             281.3 ps  limit 350.0 ps  mean 265.1 ps
-   PASS skew                            38.0 ps  limit  80.0 ps  9127 sinks, macros at 243.3 to 280.0 ps and taken early by 0.0 ps
-   PASS insertion, longest             283.7 ps  limit 350.0 ps  (narrow)
-   PASS match, longest                   2.4 ps  limit  25.0 ps  pll_fast 281.3 ps, pll_slow 283.7 ps
-   macro gates: 38 gated pins, macro clock 243.3 to 280.0 ps, gate to macro 47.9 to 55.3 ps
-   macro gates: worst enable setup slack 482.8 ps
+   PASS pin to mux output               91.7 ps  limit 120.0 ps  52.2 ps to u_clock_ctrl/u_gate_fast/g_latched.u_icg, 39.5 ps in the gate and OR3
+   PASS tree, longest                  191.3 ps  limit 230.0 ps  mean 179.0 ps
+   PASS insertion, longest             283.0 ps  limit 350.0 ps  mean 270.7 ps, longest at u_tracking/u_cordic/x[23]$_DFFE_PP_/CLK
+   PASS skew                            32.3 ps  limit  80.0 ps  9127 sinks, macros at 259.9 to 282.6 ps and taken early by 0.0 ps
+   PASS insertion, longest             284.4 ps  limit 350.0 ps  (narrow)
+   PASS match, longest                   1.4 ps  limit  25.0 ps  pll_fast 283.0 ps, pll_slow 284.4 ps
+   macro gates: 38 gated pins, macro clock 259.9 to 282.6 ps, gate to macro 48.0 to 53.8 ps
+   macro gates: worst enable setup slack 480.4 ps
 
-The tree builder counts the time behind each gate, so it tapped every gate 48 to 55 ps ahead of its macro
-pin and put one buffer between gate and macro. The macro pins arrive inside the registers' spread, skew
-stays at 38 ps, and the enables, which are registers beside the macros, have 483 ps of setup slack or
-more at their gates. No change to the tree plan was needed: the gates sit in their wrappers, the placer
-puts each beside its macro, and the sink grouping is the tree builder's own. Macro-input hold is repaired
-after the tree as before, and the hold report of the final layout gives the cells that it took.
+The tree builder counts the time behind each gate, so it tapped every gate 48 to 54 ps ahead of its macro
+pin and put one buffer between gate and macro. The macro pins arrive inside the registers' spread, skew is
+32 ps, and the enables, which are registers beside the macros, have 480 ps of setup slack or more at their
+gates. No change to the tree plan was needed: the gates sit in their wrappers, the placer puts each beside
+its macro, and the sink grouping is the tree builder's own. An earlier trial on a floorplan that had grown
+by a row with the gates (commit c7821ee) gave the same picture: skew 38.0 ps, macros at 243.3 to 280.0 ps,
+gates 48 to 55 ps ahead. Macro-input hold is repaired after the tree as before, and the hold report of the
+final layout gives the cells that it took (``runs/hold.rst``).
 
-``make macro-gate-report-selftest`` clocks one bank macro's rclk from ahead of its gate, in memory, and
-the report then fails with "not a clock gate".
+``make macro-gate-report-selftest`` clocks one bank macro's rclk from ahead of its gate, and opens one read
+gate on the write enable, each in memory, and the report fails on both.

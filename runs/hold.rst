@@ -53,6 +53,37 @@ Total                      3,228  202.4
 A cell takes the class of the tightest endpoint that it reaches, so a new routing moves cells between
 classes as well as adding or removing them. The report does not tell these apart.
 
+The layout of release 1.2 (commit 51ee1b5), with a clock gate ahead of every macro clock pin, holds 4,712
+cells (307.4 um2), by the same report in its clean-checkout ``make signoff`` run:
+
+========================== ====== =========== ========= =====
+Class                      Cells  Area (um2)  Endpoints Met
+========================== ====== =========== ========= =====
+Macro inputs               1,690  110.1       1,566     629
+Pass-through, dfab_in      388    26.3        259       19
+Pass-through, dfab_out     784    50.5        288       21
+Shift crossings            1,077  72.3        424       330
+Scan inputs (SI)           632    39.7        593       482
+Other, input ports         17     1.1         41        41
+Other, D pins on one tree  124    7.6         126       124
+Total                      4,712  307.4
+========================== ====== =========== ========= =====
+
+The macro clock pins arrive behind their gates at 213.0 ps mean at SS and 139.2 ps at FF, and the macro
+inputs take 433 cells more than in release 1.1. The shift crossings take 1,077 cells against 212 (353 of
+their 424 endpoints from hclk into the core). In shift, the scan clock reaches the hclk mux in the
+north-west corner over a plain wire from the scan gate, which no tree balances, so how far the hclk tree
+leads the core tree in shift changes from one placement to the next, and the settings words from the bus
+registers need delay for the difference. The pass-through outputs take 784 cells against 419. None of the
+growth is needed by a limit, and the cells add 105 um2 to the 8,937.5 um2 of release 1.1. Why each class
+grew by this much was not traced further.
+
+An earlier layout of the gated netlist, on a floorplan that had grown by a row (commit c7821ee), held
+3,862 cells, 1,408 of them on macro inputs and 783 on shift crossings. In that layout the detailed router
+left 484 markers in the north-west corner, where these cells crowd the bus registers, the core-side
+register block and the pass-through column, and the repair on the routed design routed them clean in its
+first round.
+
 Cause
 -----
 

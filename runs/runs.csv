@@ -67,3 +67,13 @@ drc_m2_seed18,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --s
 drc_m2_seed19,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 19 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1850 s at 3 threads"
 drc_m2_seed20,2026-12-21,c2f8143,signoff,all,,,,,0,59830,8937.53,"--only drc --seed 20 on the release 1.1 layout (same DEF), rebuilt on a new machine: drc passes, 1878 s at 3 threads"
 power_r11,2026-12-21,a26f271,signoff,wide,,,,,,59830,8937.53,"--only power on the release 1.1 layout (design dbbc1d7, same DEF): 187.03 mW, of which 115.9 mW is the macros' own clock-pin power; baseline of make power-report (runs/power.rst)"
+power_gated,2026-12-21,c7821ee,signoff,wide,,,,,,60775,9057.60,"--only power on the gated layout (final DEF d29d768b9a3a8501, the release 1.2 layout): 74.84 mW against 187.03, the macros' own power 4.99 mW against 115.90 (runs/power.rst)"
+trial_gated,2026-12-21,c7821ee,cts_trial,wide,-30.60,-48.28,-23.63,0,not run,56921,8758.15,"Tree trial of the gated netlist, no repair after the tree: skew 38.0 ps, insertion 281.3/283.7 ps, match 2.4 ps, gates 48 to 55 ps ahead of their macro pins, worst enable setup +482.8 ps (runs/cts_trial.rst)"
+layout_gated,2026-12-21,c7821ee,final,all,20.84,0.00,9.66,167,0,60775,9057.60,"make final at 8 threads: detailed routing left 484 markers in the north-west corner and the routed-stage repair cleared them in one round; overflow is global routing's; 3862 hold cells, 783 of them on shift crossings (runs/hold.rst)"
+release_1.2_try,2026-12-21,338b9fd,signoff,all,,,,,,60775,9057.60,"make signoff on a fresh clone, stopped after 29 minutes: pin-order-check failed on 845 moved pins, because the floorplan had sized the core from the gated netlist (one row and 0.3 um larger), a die of 31,658 um2 against the goal of 31,553; fixed by the frozen outline (commit dd40ee2)"
+layout_1.2,2026-12-21,51ee1b5,final,all,9.22,0.00,6.27,223,0,61427,9058.60,"make final at 8 threads on the frozen outline: detailed routing clean, the routed-stage repair took hold from 1.92 to 6.27 ps in one round; overflow is global routing's; final clock skew 47.4 ps, insertion 271.6/268.3 ps"
+release_1.2,2026-12-21,51ee1b5,signoff,all,23.50,0.00,2.96,,0,61427,9058.63,"make signoff on a fresh clone with an empty build folder, 74 min: SIGNOFF PASS with 28 checks passed; all 23 own checks pass; 74.91 mW against 187.03 for release 1.1; IR 1.53%/1.27% and power are estimates (runs/signoff_excerpts.rst)"
+link_1.2,2026-12-21,51ee1b5,final,wide,,,,,,61427,9058.63,"make link-report on the release 1.2 layout (same DEF): el_ready setup +45.2 ps at SS, output hold +40.8 ps at FF, core_clk_out at the port 291.9 ps at SS and 181.6 ps at FF"
+release_1.2_try2,2026-12-21,dd40ee2,signoff,all,9.22,0.00,6.27,,,61427,9058.60,"make signoff on a fresh clone, stopped after 11 minutes: the same layout's pin order check failed on 257 pins that the pin placer had moved along the north and south edges for the gated netlist; the pin order page was written again (commit 51ee1b5)"
+drc_1.2_seed2,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 2 on the release 1.2 layout (same DEF): drc passes, 867 s at 7 threads"
+drc_1.2_seed3,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 3 on the release 1.2 layout (same DEF): drc passes, 840 s at 7 threads"

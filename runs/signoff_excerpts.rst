@@ -1,6 +1,137 @@
 Sign-off report excerpts
 ========================
 
+Release 1.2 run
+---------------
+
+``make signoff`` on a fresh clone of commit 51ee1b5, with an empty build folder and an empty HOME, rebuilt
+the layout to GDS and the hand-off views in about 15 minutes, then ran ``signoff run
+signoff/walpolar_dfe.toml -j 10 --record`` and the own checks beside it, and the power report after it, in
+74 minutes in all. Its figures are in ``runs/signoff.csv``. The command's lines, less the notes on each
+scan input that crossings prints:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 85 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  size         2 of 2 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 128 s
+           note: unread inputs that are listed: 9
+   PASS  lvs          7 of 7 items passed, 568 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    16 of 16 items passed, 792 s
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 855 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  parasitics   3 of 3 items passed, 883 s
+   PASS  electrical   19 of 19 items passed, 883 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        63 of 63 items passed, 887 s
+           note: paths that touch fakeram7_256x32, fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 887 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  bench        19 of 19 items passed, 909 s
+   PASS  coverage     3 of 3 items passed, 952 s
+           note: 36 points in constant functions, or in code that constants switch off, are not counted
+   PASS  routing      5 of 5 items passed, 1338 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  macros       15 of 15 items passed, 1493 s
+   PASS  rtl          7 of 7 items passed, 1985 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 901 of 35643 compare points rest on 20000 random cycles (u_fft.g_bfu[0].u_bfu.part_im[0][10], u_fft.g_bfu[0].u_bfu.part_im[0][11], u_fft.g_bfu[0].u_bfu.part_im[0][12] and 898 more)
+   PASS  drc          3 of 3 items passed, 2556 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 64 of the die's 320 windows; --seed draws others
+           note: 71421 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  power        7 of 7 items passed, 2579 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeregfile_128x64, fakeram7_256x32 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 2813 s
+           note: static, with ideal supplies: VDD over its 14 pin shapes on M8; VSS over its 14 pin shapes on M8
+   PASS  gatesim      22 of 22 items passed, 2903 s
+   PASS  mutants      2 of 2 items passed, 3074 s
+           note: survivor 13 (all): rtl/dfe_twiddle.sv:148: 'read_1[copy] <= 1'b0' stuck at 0, in the logic of u_fft.u_twiddle.read_1
+           note: survivor 14 (all): rtl/dfe_clock_gate.sv:12: u_fft.u_bank0_ram0.u_read_gate.enable stuck at 1 at pin ENA of u_fft.u_bank0_ram0.u_read_gate.g_latched.u_icg
+           note: survivor 104 (control): rtl/dfe_fft.sv:177: '!core_rst_sync_n' stuck at 0 in '!core_rst_sync_n || desc_take', in the logic of u_fft.aborted
+   PASS  constrained  26 of 26 items passed, 3510 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, rf_rst_n
+   PASS  clocks       33 of 33 items passed, 3510 s
+   PASS  exceptions   3 of 3 items passed, 3510 s
+   PASS  sdc          34 of 34 items passed, 3513 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_fft2048_cycles=5709 bench_rate100_peak_fill=510 synth_cells=51128 die_area_um2=31553 core_area_um2=30028 cell_area_um2=9058.6 wire_length_um=5.2603e+05 power_mw=74.909 period_ns=0.90422 setup_slack_ns=0.0235 hold_slack_ns=0.002958 timed_endpoints=83010 exceptions=41 excepted_endpoints=2518 max_delays_ns=4.058
+   SIGNOFF PASS walpolar_dfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of the same run, from ``build/signoff_logs/summary.txt``:
+
+.. code-block:: text
+
+   signoff: figures                  PASS      3 s
+   signoff: figures-selftest         PASS      7 s
+   signoff: check                    PASS      8 s
+   signoff: check-selftest           PASS     15 s
+   signoff: final-clock-report       PASS     55 s
+   signoff: clock-report-selftest    PASS     76 s
+   signoff: scan-shift               PASS    159 s
+   signoff: reset-x                  PASS    162 s
+   signoff: reset-x-selftest         PASS    178 s
+   signoff: pin-order-check          PASS      3 s
+   signoff: pin-order-selftest       PASS      5 s
+   signoff: handoff-check            PASS    101 s
+   signoff: scan-shift-selftest      PASS    374 s
+   signoff: handoff-check-selftest   PASS     29 s
+   signoff: hold-report              PASS    134 s
+   signoff: hold-report-selftest     PASS    130 s
+   signoff: macro-gate-report        PASS     20 s
+   signoff: final-macro-gate-report  PASS     23 s
+   signoff: macro-gate-report-selftest PASS     43 s
+   signoff: mode-switch-selftest     PASS    504 s
+   signoff: mode-switch              PASS   2829 s
+   signoff: power-report             PASS      4 s
+   signoff: power-report-selftest    PASS      1 s
+
+Some of these figures are estimates. Slack on paths through the macros rests on their typical-only timing
+views, the power (74.9 mW) and the IR drop (1.53% on VDD, 1.27% on VSS) on the macro powers of the
+specification, and the LVS and DRC passes around the macros on their abstracts, which both checks take as
+black boxes with LEF pins. The worst hold (+3.0 ps, shift at FF) is from el_ready into the demapper's link
+count and does not pass through a macro. The worst setup (+23.5 ps, wide at SS) is inside butterfly
+unit 2.
+
+Two further DRC draws ran on the same final layout (the same DEF, rebuilt from commit dd40ee2 in the
+working folder), each with its own ``--out``: ``signoff run --only drc --seed 2`` and ``--seed 3``, 7
+threads each, in 14 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 867 s
+           note: 73609 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 840 s
+           note: 69716 markers lie in 16 rules that stock blocks break too, and are not judged
+
+``make drc-windows`` failed on these draws (``window60.gds`` of seed 2 fits no single cell of its grid),
+so the windows that the three draws cover together were not counted.
+
+Three earlier clones of the release were stopped before their verdict. The first (commit 338b9fd) stood
+where the locked copies could not be found, so its lock check was not applicable. The second, of the same
+commit, failed the pin order check on 845 pins, because the floorplan had sized the core anew from the
+gated netlist, a die of 31,658 um2 against the specification's 31,553. The outline of RTL freeze is now a
+setting (commit dd40ee2). The third, of that commit, was stopped when the pin order check of the same
+layout, run beside it, failed on 257 pins that the pin placer had moved within their edges, and the pin
+order page was written again from the new floorplan (commit 51ee1b5).
+
 Release 1.1 run
 ---------------
 
