@@ -219,7 +219,7 @@ of release 1.2 unless a row names another run.
    * - P7
      - Not settled by reading: whether the tree builder balances the macro pins behind their gates within
        the skew and insertion limits, and what macro-input hold then needs.
-     - Open
+     - Open question
      - A clock tree trial on the gated netlist before the full layout.
      - Tree trial (``make clock-report``, ``make macro-gate-report``), the final clock report and the hold
        report
