@@ -67,7 +67,8 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	  $(SYNTH_RUN) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # Layout stages, each from the checkpoint before it
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl constraints/pins.csv $(LAYOUT_COMMON) \
+    FORCE
 	$(stamp)
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -234,16 +235,25 @@ doc/layout_route.png: $(BUILD)/final/$(DESIGN).odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(BUILD)/final/layout_small.log 2>&1
 
-# Pin order page from the floorplan, and its check against the final layout
-doc/pin_order.rst: $(BUILD)/floorplan/$(DESIGN).odb flow/pin_order.tcl flow/pin_order.py
-	$(PNR_RUN) flow/pin_order.tcl 2>&1 | tee $(BUILD)/floorplan/pin_order.log
-	python3 flow/pin_order.py generate $(BUILD)/floorplan/pins.csv $@
+# Pin file, written once from a layout that fixes the pin order, and only on purpose
+PIN_LAYOUT ?= $(BUILD)/final/$(DESIGN).odb
+pin-file:
+	@test -n "$(PIN_COMMIT)" || { echo "pin-file: name the commit of $(PIN_LAYOUT) in PIN_COMMIT"; exit 1; }
+	PIN_LAYOUT=$(PIN_LAYOUT) PIN_COMMIT=$(PIN_COMMIT) $(PNR_RUN) flow/pin_file.tcl
+
+# The floorplan must stop on each spoiled pin file
+pin-file-selftest: $(BUILD)/synth/$(DESIGN).v
+	PNR_RUN="$(PNR_RUN)" flow/pin_file_selftest.sh constraints/pins.csv $(BUILD)/pin_file_selftest
+
+# Pin order page from the pin file, and the check of the final layout against the file
+doc/pin_order.rst: constraints/pins.csv flow/pin_order.py
+	python3 flow/pin_order.py generate constraints/pins.csv $@
 
 pin-order-check: $(BUILD)/final/$(DESIGN).odb
-	python3 flow/pin_order.py check doc/pin_order.rst $(BUILD)/final/$(DESIGN).def
+	python3 flow/pin_order.py check constraints/pins.csv $(BUILD)/final/$(DESIGN).def doc/pin_order.rst
 
 pin-order-selftest: $(BUILD)/final/$(DESIGN).odb
-	python3 flow/pin_order.py selftest doc/pin_order.rst $(BUILD)/final/$(DESIGN).def \
+	python3 flow/pin_order.py selftest constraints/pins.csv $(BUILD)/final/$(DESIGN).def doc/pin_order.rst \
 	  --folder $(BUILD)/final/pin_order_selftest
 
 # Floorplan picture by unit for the README
@@ -408,8 +418,8 @@ SIGNOFF_THREADS ?= 10
 OWN_JOBS ?= 4
 OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest \
-  pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest \
-  macro-gate-report macro-gate-report-selftest final-macro-gate-report
+  pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
+  hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report
 # The power report reads the command's own output, so it runs once the command has finished
 OWN_AFTER := power-report power-report-selftest
 OWN_HELD := $(foreach stage,place cts_trial final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
@@ -450,7 +460,7 @@ model-cases:
 # The steps after the placement judge the layout that it made and never remake it, so that a source
 # edited during the run cannot start the flow again. After a failed placement they fail unrun.
 CI_STEPS := signoff-function place check-stage check-stage-selftest equiv equiv-selftest early \
-  check check-selftest model-test model-cases
+  check check-selftest pin-file-selftest model-test model-cases
 CI_PLACED := check-stage check-stage-selftest equiv equiv-selftest early check check-selftest
 
 ci:
@@ -486,7 +496,8 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/cts $(BUILD)/global_route \
 	  $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/detail_route $(BUILD)/route_eco $(BUILD)/final \
-	  $(BUILD)/handoff $(BUILD)/handoff_check $(BUILD)/handoff_check_selftest $(BUILD)/.made $(CI_DIR) \
+	  $(BUILD)/handoff $(BUILD)/handoff_check $(BUILD)/handoff_check_selftest $(BUILD)/pin_file_selftest \
+  $(BUILD)/.made $(CI_DIR) \
 	  $(SIGNOFF_LOGS)
 
 FORCE:
@@ -497,5 +508,5 @@ FORCE:
   early signoff-function model-test model-cases ci clean FORCE \
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest own-checks \
-  pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest \
-  link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
+  hold-report hold-report-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

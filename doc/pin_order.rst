@@ -1,9 +1,10 @@
 Walpolar-DFE pin order
 ======================
 
-This page is generated from the floorplan layout of commit dd40ee2 by ``flow/pin_order.tcl`` and
-``flow/pin_order.py``. Do not edit it by hand: ``make doc/pin_order.rst`` rewrites it, and
-``python3 flow/pin_order.py check`` compares it with the pins of the final layout.
+This page is generated from the pin file ``constraints/pins.csv`` by ``flow/pin_order.py``. Do not edit it by
+hand: ``make doc/pin_order.rst`` rewrites it. The pin file holds the pins of the final layout of commit 51ee1b5
+(release 1.2). The floorplan places every pin from it, and ``make pin-order-check`` compares each final
+layout and this page with it.
 
 The block has 870 signal pins: 187 on the north edge, 288 on the east edge, 105 on the south edge and 290
 on the west edge. The supply pins VDD and VSS are the M8 straps that the integration notes describe.

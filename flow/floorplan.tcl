@@ -236,51 +236,147 @@ foreach bank {0 1} {
 block [expr {$twiddle_west + $twiddle_width + $macro_halo}] $twiddle_y \
   [expr {$twiddle_east - $macro_halo}] [expr {$twiddle_y + $twiddle_height}] 1
 
-# Place the PLL pins together at the south centre
-suppress_message PPL 70
-set centre_x [expr {$die_width / 2}]
-set pll_x [expr {$centre_x - $pll_pin_gap / 2}]
-foreach pin $pll_pins {
-  place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $pll_x 0] -force_to_die_boundary
-  set pll_x [expr {$pll_x + $pll_pin_gap}]
+# Read the pin file
+# Every signal pin comes from the file, so that the pin order of release 1.2 holds across netlist changes.
+# A new port gets a new row on its interface's edge, and the pin placer never runs.
+if {![file exists $pin_file]} {
+  error "floorplan: no pin file at $pin_file"
+}
+set tech [ord::get_db_tech]
+set rows [dict create]
+set problems {}
+set handle [open $pin_file]
+set line_number 0
+set header ""
+while {[gets $handle line] >= 0} {
+  incr line_number
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line ,]
+  if {$header eq ""} {
+    set header $fields
+    if {$header ne {pin direction edge layer x_um y_um width_um height_um interface}} {
+      error "floorplan: $pin_file line $line_number has the columns {$header}, not those of a pin file"
+    }
+    continue
+  }
+  if {[llength $fields] != 9} {
+    error "floorplan: $pin_file line $line_number has [llength $fields] fields, 9 expected: $line"
+  }
+  lassign $fields name direction edge layer x y width height
+  foreach value [list $x $y $width $height] {
+    if {![string is double -strict $value]} {
+      error "floorplan: $pin_file line $line_number has the number '$value': $line"
+    }
+  }
+  if {[dict exists $rows $name]} {
+    lappend problems "$name is listed twice (line $line_number)"
+    continue
+  }
+  dict set rows $name [list $line_number $direction $edge $layer $x $y $width $height]
+}
+close $handle
+puts "floorplan: [dict size $rows] pins in $pin_file"
+
+# Match the rows and the ports by name
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $rows $name]} {
+    lappend problems "port $name has no row"
+  } elseif {[lindex [dict get $rows $name] 1] ne [string tolower [$bterm getIoType]]} {
+    lappend problems "port $name is an [string tolower [$bterm getIoType]], its row says [lindex [dict get $rows $name] 1]"
+  }
+}
+dict for {name row} $rows {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend problems "line [lindex $row 0] names $name, which is no port of $design"
+  }
 }
 
-# Place dfab_out level with dfab_in
-set bus_width [llength [get_ports dfab_in*]]
-set pitch [expr {$core_height / ($bus_width + 4)}]
-for {set bit 0} {$bit < $bus_width} {incr bit} {
-  set y [expr {$core_margin + ($bit + 2) * $pitch}]
-  place_pin -pin_name "dfab_in\[$bit\]" -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "dfab_out\[$bit\]" -layer $pin_layer_horizontal -location [list $die_width $y] \
-    -force_to_die_boundary
+# Check each pin against its edge and its layer's tracks
+set die [$block getDieArea]
+set shapes [dict create]
+dict for {name row} $rows {
+  lassign $row line_number direction edge layer x y width height
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+    lappend problems "$name is on $layer, which is no routing layer"
+    continue
+  }
+  set x1 [expr {round(($x - $width / 2) * $dbu)}]
+  set y1 [expr {round(($y - $height / 2) * $dbu)}]
+  set x2 [expr {round(($x + $width / 2) * $dbu)}]
+  set y2 [expr {round(($y + $height / 2) * $dbu)}]
+  set touches [dict create south [expr {$y1 == [$die yMin]}] north [expr {$y2 == [$die yMax]}] \
+                 west [expr {$x1 == [$die xMin]}] east [expr {$x2 == [$die xMax]}]]
+  if {![dict exists $touches $edge] || ![dict get $touches $edge]} {
+    lappend problems "$name does not reach the $edge edge of the die"
+    continue
+  }
+  set vertical [expr {$edge in {north south}}]
+  if {[$tech_layer getDirection] ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} {
+    lappend problems "$name on the $edge edge is on $layer, which runs [string tolower [$tech_layer getDirection]]"
+    continue
+  }
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+  set centre [expr {$vertical ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+  if {($x1 + $x2) % 2 || ($y1 + $y2) % 2 || [lsearch -integer -sorted $tracks $centre] < 0} {
+    lappend problems "$name at $x, $y um is off the $layer tracks"
+    continue
+  }
+  dict lappend shapes $layer [list $x1 $y1 $x2 $y2 $name]
 }
 
-unsuppress_message PPL 70
-
-# Place the other pins by interface
-foreach {edge patterns} $pin_edges {
-  set ports {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      set name [get_full_name $port]
-      if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
-        lappend ports $name
+# Check that no two pins on one layer overlap or touch
+dict for {layer boxes} $shapes {
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes $index] ax1 ay1 ax2 ay2 a_name
+    for {set other [expr {$index + 1}]} {$other < [llength $boxes]} {incr other} {
+      lassign [lindex $boxes $other] bx1 by1 bx2 by2 b_name
+      if {$bx1 > $ax2} {
+        break
+      }
+      if {$by1 <= $ay2 && $by2 >= $ay1} {
+        lappend problems "$a_name and $b_name overlap on $layer"
       }
     }
   }
-  if {[llength $ports] > 0} {
-    set_io_pin_constraint -pin_names $ports -region $edge:*
+}
+if {[llength $problems] > 0} {
+  foreach problem $problems {
+    puts "floorplan: ERROR pin file: $problem"
+  }
+  error "floorplan: $pin_file does not fit the netlist or the die ([llength $problems] problems)"
+}
+
+# Place every pin from its row
+dict for {name row} $rows {
+  lassign $row line_number direction edge layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
+# Check that the pins landed exactly on their rows
+set moved 0
+dict for {layer boxes} $shapes {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 name
+    set placed [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes]
+    set placed [lindex $placed 0]
+    if {[list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]] ne [list $x1 $y1 $x2 $y2]} {
+      puts "floorplan: ERROR $name landed at [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax], row says $x1 $y1 $x2 $y2"
+      incr moved
+    }
   }
 }
-foreach group {rx_ant0_i rx_ant0_q rx_ant1_i rx_ant1_q scan_in scan_out el_data el_tag ahb_haddr ahb_hwdata ahb_hrdata} {
-  set names {}
-  foreach port [get_ports $group*] {
-    lappend names [get_full_name $port]
-  }
-  set_io_pin_constraint -pin_names [lsort -dictionary $names] -group -order
+if {$moved > 0} {
+  error "floorplan: $moved pins did not land on their rows"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance 2 -min_distance_in_tracks
 
 # Report the pins by edge
 set counts [dict create]

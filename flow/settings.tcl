@@ -1,7 +1,8 @@
 # Walpolar-DFE layout settings
 
 set design walpolar_dfe
-set build_dir build/flow
+# A self-test points the flow at a scratch folder
+set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
 set mode_sdc constraints/wide.sdc
 
 # Kit
@@ -52,8 +53,6 @@ set pin_channel 10.8
 set butterfly_band_min 46.0
 set edge_band_min 12.0
 set macro_orientations {R0 MY MX R180}
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # Macros by name
 set capture_macros {
@@ -68,13 +67,8 @@ for {set index 0} {$index < 8} {incr index} {
 }
 set twiddle_macros {u_fft/u_twiddle/u_ram0/u_macro u_fft/u_twiddle/u_ram1/u_macro}
 
-# Pins by interface
-set pin_edges {
-  bottom {rx_* rf_clk rf_rst_n pll_fast_clk pll_slow_clk core_rst_n scan_* test_mode}
-  top    {el_* core_clk_out ahb_* hclk hresetn}
-  left   {dfab_in* dfab_clk dfab_rst_n}
-  right  {dfab_out*}
-}
+# Pins, held in place from release 1.2
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "constraints/pins.csv"}]
 set pll_pins {pll_fast_clk pll_slow_clk}
 set pll_pin_gap 0.96
 
