@@ -154,12 +154,25 @@ Pins are placed by interface. The RF samples, the PLL clocks (adjacent, at the s
 and the scan ports are on the south edge. The element link, core_clk_out and AHB-Lite are on the north
 edge. dfab_in, dfab_clk and dfab_rst_n are on the west edge and dfab_out on the east edge. The north and
 south pins are on M5, the east and west pins on M4. The position of every pin is in the Walpolar-DFE pin
-order, which is generated from the floorplan and checked against the final layout.
+order.
+
+The pins are held at their release 1.2 positions. They are listed once in the pin file
+(``constraints/pins.csv``), written from the final layout of release 1.2, and the floorplan places every
+pin from that file by its port name. The pin placer does not run, so a change of the netlist cannot move a
+pin, and the pin order check fails on any pin of the final layout that differs from its row. A chip that
+has placed release 1.2 keeps its routes to the block.
 
 The pin order of release 1.2 differs from that of release 1.1. Within their edges and bus order, the
 AHB, element-link and core_clk_out pins on the north edge, the RF, reset, test and scan pins on the south
-edge and dfab_rst_n on the west edge have moved. The PLL clock pins and the pass-through buses are where they were. If your floorplan was
-made for release 1.1, take the positions from the pin order of release 1.2.
+edge and dfab_rst_n on the west edge have moved. The PLL clock pins and the pass-through buses are where
+they were. If your floorplan was made for release 1.1, take the positions from the pin order of release 1.2.
+
+A port added in a later release gets one new row in the pin file, on the edge of its interface, at a free
+position on a track of that edge's pin layer (M5 on the north and south edges, M4 on the east and west
+edges), clear of the other pins. The other rows stay as they are, and the pins are never placed anew. The
+floorplan stops when a port has no row, a row names no port, two pins overlap or touch, or a pin leaves its
+edge or its layer's tracks. A removed port loses its row. Either change is stated with the release, and the
+pin order page is regenerated from the file (``make doc/pin_order.rst``).
 
 Timing at the ports
 -------------------

@@ -491,7 +491,8 @@ edge.
 
 Pins are placed by interface: RF samples, PLL clocks, core_rst_n and the scan ports on the south edge, the
 element link, core_clk_out and AHB-Lite on the north edge, dfab_in on the west edge and dfab_out on the east
-edge.
+edge. From release 1.2 on, the floorplan places every pin from the pin file, which holds the pins of the
+release 1.2 final layout, so that they stay where a chip has placed them (see the integration notes, Pins).
 
 Sizes and margins
 -----------------
