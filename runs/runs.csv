@@ -77,3 +77,4 @@ link_1.2,2026-12-21,51ee1b5,final,wide,,,,,,61427,9058.63,"make link-report on t
 release_1.2_try2,2026-12-21,dd40ee2,signoff,all,9.22,0.00,6.27,,,61427,9058.60,"make signoff on a fresh clone, stopped after 11 minutes: the same layout's pin order check failed on 257 pins that the pin placer had moved along the north and south edges for the gated netlist; the pin order page was written again (commit 51ee1b5)"
 drc_1.2_seed2,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 2 on the release 1.2 layout (same DEF): drc passes, 867 s at 7 threads"
 drc_1.2_seed3,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 3 on the release 1.2 layout (same DEF): drc passes, 840 s at 7 threads"
+pin_file_1.2.1,2026-12-21,d66a0f9,final,all,9.22,0.00,6.27,223,0,61427,9058.63,"make final with every pin placed from the pin file (the release 1.2 pins): final DEF equal to release 1.2's but for 292 pin statuses PLACED to FIXED; GDS equal but for time stamps (runs/pin_file.rst)"
