@@ -8,13 +8,18 @@ import multiprocessing
 import os
 import re
 import sys
-import textwrap
 
 import klayout.db as db
 
 COLUMNS = 20
 ROWS = 16
-REACH = 1.0
+# The command cuts each window about 0.6 um wider than its grid cell on every side and keeps the shapes
+# that touch it whole, so only short shapes mark where a window lies, and a cell counts only where a
+# window reaches well past that margin into it.
+SMALL = 0.5
+MARGIN = 1.0
+REACH = 2.0
+SHARE = 0.9
 
 
 def fail(message):
@@ -59,37 +64,69 @@ def read_floorplan(def_path, lef_paths):
     return die, macros
 
 
-# Place one window by the grid cell that its shapes touch
-def window_cell(path, die):
+# Find the span of a window along one axis
+def densest_span(values, span, path, axis):
+    values = sorted(values)
+    first = 0
+    best = (0, 0)
+    for last in range(len(values)):
+        while values[last] - values[first] > span:
+            first += 1
+        if last - first > best[1] - best[0]:
+            best = (first, last)
+    share = (best[1] - best[0] + 1) / len(values)
+    if share < SHARE:
+        raise ValueError(f"{path} has only {share:.1%} of its short shapes within one window's "
+                         f"{span:.2f} um along {axis}, so its extent cannot be found")
+    return values[best[0]], values[best[1]]
+
+
+# Find a window's extent from the centres of its short shapes
+def window_extent(path, die):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    width = (die[2] - die[0]) / COLUMNS
-    height = (die[3] - die[1]) / ROWS
-    touches = {}
-    shapes = 0
+    xs = []
+    ys = []
     for layer in layout.layer_indexes():
-        # The die outline covers every cell
+        # Skip the die outline, which every window holds
         if layout.get_info(layer).layer == 235:
             continue
         shape = top.begin_shapes_rec(layer)
         while not shape.at_end():
-            # Shapes are taken whole where they touch the window, so count each against every cell within reach
-            box = shape.shape().dbbox().transformed(shape.dtrans()).enlarged(REACH, REACH)
-            shapes += 1
-            for row in range(max(0, int((box.bottom - die[1]) // height)), min(ROWS - 1, int((box.top - die[1]) // height)) + 1):
-                for column in range(max(0, int((box.left - die[0]) // width)), min(COLUMNS - 1, int((box.right - die[0]) // width)) + 1):
-                    touches[(row, column)] = touches.get((row, column), 0) + 1
+            box = shape.shape().dbbox().transformed(shape.dtrans())
+            if box.width() <= SMALL and box.height() <= SMALL:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
             shape.next()
 
-    if not shapes:
-        raise ValueError(f"{path} holds no shapes")
-    ranked = sorted(touches.items(), key=lambda item: -item[1])
-    best = ranked[0][1] / shapes
-    second = ranked[1][1] / shapes if len(ranked) > 1 else 0.0
-    if best < 0.95 or second > best - 0.1:
-        raise ValueError(f"{path} fits no one grid cell: {best:.1%} of its shapes reach the best, {second:.1%} the next")
-    return ranked[0][0]
+    if not xs:
+        raise ValueError(f"{path} holds no shape of {SMALL} um or less")
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    left, right = densest_span(xs, width + 2 * MARGIN, path, "x")
+    bottom, top_edge = densest_span(ys, height + 2 * MARGIN, path, "y")
+    return left, bottom, right, top_edge
+
+
+# List the grid lines along one axis that an extent reaches into
+def axis_cells(low, high, origin, pitch, count):
+    # Take an extent narrower than two reaches on the cell that holds its middle
+    if high - low < 2 * REACH:
+        middle = int(((low + high) / 2 - origin) // pitch)
+        return [middle] if 0 <= middle < count else []
+    return [index for index in range(count)
+            if min(high, origin + (index + 1) * pitch) - max(low, origin + index * pitch) > REACH]
+
+
+# Place one window on every grid cell that it covers
+def window_cells(path, die):
+    left, bottom, right, top = window_extent(path, die)
+    rows = axis_cells(bottom, top, die[1], (die[3] - die[1]) / ROWS, ROWS)
+    columns = axis_cells(left, right, die[0], (die[2] - die[0]) / COLUMNS, COLUMNS)
+    if not rows or not columns:
+        raise ValueError(f"{path} lies outside the die ({left:.2f}-{right:.2f} x {bottom:.2f}-{top:.2f} um)")
+    return (left, bottom, right, top), [(row, column) for row in rows for column in columns]
 
 
 def macro_share(row, column, die, macros):
@@ -122,18 +159,25 @@ def main():
         status = json.load(open(report)).get("checks", {}).get("drc", {}).get("status")
         if status is None:
             fail(f"{report} has no drc check")
-        windows = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+        windows = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
+                         key=lambda path: int(re.sub(r"\D", "", os.path.basename(path)) or 0))
         if not windows:
             fail(f"{folder} holds no window files")
+        print(f"drc_windows: reading {len(windows)} windows of {label}", flush=True)
+
         # A worker's exit would stall the pool, so its faults come back as exceptions
         try:
-            cells = sorted(set(pool.starmap(window_cell, [(path, die) for path in windows])))
+            placed = pool.starmap(window_cells, [(path, die) for path in windows])
         except ValueError as fault:
             pool.terminate()
             fail(str(fault))
-        print(f"{label}: drc {status}, {len(windows)} windows in {len(cells)} grid cells")
-        print(textwrap.fill(" ".join(f"r{row}c{column}" for row, column in cells), width=104,
-                            initial_indent="    ", subsequent_indent="    "))
+
+        cells = sorted({cell for _, covered in placed for cell in covered})
+        print(f"{label}: drc {status}, {len(windows)} windows on {len(cells)} grid cells")
+        for path, (extent, covered) in zip(windows, placed):
+            name = os.path.splitext(os.path.basename(path))[0]
+            print(f"    {name:<10} {extent[0]:7.2f}-{extent[2]:7.2f} x {extent[1]:7.2f}-{extent[3]:7.2f} um  "
+                  + " ".join(f"r{row}c{column}" for row, column in covered))
         for cell in cells:
             drawn[cell] = drawn.get(cell, 0) + 1
 
