@@ -121,8 +121,10 @@ threads each, in 14 minutes:
    PASS  drc          3 of 3 items passed, 840 s
            note: 69716 markers lie in 16 rules that stock blocks break too, and are not judged
 
-``make drc-windows`` failed on these draws (``window60.gds`` of seed 2 fits no single cell of its grid),
-so the windows that the three draws cover together were not counted.
+``make drc-windows`` first stopped on these draws, because ``window60.gds`` of seed 2 fitted no single cell
+of its grid. With each window placed by its extent (commit 09f10ef), the default draw and seeds 2 and 3
+together reach 139 of the die's 320 windows, and the deck did not check the other 181, 68 of them mostly
+under the macros. The placement, the map and the command are in DRC window coverage of release 1.2.
 
 Three earlier clones of the release were stopped before their verdict. The first (commit 338b9fd) stood
 where the locked copies could not be found, so its lock check was not applicable. The second, of the same
