@@ -109,7 +109,7 @@ def window_extent(path, die):
     return left, bottom, right, top_edge
 
 
-# List the grid lines along one axis that an extent reaches into
+# List the rows or columns that an extent reaches into
 def axis_cells(low, high, origin, pitch, count):
     # Take an extent narrower than two reaches on the cell that holds its middle
     if high - low < 2 * REACH:
