@@ -124,8 +124,8 @@ of the layout with signals on M2 to M7 (``so_m2_drc_default`` and ``so_m2_drc_se
 mostly under macros. Its map is the same as in Sign-off report excerpts, section DRC draws with signals on
 M2 to M7, macro marks included, although the macro outlines came from the release 1.2 DEF.
 
-Bad inputs
-----------
+Checks of the script
+--------------------
 
 Two scratch draws were made in ``build/drc_bad``, each with the ``report.json`` of seed 2 and a single
 window file written with the klayout Python module. The script was run on seed 2 and each of them.
@@ -144,6 +144,10 @@ window5 (r13c0) and window55 (r4c19) of seed 2 in one layout    59.7% in one spa
 
 A folder with ``report.json`` and no window file, a folder with window files and no ``report.json``, and
 the technology LEF given as a macro LEF each stopped the script too.
+
+No window of the three draws spans more than one cell, so a third scratch draw holds window1 of seed 2
+(r13c2) with every shape but the die outline moved half a cell east and north. The script places it on
+the four cells r13c2, r13c3, r14c2 and r14c3, with an extent of 23.96 to 35.45 um by 133.60 to 145.20 um.
 
 Not checked
 -----------
