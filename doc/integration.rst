@@ -399,5 +399,6 @@ Some figures of the block rest on the macros' views, which are abstracts, and ar
 - Power and the static drop, because they use the specification's macro powers.
 - LVS and DRC around the macros, because the macros are black boxes that both checks take as their LEF
   pins. LVS traced the metal to the pins without extracting devices, and the DRC deck of each run covers
-  64 of the die's 320 windows. Twenty draws on the release 1.1 layout covered 260 of them, and the three
-  draws on release 1.2 (the default and seeds 2 and 3) passed.
+  64 of the die's 320 windows. Twenty draws on the release 1.1 layout covered 260 of them. The three
+  draws on the release 1.2 layout (the default and seeds 2 and 3) passed and covered 139 of them together,
+  so 181 windows of that layout, 68 of them mostly under macros, were not checked by the deck.
