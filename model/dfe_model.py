@@ -438,8 +438,12 @@ class Tracking:
     GROUPS = 18
 
     def __init__(self):
-        self.first = [[(0, 0), (0, 0)] for _ in range(self.GROUPS)]
+        self.forget()
         self.last_measurement = None
+
+    def forget(self):
+        """Drop the L1 sums, so that the next L2 gives no update until an L1 is taken."""
+        self.first = [[(0, 0), (0, 0)] for _ in range(self.GROUPS)]
 
     def measure(self, settings, symbol, elements):
         """Take the TRS elements of a symbol; return (correction, step) after L2, else None."""
@@ -520,6 +524,10 @@ class Frontend:
 
         # timing loop
         self.enabled = False
+        self.stopped = False
+        self.stop_pending = False
+        self.cleared_in_window = False
+        self.paused = False
         self.boundary_due = False
         self.symbol = 0
         self.slot = 0
@@ -542,6 +550,7 @@ class Frontend:
         self.fft_cycles = 0
         self.fast = 1
         self.symbols = []
+        self.reads = []
 
     # AHB side
 
@@ -562,16 +571,28 @@ class Frontend:
         self.readout = settings
         self.fast = settings.fast
         if not settings.enable:
-            if self.enabled:
-                raise ValueError("clearing CTRL.ENABLE in a stream is not modelled")
             self.freq_corr = 0
+            if self.enabled and not self.stop_pending:
+                if self.boundary_due:
+                    raise ValueError("clearing CTRL.ENABLE at a symbol boundary depends on timing")
+                self.stop_pending = True
+                self.cleared_in_window = (self.descriptor is not None
+                                          and self.position < self.window_start + self.descriptor["n"])
             return
+        if self.stop_pending:
+            raise ValueError("setting CTRL.ENABLE before the loop has stopped is not defined")
         if not self.enabled:
+            if self.stopped and not self.paused:
+                raise ValueError("setting CTRL.ENABLE while samples arrive depends on timing")
             self.enabled = True
+            self.stopped = False
             self.accumulator = 0
             self.symbol = 0
             self.slot = 0
             self.boundary_due = True
+            self.window = []
+            self.descriptor = None
+            self.tracking.forget()
         self.pending_timing = settings
 
     def read(self, address):
@@ -589,6 +610,8 @@ class Frontend:
         if address == DROP_COUNT:
             return 0
         if address == FREQ_CORR:
+            if self.stop_pending:
+                raise ValueError("FREQ_CORR before the loop stops on a cleared CTRL.ENABLE is not defined")
             return self.freq_corr
         if address == TIME_OFFSET:
             return self.time_offset & 0xFFFF
@@ -602,6 +625,8 @@ class Frontend:
 
     def rf_reset(self):
         """Restart at sample 0 of symbol 0 of slot 0; the arriving symbol is lost."""
+        if self.stopped or self.stop_pending:
+            raise ValueError("an rf reset with CTRL.ENABLE cleared is not modelled")
         self.window = []
         self.descriptor = None
         self.extra_drop = False
@@ -611,10 +636,21 @@ class Frontend:
         self.slot = 0
         self.boundary_due = True
 
+    def pause(self):
+        """No sample arrives until the design has drained."""
+        self.paused = True
+
     def sample(self, word):
+        self.paused = False
+        if self.stopped:
+            self.sample_count += 1
+            return
         if not self.enabled:
             raise ValueError("sample before the timing loop is enabled")
         self.sample_count += 1
+        if self.boundary_due and self.stop_pending:
+            self._stop()
+            return
         if self.boundary_due:
             self.boundary_due = False
             self._begin_symbol()
@@ -642,6 +678,18 @@ class Frontend:
                 self.symbol = 0
                 self.slot = (self.slot + 1) & 0xF
             self.boundary_due = True
+
+    def _stop(self):
+        # the loop stops at the boundary and drops this sample and all later ones
+        if self.pending_update is not None:
+            raise ValueError("a loop update pending as CTRL.ENABLE clears is not defined")
+        self.enabled = False
+        self.stopped = True
+        self.stop_pending = False
+        self.boundary_due = False
+        self.descriptor = None
+        self.window = []
+        self.extra_drop = False
 
     def _begin_symbol(self):
         # adopt a commit
@@ -714,6 +762,9 @@ class Frontend:
             stream.append((pack_tag(descriptor["slot"], symbol, element),
                            pack_data(a0_re, a0_im, a1_re, a1_im)))
         trs = [element_values(sc) for sc in trs_list(settings, symbol)]
+        if self.cleared_in_window and (stream or trs):
+            raise ValueError("the frequency word after CTRL.ENABLE clears in a window is not defined")
+        self.cleared_in_window = False
         load = len(stream) + len(trs)
         if trs:
             update = self.tracking.measure(settings, symbol, trs)
@@ -770,6 +821,14 @@ def run_case(setup, items):
                 model.write(address, int(data, 16))
         elif item[1] == "rf_reset":
             model.rf_reset()
+        elif item[1] == "drain":
+            model.pause()
+        elif item[1] == "read":
+            address, expected = int(item[2][0], 16), item[2][1]
+            value = model.read(address)
+            if expected != "-" and int(expected, 16) != value:
+                raise ValueError(f"read of {address:03x} gives {value:08x}, the case has {expected}")
+            model.reads.append(value)
         elif item[1] != "gap":
             raise ValueError(f"unknown event {item[1]}")
     return model

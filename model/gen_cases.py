@@ -118,16 +118,17 @@ class Case:
             lanes.append(np.clip(np.round(x.imag), -32768, 32767).astype(np.int64))
 
         # write capture words and events
-        events = dict(events)
+        lines = {}
+        for index, line in events:
+            lines.setdefault(index, []).append(line)
         for index in range(n + cp if stop is None else stop):
-            if index in events:
-                self.rx.append(events[index])
+            self.rx += lines.get(index, [])
             word = 0
             for lane in (3, 2, 1, 0):
                 word = word << 16 | (int(lanes[lane][index]) & 0xFFFF)
             self.rx.append(f"{word:016x}")
-        if stop is not None and stop in events:
-            self.rx.append(events[stop])
+        if stop is not None:
+            self.rx += lines.get(stop, [])
 
         # take a commit at the next boundary
         self.pending = self.staged
@@ -150,6 +151,13 @@ class Case:
         self.restart = True
         return "# EVENT rf_reset"
 
+    def drain_event(self):
+        return "# EVENT drain"
+
+    def read_event(self, address):
+        """Register read at this point of the stream; files() fills in the model's value."""
+        return f"# EVENT read {address:03x} -"
+
     # results
 
     def files(self):
@@ -157,6 +165,11 @@ class Case:
         setup = [HEADER] + [f"{address:03x} {data:08x}" for address, data in self.setup]
         rx = [HEADER] + self.rx
         model = dfe.run_case(dfe.parse_setup(setup), dfe.parse_rx(rx))
+
+        # fill in the values of the register reads
+        reads = iter(model.reads)
+        rx = [f"{line[:-1]}{next(reads):08x}" if line.startswith("# EVENT read ") else line
+              for line in rx]
 
         # check the load of every symbol against the rate table
         over = [s for s in model.symbols
@@ -435,6 +448,44 @@ def tracking():
     return case
 
 
+def reenable():
+    distance = 3 * (512 + 36) + (512 + 40)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.WINDOW: 2,
+        dfe.LOOP: dfe.encode_loop(round(0.5 * 65536 / distance), 16, True, False),
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(12)),
+        dfe.CORESET_CFG: dfe.encode_coreset(24, 2, 3, 6, 3, True, 0),
+        dfe.TRS_CFG: dfe.encode_trs(4, 8, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x2F0F0F1,
+        dfe.TRS_CINIT1: 0x10A0B0C,
+    }
+    case = Case("reenable", 23, 100, settings)
+    case.offset = 0.2 / distance
+
+    # build a correction in the first slot; it is applied at symbol 10
+    for _ in range(12):
+        case.add_symbol()
+
+    # Clear CTRL.ENABLE in symbol 12, which carries no elements, because the document leaves open
+    # whether the cleared FREQ_CORR reaches the NCO before the loop stops at the end of the symbol.
+    case.add_symbol(events=[(274, case.drain_event()), (274, case.read_event(dfe.FREQ_CORR)),
+                            (274, case.commit_event([(dfe.CTRL, 0)]))])
+
+    # samples after the stop are dropped; the loop restarts only after the stream has drained
+    restart = [case.drain_event(), case.read_event(dfe.FREQ_CORR), case.read_event(dfe.STATUS),
+               case.commit_event([(dfe.CTRL, 1)]), case.drain_event()]
+    case.add_symbol(events=[(300, line) for line in restart], stop=300)
+
+    # a new slot from symbol 0, with another offset for the loop to find
+    case.symbol = 0
+    case.offset = 0.3 / distance
+    for _ in range(12):
+        case.add_symbol()
+    return case
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -449,7 +500,8 @@ def phase_table(seed):
 CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
-    "rate100": rate100, "overload": overload, "tracking": tracking, "passthru": passthru,
+    "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
+    "passthru": passthru,
 }
 
 

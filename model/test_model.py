@@ -390,6 +390,166 @@ def test_stream_check_rejects_shifted_grid():
     assert fails(check_elements, model, grids, 1)
 
 
+# clearing and setting CTRL.ENABLE
+
+def raises(action, *args):
+    try:
+        action(*args)
+    except ValueError:
+        return True
+    return False
+
+
+def enable_model(settings):
+    model = dfe.Frontend()
+    for row, value in enumerate(TABLE):
+        model.write(dfe.TWIDDLE + 4 * row, value)
+    for address, value in settings.items():
+        model.write(address, value)
+    model.write(dfe.COMMIT, 1)
+    return model
+
+
+def send_symbol(model, symbol, rng, offset=0.0, time=0, stop=None, events=None):
+    """One QPSK symbol from sample time `time` of the offset; events run before their sample."""
+    part = dfe.Settings(model.registers)
+    n, num_rb = part.n, part.num_rb
+    cp = dfe.cp_length(n, symbol)
+    grid = np.zeros(n, dtype=complex)
+    bits = rng.integers(0, 2, (12 * num_rb, 2))
+    for sc in range(12 * num_rb):
+        grid[(sc - 6 * num_rb) % n] = 400 * complex(1 - 2 * bits[sc, 0], 1 - 2 * bits[sc, 1])
+    x = np.fft.ifft(grid) * n
+    x = np.concatenate([x[n - cp:], x])
+    x = x * np.exp(2j * np.pi * (offset * (time + np.arange(n + cp)) - part.phase[symbol] / 65536))
+    for index, value in enumerate(x[:stop]):
+        if events and index in events:
+            events[index](model)
+        i, q = int(round(value.real)), int(round(value.imag))
+        model.sample((i & 0xFFFF) | (q & 0xFFFF) << 16 | (i & 0xFFFF) << 32 | (q & 0xFFFF) << 48)
+    return grid, n + cp
+
+
+def clear_enable(model):
+    model.write(dfe.CTRL, 0)
+    model.write(dfe.COMMIT, 1)
+
+
+def set_enable(model):
+    model.write(dfe.CTRL, 1)
+    model.write(dfe.COMMIT, 1)
+
+
+OFFSET = 0.03 / 512
+RESTART_SETTINGS = {
+    dfe.CTRL: 1, dfe.PART: dfe.encode_part(512, 25, True), dfe.WINDOW: 0,
+    dfe.FREQ: (-round(OFFSET * 2**32)) & dfe.MASK32, dfe.SSB_CFG: dfe.encode_ssb(30, [0, 2, 3]),
+    dfe.LOOP: dfe.encode_loop(15, 0, True, False),
+}
+
+
+def stop_and_restart():
+    """Two symbols, a clear in the second, dropped samples, then three symbols from symbol 0."""
+    rng = np.random.default_rng(3)
+    model = enable_model(RESTART_SETTINGS)
+    model.freq_corr = 0x1234
+    time = 0
+    for symbol in range(2):
+        events = {200: clear_enable} if symbol == 1 else None
+        _, length = send_symbol(model, symbol, rng, OFFSET, time, events=events)
+        time += length
+    send_symbol(model, 2, rng, OFFSET, time, stop=300)
+    stopped = (len(model.symbols), model.read(dfe.FREQ_CORR), model.read(dfe.STATUS))
+
+    model.pause()
+    set_enable(model)
+    restart = model.sample_count
+    grids = []
+    time = 0
+    for symbol in range(3):
+        grid, length = send_symbol(model, symbol, rng, OFFSET, time)
+        grids.append(grid)
+        time += length
+    return model, stopped, restart, grids
+
+
+def check_restart(model, restart, grids):
+    results = model.symbols[2:]
+    assert [(r.slot, r.symbol) for r in results] == [(0, 0), (0, 1), (0, 2)]
+    start = restart
+    for result in results:
+        cp = dfe.cp_length(result.n, result.symbol)
+        assert result.first_sample == start + cp, f"symbol {result.symbol}: window at {result.first_sample}"
+        start += result.n + cp
+
+    # the accumulator starts from 0 again, as the stimulus does
+    view = dfe.Frontend()
+    view.symbols = [result for result in results if result.words]
+    check_elements(view, grids, 0)
+
+
+def test_clear_stops_loop_at_boundary():
+    model, stopped, _, _ = stop_and_restart()
+    count, freq_corr, status = stopped
+    assert count == 2, f"{count} symbols before the stop"
+    assert model.symbols[1].words == [] and model.symbols[1].symbol == 1
+    assert freq_corr == 0, f"FREQ_CORR {freq_corr:#x} with CTRL.ENABLE cleared"
+    assert status & dfe.STATUS_ENABLED == 0
+
+
+def test_set_restarts_at_symbol_0():
+    model, _, restart, grids = stop_and_restart()
+    check_restart(model, restart, [grids[0], grids[2]])
+    assert model.read(dfe.FREQ_CORR) == 0
+
+
+def test_restart_check_rejects_late_start():
+    model, _, restart, grids = stop_and_restart()
+    assert fails(check_restart, model, restart + 1, [grids[0], grids[2]])
+
+
+def test_set_forgets_l1_sums():
+    model = enable_model(RESTART_SETTINGS)
+    model.tracking.first[3] = [(100, -20), (7, 9)]
+    model.pause()
+    model.stopped, model.enabled = True, False
+    set_enable(model)
+    assert all(group == [(0, 0), (0, 0)] for group in model.tracking.first)
+
+
+def test_undefined_enable_changes_raise():
+    rng = np.random.default_rng(4)
+
+    # clear at a symbol boundary
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng)
+    assert raises(clear_enable, model)
+
+    # FREQ_CORR before the loop has stopped, and a set before the stop
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng, stop=300, events={200: clear_enable})
+    assert raises(model.read, dfe.FREQ_CORR)
+    assert raises(set_enable, model)
+
+    # clear in the window of a symbol with elements
+    model = enable_model(RESTART_SETTINGS)
+    assert raises(send_symbol, model, 0, rng, 0.0, 0, None, {200: clear_enable})
+
+    # set while samples arrive
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng)
+    send_symbol(model, 1, rng, events={200: clear_enable})
+    send_symbol(model, 2, rng, stop=10)
+    assert raises(set_enable, model)
+
+    # a loop update still pending at the stop
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng)
+    send_symbol(model, 1, rng, stop=300, events={200: clear_enable})
+    model.pending_update = dict(symbol=3, correction=5, step=0)
+    assert raises(send_symbol, model, 1, rng, 0.0, 0, 300)
+
+
 def test_tags():
     element = dfe.Element(sc=1271, kind=1, dmrs=1, last=1)
     assert dfe.pack_tag(17, 13, element) == 0x1DD4F7
