@@ -107,6 +107,7 @@
       "+test=rate100",
       "+test=overload",
       "+test=tracking",
+      "+test=reenable",
       "+test=passthru"
     ]
   },

@@ -1187,6 +1187,19 @@ module walpolar_dfe_tb;
     repeat (4) @(negedge rf_clk);
   endtask
 
+  // Compare a register with the model's value at this point of the stream
+  task automatic stream_read(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic [31:0] mask = register_mask(address);
+    read_okay(address, data, $sformatf("read after sample %0d", samples_driven));
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read after sample %0d: %h reads %h, the model gives %h", samples_driven, address,
+                     data & mask, expected & mask));
+    else
+      note($sformatf("stream: %h reads %h after sample %0d, as the model gives", address, data & mask,
+                     samples_driven));
+  endtask
+
   task automatic run_event(input string_list words, input int line_number);
     AhbBatch batch;
     case (words[2])
@@ -1207,6 +1220,19 @@ module walpolar_dfe_tb;
       "rf_reset": begin
         note($sformatf("stream: rf_rst_n pulse after sample %0d", samples_driven));
         rf_reset_event();
+      end
+      "drain": begin
+        @(negedge rf_clk);
+        rx_valid = 0;
+        wait (event_threads == 0);
+        quiesce();
+        check_committed_status($sformatf("drain after sample %0d", samples_driven));
+        note($sformatf("stream: drained after sample %0d, %0d symbols compared, STATUS.ENABLED %0d",
+                       samples_driven, symbols_exact + symbols_wrong, committed_ctrl[0]));
+      end
+      "read": begin
+        if (words.size() != 5) fail($sformatf("rx.txt line %0d: read needs an address and a value", line_number));
+        else stream_read(12'(words[3].atohex()), 32'(words[4].atohex()));
       end
       "gap": begin
         if (words.size() != 4) fail($sformatf("rx.txt line %0d: gap needs a length", line_number));
@@ -1739,6 +1765,7 @@ module walpolar_dfe_tb;
         drops_allowed = 1;
       end
       "tracking":   stall_percent = 5;
+      "reenable":   stall_percent = 5;
       "switch100": begin
         stall_cycles = 32;
         stall_percent = 10;
