@@ -190,12 +190,14 @@ of release 1.2 unless a row names another run.
        FREQ_CORR and FFT_CYCLES on a core reset between symbols.
      - Serious
      - As P2. The synthesizer's gate of each group includes the group's resets and clears.
-     - Bench run reset_core (status registers read after the core reset), and a register read after
-       CTRL.ENABLE = 0
-     - Partly open: reset_core passes and reads FFT_CYCLES and FREQ_CORR as 0 after the core reset. No
-       bench run reads FREQ_CORR after CTRL.ENABLE = 0, and the testbench is locked for this release. The
-       change adds no register enable, and the equivalence check proves the netlist's register gates equal
-       to the RTL.
+     - Bench run reset_core (status registers read after the core reset), and bench run reenable, which
+       lets the tracking loop build a correction, clears CTRL.ENABLE, reads FREQ_CORR, sets CTRL.ENABLE
+       again and compares the stream that follows with the model
+     - Closed: reset_core reads FFT_CYCLES and FREQ_CORR as 0 after the core reset. reenable reads
+       FREQ_CORR as fffcfdd7 before the clear, and FREQ_CORR as 0 and STATUS as 00000010 once the loop has
+       stopped. The 12 symbols after CTRL.ENABLE is set again and the final FREQ_CORR (fffb7eb2) match the
+       model. Both runs pass in the design and bench checks of the sign-off command at commit 9eb0b08, on
+       the RTL of release 1.2 (run record Bench run reenable).
    * - P4
      - The scan stage connects every clock gate's test enable to scan_en, so the new gates pass scan_clk
        in shift, where the first plan said that they stay closed.
