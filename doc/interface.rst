@@ -175,6 +175,19 @@ Commit against an arrival symbol boundary        Settings that the timing loop u
                                                  the commit is taken. While the engine keeps up with the
                                                  arrivals, that is the symbol arriving when the commit is
                                                  taken.
+Commit that clears CTRL.ENABLE, until the        The loop stops at the first arrival boundary after the core
+loop stops                                       has taken the commit, and FREQ_CORR reads 0 from then on.
+                                                 Before that boundary, whether FREQ_CORR reads its old value or
+                                                 0, and which frequency word rotates the rest of the arriving
+                                                 symbol, is free. Clear the enable in a symbol that carries no
+                                                 elements that you need.
+Commit that sets CTRL.ENABLE again               Defined when no samples arrive from the commit until
+                                                 STATUS.ENABLED reads 1. The next sample is then sample 0 of
+                                                 symbol 0 of slot 0, the NCO accumulator and FREQ_CORR start
+                                                 from 0, and no L1 sums are held. With samples arriving,
+                                                 which of them becomes sample 0 is free.
+Window step or correction pending when the       Free: it is either dropped or applied after the loop is
+loop stops                                       enabled again.
 el_ready low against a filling capture buffer    The readout waits with its word held. The next load waits for
                                                  the readout, and arriving symbols fill the buffer. A symbol that
                                                  finds it full is dropped whole and counted in DROP_COUNT.
