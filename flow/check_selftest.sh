@@ -18,7 +18,7 @@ if kind == "turn":
     pattern = re.compile(r"(- \S+ fakeregfile_128x64\s+\+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )(\w+)")
     text, count = pattern.subn(lambda m: m.group(1) + "W", text, count=1)
 else:
-    pattern = re.compile(r"(- el_valid \+ NET el_valid.*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
+    pattern = re.compile(r"(- el_valid \+ NET el_valid.*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
     text, count = pattern.subn(lambda m: m.group(1) + m.group(2) + " 0" + m.group(4) + "N", text, count=1)
 if count != 1:
     sys.exit(f"selftest: could not spoil the layout ({kind})")
