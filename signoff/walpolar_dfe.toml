@@ -62,6 +62,27 @@ model = ["rtl/macro_models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["rtl/macro_models/fakeram7_256x32.v"]
 
+# macro clock check
+# The check binds to the macro models, which the main bench must not reach, so it runs as a
+# second bench of the same testbench. Every run of the main bench in design.json is repeated
+# here with +macro_clocks, and a run added there must be added here too.
+[[extra_bench]]
+top = "walpolar_dfe_tb"
+files = ["tb/walpolar_dfe_tb_pkg.sv", "tb/macro_clock_check.sv", "tb/walpolar_dfe_tb.sv"]
+plusargs = [
+  "+test=workload +macro_clocks",
+  "+test=size512 +macro_clocks",
+  "+test=size1024 +macro_clocks",
+  "+test=switch +macro_clocks",
+  "+test=reset_rf +macro_clocks",
+  "+test=reset_core +macro_clocks",
+  "+test=twiddle +macro_clocks",
+  "+test=rate100 +macro_clocks",
+  "+test=overload +macro_clocks",
+  "+test=tracking +macro_clocks",
+  "+test=passthru +macro_clocks",
+]
+
 # unused bus inputs
 [[allow]]
 what = "unread_input"

@@ -147,9 +147,27 @@ module walpolar_dfe_tb;
     if (!run_over) $display("[%s] %s", stamp(), message);
   endfunction
 
+  // Edges and accesses of the gated macro clock pins, one line a group
+  function automatic void report_macro_clocks();
+    for (int group = 0; group < MACRO_GROUPS; group++) begin
+      $display("[%s] macro clocks: %-10s %2d pins, %0d edges, %0d accesses", stamp(), MACRO_GROUP_NAME[group],
+               macro_pins[group], macro_edges[group], macro_accesses[group]);
+      if (macro_pins[group] != MACRO_GROUP_PINS[group]) begin
+        failures++;
+        $display("BENCH FAIL [%s] macro clocks: %0d %s pins checked, the design has %0d", stamp(),
+                 macro_pins[group], MACRO_GROUP_NAME[group], MACRO_GROUP_PINS[group]);
+      end
+    end
+    if (macro_faults > 0) begin
+      failures++;
+      $display("BENCH FAIL [%s] macro clocks: %0d edges without their enable", stamp(), macro_faults);
+    end
+  endfunction
+
   // Processes still active in the last time step must not print after the verdict
   task automatic finish_run();
     if (run_over) return;
+    if (macro_check) report_macro_clocks();
     run_over = 1;
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -978,6 +996,10 @@ module walpolar_dfe_tb;
     int          longest = 0;
 
     note("scan: stopping the functional clocks, test_mode 1");
+
+    // Stop the macro clock check for good. In a netlist scan_en opens every macro clock gate,
+    // and after the shift the flops hold scan data.
+    macro_watch = 0;
     link_watch = 0;
     clock_watch = 0;
     gap_watch = 0;
@@ -1097,6 +1119,7 @@ module walpolar_dfe_tb;
     hresetn_with_access("reset");
     wait_core_served("reset");
     clock_watch = 1;
+    macro_watch = macro_check;
     link_watch = 1;
     scan_watch = 1;
 
@@ -1691,6 +1714,10 @@ module walpolar_dfe_tb;
     wait (clocks_set);
     forever begin
       #10_000;
+      if (macro_faults >= 10) begin
+        note("stopping after 10 macro clock edges without their enable");
+        finish_run();
+      end
       if ($realtime > watchdog_ns) begin
         fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, watchdog_ns / 1000.0));
         finish_run();
@@ -1709,6 +1736,7 @@ module walpolar_dfe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scan_depth=%d", scan_depth));
+    macro_check = $test$plusargs("macro_clocks");
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns < 0.5 || period_ns > 1.5) begin
         fail($sformatf("+period_ns=%0.6f is not a pll_fast period", period_ns));

@@ -48,6 +48,31 @@ package walpolar_dfe_tb_pkg;
   localparam int STATUS_FAST        = 4;
   localparam int STATUS_ENABLED     = 5;
 
+  // Macro clock pin groups
+  localparam int MACRO_BANK_READ  = 0;
+  localparam int MACRO_BANK_WRITE = 1;
+  localparam int MACRO_CAPTURE    = 2;
+  localparam int MACRO_TWIDDLE    = 3;
+  localparam int MACRO_GROUPS     = 4;
+
+  localparam string MACRO_GROUP_NAME [MACRO_GROUPS] = '{"bank read", "bank write", "capture", "twiddle"};
+  localparam int    MACRO_GROUP_PINS [MACRO_GROUPS] = '{16, 16, 4, 2};
+
+  // Macro clock counts, kept by the checkers bound to the macro models. Every variable has an
+  // initial value because gate-level runs fill the uninitialized ones at random.
+  bit     macro_check = 0;
+  bit     macro_watch = 0;
+  int     macro_pins [MACRO_GROUPS] = '{default: 0};
+  longint macro_edges [MACRO_GROUPS] = '{default: 0};
+  longint macro_accesses [MACRO_GROUPS] = '{default: 0};
+  longint macro_faults = 0;
+
+  function automatic void macro_clock_fault(input string pin);
+    macro_faults++;
+    if (macro_faults <= 10)
+      $display("BENCH FAIL [%10.3f us] macro clock: %s rose without its enable", $realtime / 1000.0, pin);
+  endfunction
+
   typedef string string_list[$];
 
   function automatic bit is_setting(logic [11:0] address);
