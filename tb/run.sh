@@ -6,21 +6,25 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: tb/run.sh [--flow-sim] [-j JOBS] [--no-build] [TEST ...]
+usage: tb/run.sh [--flow-sim] [--extra] [-j JOBS] [--no-build] [TEST ...]
 
 Builds the testbench in Verilator, as sign-off does, and runs every entry of the bench's
-plusargs in design.json, or the runs whose test is named. --flow-sim runs them in the
-team's simulator instead, through tools/sim.mk. Logs go to build/tb/logs.
+plusargs in design.json, or the runs whose test is named. --extra takes the files and runs
+of the extra bench in signoff/walpolar_dfe.toml instead (the macro clock check), built in
+build/tb/extra. --flow-sim runs them in the team's simulator instead, through tools/sim.mk.
+Logs go to build/tb/logs, or build/tb/extra/logs.
 EOF
 }
 
 simulator=verilator
+bench=main
 jobs=1
 build=1
 tests=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --flow-sim) simulator=flow ;;
+    --extra) bench=extra ;;
     -j) jobs="$2"; shift ;;
     --no-build) build=0 ;;
     -h|--help) usage; exit 0 ;;
@@ -35,9 +39,11 @@ if [ "$jobs" -gt 3 ]; then
 fi
 
 # Read the design description
-mkdir -p build/tb/logs
-python3 - > build/tb/plan.txt <<'EOF'
-import glob, json, tomllib
+out=build/tb
+[ "$bench" = extra ] && out=build/tb/extra
+mkdir -p $out/logs
+python3 - "$bench" > $out/plan.txt <<'EOF'
+import glob, json, sys, tomllib
 
 design = json.load(open("design.json"))
 bench = design["bench"]
@@ -49,7 +55,14 @@ try:
     for macro in config.get("macro", []):
         files += [name for name in macro.get("model", []) if name not in files]
 except FileNotFoundError:
-    pass
+    config = {}
+
+# Take the top, files and runs of the extra bench
+if sys.argv[1] == "extra":
+    extra = config.get("extra_bench", [])
+    if len(extra) != 1:
+        sys.exit(f"run: {len(extra)} extra benches in signoff/walpolar_dfe.toml, expected 1")
+    bench = {"inc": [], **extra[0]}
 files += [name for name in sorted(glob.glob("rtl/cell_models/*.v")) if name not in files]
 
 print("top", bench["top"])
@@ -61,11 +74,11 @@ for folder in design.get("inc", []) + bench.get("inc", []):
 for entry in bench["plusargs"]:
     print("run", entry)
 EOF
-top=$(awk '$1 == "top" {print $2}' build/tb/plan.txt)
-period=$(awk '$1 == "period" {print $2}' build/tb/plan.txt)
-awk '$1 == "file" {print $2}' build/tb/plan.txt > build/tb/files.f
-awk '$1 == "inc" {print "+incdir+" $2}' build/tb/plan.txt >> build/tb/files.f
-mapfile -t runs < <(awk '$1 == "run" {$1 = ""; sub(/^ /, ""); print}' build/tb/plan.txt)
+top=$(awk '$1 == "top" {print $2}' $out/plan.txt)
+period=$(awk '$1 == "period" {print $2}' $out/plan.txt)
+awk '$1 == "file" {print $2}' $out/plan.txt > $out/files.f
+awk '$1 == "inc" {print "+incdir+" $2}' $out/plan.txt >> $out/files.f
+mapfile -t runs < <(awk '$1 == "run" {$1 = ""; sub(/^ /, ""); print}' $out/plan.txt)
 
 # Pick the runs
 selected=()
@@ -82,11 +95,13 @@ fi
 
 # Build
 if [ "$simulator" = verilator ] && [ "$build" = 1 ]; then
-  echo "build: $(grep -c . build/tb/files.f) files, top $top"
+  echo "build: $(grep -c . $out/files.f) files, top $top"
   start=$SECONDS
+  # Split the model and compile at -O1, as sign-off does, since one -Os unit of the bench takes most of an hour
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module "$top" -Mdir build/tb/verilator --build-jobs 3 -f build/tb/files.f \
-    > build/tb/logs/build.log 2>&1 || { tail -30 build/tb/logs/build.log; echo "build: failed"; exit 1; }
+    --output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module "$top" -Mdir $out/verilator --build-jobs 3 -f $out/files.f \
+    > $out/logs/build.log 2>&1 || { tail -30 $out/logs/build.log; echo "build: failed"; exit 1; }
   echo "build: done in $((SECONDS - start)) s"
 fi
 
@@ -94,13 +109,13 @@ fi
 run_one() {
   local plusargs="$1" name log start status
   name=$(sed 's/^+//; s/ +/,/g' <<< "$plusargs")
-  log=build/tb/logs/$name.log
+  log=$out/logs/$name.log
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    timeout 600 "build/tb/verilator/V$top" $plusargs +period_ns="$period" > "$log" 2>&1 || true
+    timeout 600 "$out/verilator/V$top" $plusargs +period_ns="$period" > "$log" 2>&1 || true
   else
-    timeout 1800 make -s -f tools/sim.mk sim-run SIM_FILES=build/tb/files.f SIM_TOP="$top" \
+    timeout 1800 make -s -f tools/sim.mk sim-run SIM_FILES=$out/files.f SIM_TOP="$top" \
       SIM_ARGS="$plusargs +period_ns=$period" > "$log" 2>&1 || true
   fi
   status=FAIL
@@ -110,16 +125,16 @@ run_one() {
   printf '%-24s %-5s %7.1f s\n' "$name" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
 }
 export -f run_one
-export simulator top period
+export simulator top period out
 
 label=Verilator
 [ "$simulator" = flow ] && label="the flow's simulator"
 echo "runs: ${#selected[@]} in $label, $jobs at a time"
 start=$(date +%s.%N)
-printf '%s\n' "${selected[@]}" | xargs -d '\n' -P "$jobs" -I {} bash -c 'run_one "$1"' _ {} | tee build/tb/logs/summary.txt
+printf '%s\n' "${selected[@]}" | xargs -d '\n' -P "$jobs" -I {} bash -c 'run_one "$1"' _ {} | tee $out/logs/summary.txt
 total=$(echo "$(date +%s.%N) - $start" | bc)
-passed=$(grep -c " PASS " build/tb/logs/summary.txt || true)
-failed=$(grep -c " FAIL " build/tb/logs/summary.txt || true)
+passed=$(grep -c " PASS " $out/logs/summary.txt || true)
+failed=$(grep -c " FAIL " $out/logs/summary.txt || true)
 printf 'runs: %.1f s in all\n' "$total"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
