@@ -326,6 +326,18 @@ mode-switch:
 mode-switch-selftest:
 	tb/netlist_run.sh --spoil $(SWITCH_NETLIST) switch100
 
+# Macro clock check on the synthesized and the final netlist, in Verilator from random values
+# Two runs only, since a netlist build takes most of an hour: workload reaches all four macro
+# groups, and passthru adds test mode and the scan shift, where scan_en opens every gate.
+MACRO_CLOCK_RUNS ?= workload passthru
+
+macro-clock-netlist:
+	@status=0; \
+	for netlist in $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).v; do \
+	  tb/netlist_run.sh --verilator --macro-clocks -t $(THREADS) $$netlist $(MACRO_CLOCK_RUNS) || status=1; \
+	done; \
+	exit $$status
+
 # Survivor 104 on the engine's control excerpt, and the check's own test on a real fault there
 mutant-equiv:
 	python3 tb/mutant_rtl.py 104 control build/mutants_equiv/control104
@@ -496,6 +508,6 @@ FORCE:
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
-  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest own-checks \
+  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist own-checks \
   pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report hold-report-selftest \
   link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

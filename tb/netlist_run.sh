@@ -6,24 +6,28 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: tb/netlist_run.sh [--spoil] [--verilator] [-t THREADS] NETLIST RUN...
+usage: tb/netlist_run.sh [--spoil] [--verilator] [--macro-clocks] [-t THREADS] NETLIST RUN...
 
 Runs the testbench against NETLIST, whose top is walpolar_dfe, with zero-delay kit cell models
 and test_mode, scan_en and scan_in held at 0. Each RUN is a test name of the bench (switch100).
 The flow's simulator runs in four states from X, through tools/sim.mk. --verilator runs
 Verilator instead, in two states from random values. --spoil replaces, in a copy of NETLIST,
 the synchronizer that carries the slow gate's state to the fast gate by a plain wire, and
-passes only if the bench then fails on a short core_clk_out pulse. Logs go to build/switchsim/.
+passes only if the bench then fails on a short core_clk_out pulse. --macro-clocks binds the macro
+clock check to the macro models and turns it on with +macro_clocks, as the extra bench of sign-off
+does. Logs go to build/switchsim/.
 EOF
 }
 
 simulator=flow
 spoil=0
+macro_clocks=0
 threads=4
 while [ $# -gt 0 ]; do
   case "$1" in
     --spoil) spoil=1 ;;
     --verilator) simulator=verilator ;;
+    --macro-clocks) macro_clocks=1 ;;
     -t) threads="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
     -*) usage; exit 2 ;;
@@ -57,6 +61,13 @@ stage=$(basename "$(dirname "$netlist")")
 work=build/switchsim/${stage}_$simulator
 if [ "$spoil" = 1 ]; then
   work=build/switchsim/${stage}_spoil_$simulator
+fi
+check_file=
+extra_args=
+if [ "$macro_clocks" = 1 ]; then
+  work=build/switchsim/${stage}_macro_clocks_$simulator
+  check_file=tb/macro_clock_check.sv
+  extra_args=+macro_clocks
 fi
 rm -rf "$work"
 mkdir -p "$work"
@@ -130,6 +141,7 @@ EOF
   ls rtl/cell_models/*.v rtl/macro_models/*.v
   echo "$work/netlist.v"
   echo tb/walpolar_dfe_tb_pkg.sv
+  [ -z "$check_file" ] || echo "$check_file"
   echo tb/walpolar_dfe_tb.sv
 } > "$work/files.f"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -158,11 +170,12 @@ for run in "${runs[@]}"; do
   echo "netlist run: $run started"
   start=$SECONDS
   if [ "$simulator" = verilator ]; then
-    setsid stdbuf -oL "$work/verilator/Vwalpolar_dfe_tb" +test="$run" +period_ns="$period" \
+    # shellcheck disable=SC2086
+    setsid stdbuf -oL "$work/verilator/Vwalpolar_dfe_tb" +test="$run" $extra_args +period_ns="$period" \
       +verilator+rand+reset+2 > "$log" 2>&1 &
   else
     setsid make -s -f tools/sim.mk netsim-run SIM_FILES="$work/files.f" SIM_TOP=walpolar_dfe_tb \
-      SIM_THREADS="$threads" SIM_BUILD_THREADS="$threads" SIM_ARGS="+test=$run +period_ns=$period" \
+      SIM_THREADS="$threads" SIM_BUILD_THREADS="$threads" SIM_ARGS="+test=$run $extra_args +period_ns=$period" \
       > "$log" 2>&1 &
   fi
   pid=$!
@@ -194,6 +207,7 @@ for run in "${runs[@]}"; do
   seconds=$((SECONDS - start))
 
   grep "^FIGURE " "$log" | sed "s/^/netlist run: $run /" || true
+  grep "macro clocks: " "$log" | sed "s/^/netlist run: $run /" || true
   if [ "$status" = 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     summary+=("$run PASS ${seconds} s")
