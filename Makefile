@@ -327,8 +327,9 @@ mode-switch-selftest:
 	tb/netlist_run.sh --spoil $(SWITCH_NETLIST) switch100
 
 # Macro clock check on the synthesized and the final netlist, in Verilator from random values
-# Two runs only, since a netlist build takes most of an hour: workload reaches all four macro
-# groups, and passthru adds test mode and the scan shift, where scan_en opens every gate.
+# Two runs only, since a Verilator build of a netlist has taken about an hour and each run takes
+# many minutes more. workload reaches all four macro groups, and passthru adds test mode and the
+# scan shift, where scan_en opens every gate.
 MACRO_CLOCK_RUNS ?= workload passthru
 
 macro-clock-netlist:

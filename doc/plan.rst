@@ -433,6 +433,17 @@ own clock pin, so it has about 70 ps less time than the macro's own controls. In
 connects each gate's test enable to scan_en, as for the other clock gates, so the macros are clocked in
 shift as before.
 
+The testbench checks this rule at every macro clock pin. ``tb/macro_clock_check.sv`` is bound to the three
+macro models, and with ``+macro_clocks`` a run fails on any rising edge of a clock pin whose port enable
+(ren_in, wen_in or ce_in) is not 1 at that edge. At the end of the run it checks that 16 bank read, 16 bank
+write, 4 capture and 2 twiddle pins were watched, and prints the edges and accesses of each group. The check
+starts after the first reset and stops before scan_en rises, because scan_en opens every gate in a netlist.
+The sign-off command's design check does not let the main bench reach inside the design, so the main bench
+binds nothing, and the check runs as the extra bench of the sign-off configuration, which repeats every main
+run with ``+macro_clocks``. Note that the extra bench counts only for the coverage and mutant checks of the
+command, and not at a ``--release`` run. The bench and gatesim checks run the main bench alone, so you run
+the check on the netlists with ``make macro-clock-netlist``.
+
 Register groups keep the synthesizer's clock gates, built from each group's own enable, which includes its
 resets and clears. No unit has an idle enable of its own, because it would block the edge that leaves
 idle (desc_take in the engine, the first element in the tracking unit) and the synchronous clears taken
