@@ -192,3 +192,133 @@ the report fail. It was not run on a layout of mutant 14 itself.
 
 No row stands in tb/pending for the mutant, because the mutant check passes and a pending row must name
 an item that fails.
+
+Macro clock check in an extra bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 14 changes no port, so only a check at the macro clock pins can see it. ``tb/macro_clock_check.sv``
+binds a checker to the clock pin of every macro model and counts, for each pin group, the rising edges and
+the edges on which the port's enable is 1. An edge without its enable fails the run, and with
+``+macro_clocks`` the testbench prints one line a group at the end and fails if a group does not have its
+16, 16, 4 or 2 pins. Counting starts after the first reset and stops before scan_en rises.
+
+With the bind file in the main bench, the sign-off design check failed with
+``bench/inside: 4 places where the bench reaches inside the design``, one for each bind. That rule stands,
+so the bind file is listed only in the ``[[extra_bench]]`` entry of ``signoff/walpolar_dfe.toml``, which
+repeats the 11 main runs with ``+macro_clocks``. A run added to the main bench must be added there too. The
+main bench keeps its two files, binds nothing and prints nothing about macro clocks. The command runs an
+extra bench in its coverage and mutant checks only. Its bench and gatesim checks run the main bench alone,
+and a ``--release`` run of the command does not count the extra bench at all.
+
+``signoff run signoff/walpolar_dfe.toml --only design,bench`` on commit 49312f4 passed design (14 of 14,
+bench/inside with 0 places) and bench (19 of 19, ``rtl_simulation_s`` 23.63). ``tb/run.sh --extra -j 3``
+on the same commit passed all 11 extra runs in 6.6 s of wall time (18.6 s summed over the runs), after a
+792 s build. Every edge was an access in every run:
+
+=========== ========== ========== ========== ==========
+Run         Bank read  Bank write Capture    Twiddle
+=========== ========== ========== ========== ==========
+workload    77,160     73,728     12,288     25,094
+size512     15,936     15,360     3,072      5,126
+size1024    34,656     33,792     6,144      11,270
+switch      45,088     45,056     8,192      14,858
+reset_rf    22,080     20,992     4,638      6,664
+reset_core  20,640     20,720     4,578      7,176
+twiddle     84,784     81,920     14,336     27,406
+rate100     76,368     73,728     12,288     25,094
+overload    73,920     73,728     14,336     25,094
+tracking    146,820    143,360    28,672     43,576
+passthru    0          32         64         0
+=========== ========== ========== ========== ==========
+
+Run passthru streams no samples, and reaches only the bank write and capture pins, in its test-mode phase on
+scan_clk. It is kept, since it clocks the macros there, and it is the run that caught mutant 14.
+
+Self-test on a gate held open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check was seen to fail once on a real fault. A scratch copy of the working tree of commit 1442b3d was
+made outside the repository and never committed. In it, ``dfe_ram_bank`` took a parameter ``READ_OPEN``
+that is ORed into the enable of its read gate, and only ``u_fft.u_bank0_ram0`` set it to 1, so pin ENA of
+that one gate was tied to 1. ``tb/run.sh --extra -j 3 workload passthru`` in the copy built in 849 s, and
+both runs ended in BENCH FAIL within 10 us of simulated time:
+
+.. code-block:: text
+
+   BENCH FAIL [     0.201 us] macro clock: walpolar_dfe_tb.dut.u_fft.u_bank0_ram0.u_macro.u_rclk_check rose without its enable
+   [    10.000 us] stopping after 10 macro clock edges without their enable
+   [    10.000 us] macro clocks: bank read  16 pins, 10837 edges, 0 accesses
+   BENCH FAIL [    10.000 us] macro clocks: 10837 edges without their enable
+
+The lines are those of run workload. The unchanged RTL passes the same runs (table above).
+
+Mutant check with the extra bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/walpolar_dfe.toml --only mutants --out /var/cache/walpolar_dfe/wt_gate_mutants -j 4``
+on commit 1442b3d, whose RTL is that of release 1.2, took 877 s, against 887 s for the main bench alone
+at ``-j 3`` (commit 476530f). Doubling the runs cost little time, because a caught mutant stops at its
+first failing run.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 877 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 13 (all): rtl/dfe_twiddle.sv:148: 'read_1[copy] <= 1'b0' stuck at 0, in the logic of u_fft.u_twiddle.read_1
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 104 (control): rtl/dfe_fft.sv:177: '!core_rst_sync_n' stuck at 0 in '!core_rst_sync_n || desc_take', in the logic of u_fft.aborted
+
+=============================== ================= =================
+Mutants                         All modules       Control logic
+=============================== ================= =================
+Caught, both benches            29 of 30          19 of 20
+Caught, main bench alone        28 of 30          19 of 20
+Proved equivalent and replaced  11                none
+Survivors                       13                104
+=============================== ================= =================
+
+Mutant 14 is caught by run passthru of the extra bench (``test=passthru,macro_clocks`` in
+``mutants/mutants.csv``). Its log shows the checker's first message at 0.201 us and the report at the
+watchdog's first look, 10 us in:
+
+.. code-block:: text
+
+   BENCH FAIL [     0.201 us] macro clock: walpolar_dfe_tb.dut.u_fft.u_bank0_ram0.u_macro.u_rclk_check rose without its enable
+   [    10.000 us] macro clocks: bank read  16 pins, 8766 edges, 0 accesses
+   BENCH FAIL [    10.000 us] macro clocks: 8766 edges without their enable
+
+Survivors 13 and 104 are those read above. Note that at a ``--release`` run of the command only the main
+bench counts, and there mutant 14 still survives (28 of 30, which meets the bar of 26).
+
+Gate level
+~~~~~~~~~~
+
+The command's gatesim check runs the main bench alone, so the macro clock check does not run there. The
+project's own netlist runs stand as follows:
+
+=============================== ============ ==================================================================
+Run                             Check runs   Reason
+=============================== ============ ==================================================================
+gatesim of the command          no           It builds the main bench, which binds nothing.
+``make mode-switch``            no           It runs the main testbench without the bind file (run switch100
+                                             in the four-state simulator). It could take ``--macro-clocks``.
+``make scan-shift``             no           Its own bench holds scan_en at 1 throughout, and scan_en opens
+                                             every macro clock gate, so every edge would fail.
+``make reset-x``                no           Its own bench checks the outputs after reset from X and has no
+                                             access to check.
+``make macro-clock-netlist``    yes          Runs workload and passthru with the checker bound, on the
+                                             synthesized and the final netlist.
+=============================== ============ ==================================================================
+
+``make macro-clock-netlist`` calls ``tb/netlist_run.sh --verilator --macro-clocks`` for
+``build/flow/synth/walpolar_dfe.v`` and ``build/flow/final/walpolar_dfe.v``. The macro models keep their
+module names in both netlists (``fakeregfile_128x64 \u_fft/u_bank1_ram7/u_macro``), so the bind reaches
+them. It takes two runs, because a Verilator build of a netlist has taken about an hour, and each run adds
+many minutes. Run workload reaches all four pin groups, and passthru adds the test-mode phase and the scan
+shift, where the check must stop before scan_en rises.
+
+The target has not been run through on the release 1.2 netlists. ``make macro-clock-netlist THREADS=3`` on
+commit db62f73 prepared the synthesized netlist and Verilator elaborated it with the checkers bound (the
+generated model holds ``u_rclk_check``), but after 8 minutes the C++ build had compiled 3 of its 151 files,
+and the run was stopped there for lack of time. The final netlist was not started. The check is therefore
+unproven on any netlist, and both netlists remain to be run.
