@@ -196,7 +196,8 @@ an item that fails.
 Macro clock check in an extra bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 14 changes no port, so only a check at the macro clock pins can see it. ``tb/macro_clock_check.sv``
+Mutant 14 changes no port, so only a check at the macro clock pins can see it. Such a check was added to
+the testbench after release 1.2, whose RTL it leaves unchanged. ``tb/macro_clock_check.sv``
 binds a checker to the clock pin of every macro model and counts, for each pin group, the rising edges and
 the edges on which the port's enable is 1. An edge without its enable fails the run, and with
 ``+macro_clocks`` the testbench prints one line a group at the end and fails if a group does not have its
@@ -210,9 +211,10 @@ main bench keeps its two files, binds nothing and prints nothing about macro clo
 extra bench in its coverage and mutant checks only. Its bench and gatesim checks run the main bench alone,
 and a ``--release`` run of the command does not count the extra bench at all.
 
-``signoff run signoff/walpolar_dfe.toml --only design,bench`` on commit 49312f4 passed design (14 of 14,
-bench/inside with 0 places) and bench (19 of 19, ``rtl_simulation_s`` 23.63). ``tb/run.sh --extra -j 3``
-on the same commit passed all 11 extra runs in 6.6 s of wall time (18.6 s summed over the runs), after a
+``signoff run signoff/walpolar_dfe.toml --only design,bench --out /var/cache/walpolar_dfe/wt_gate_bench2 -j 4``
+on the tree of commit 49312f4 passed design (14 of 14, bench/inside with 0 places) and bench (19 of 19,
+``rtl_simulation_s`` 23.63), and no main run printed a macro clock line. ``tb/run.sh --extra -j 3`` on
+commit 2b3a55e passed all 11 extra runs in 6.6 s of wall time (18.6 s summed over the runs), after a
 792 s build. Every edge was an access in every run:
 
 =========== ========== ========== ========== ==========
