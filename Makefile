@@ -327,27 +327,23 @@ reset-x:
 reset-x-selftest:
 	python3 tb/reset_x.py --spoil $(NETSIM_NETLIST)
 
-# Bandwidth-part switches at 100 MS/s on the netlist, and the pulse check on a spoiled copy
+# Bandwidth-part switches at 100 MS/s on the netlist, with the macro clock check, and the pulse check on a
+# spoiled copy
 SWITCH_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 
 mode-switch:
-	tb/netlist_run.sh $(SWITCH_NETLIST) switch100
+	tb/netlist_run.sh --macro-clocks $(SWITCH_NETLIST) switch100
 
 mode-switch-selftest:
 	tb/netlist_run.sh --spoil $(SWITCH_NETLIST) switch100
 
-# Macro clock check on the synthesized and the final netlist, in Verilator from random values
-# Two runs only, since a Verilator build of a netlist has taken about an hour and each run takes
-# many minutes more. workload reaches all four macro groups, and passthru adds test mode and the
-# scan shift, where scan_en opens every gate.
+# Macro clock check on the synthesized netlist, in the flow's simulator
+# The final netlist gets the check in mode-switch. workload reaches all four macro groups.
+MACRO_CLOCK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 MACRO_CLOCK_RUNS ?= workload passthru
 
 macro-clock-netlist:
-	@status=0; \
-	for netlist in $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).v; do \
-	  tb/netlist_run.sh --verilator --macro-clocks -t $(THREADS) $$netlist $(MACRO_CLOCK_RUNS) || status=1; \
-	done; \
-	exit $$status
+	tb/netlist_run.sh --macro-clocks $(MACRO_CLOCK_NETLIST) $(MACRO_CLOCK_RUNS)
 
 # Survivor 104 on the engine's control excerpt, and the check's own test on a real fault there
 mutant-equiv:
@@ -430,7 +426,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_THREADS ?= 10
 OWN_JOBS ?= 4
 OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
-  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest \
+  scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report
 # The power report reads the command's own output, so it runs once the command has finished

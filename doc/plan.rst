@@ -441,8 +441,9 @@ starts after the first reset and stops before scan_en rises, because scan_en ope
 The sign-off command's design check does not let the main bench reach inside the design, so the main bench
 binds nothing, and the check runs as the extra bench of the sign-off configuration, which repeats every main
 run with ``+macro_clocks``. Note that the extra bench counts only for the coverage and mutant checks of the
-command, and not at a ``--release`` run. The bench and gatesim checks run the main bench alone, so you run
-the check on the netlists with ``make macro-clock-netlist``.
+command, and not at a ``--release`` run. The bench and gatesim checks run the main bench alone, so the
+netlists get the check from ``make mode-switch`` (final netlist) and ``make macro-clock-netlist``
+(synthesized netlist).
 
 Register groups keep the synthesizer's clock gates, built from each group's own enable, which includes its
 resets and clears. No unit has an idle enable of its own, because it would block the edge that leaves

@@ -296,31 +296,37 @@ Gate level
 ~~~~~~~~~~
 
 The command's gatesim check runs the main bench alone, so the macro clock check does not run there. The
-project's own netlist runs stand as follows:
+project's own netlist runs bind the checker with ``tb/netlist_run.sh --macro-clocks``, in the flow's
+four-state simulator with zero-delay cell models. The macro models keep their module names in both
+netlists (``fakeregfile_128x64 \u_fft/u_bank1_ram7/u_macro``), so the bind reaches every macro clock pin.
 
 =============================== ============ ==================================================================
 Run                             Check runs   Reason
 =============================== ============ ==================================================================
 gatesim of the command          no           It builds the main bench, which binds nothing.
-``make mode-switch``            no           It runs the main testbench without the bind file (run switch100
-                                             in the four-state simulator). It could take ``--macro-clocks``.
+``make mode-switch``            yes          Run switch100 on the final netlist.
+``make macro-clock-netlist``    yes          Runs workload and passthru on the synthesized netlist.
 ``make scan-shift``             no           Its own bench holds scan_en at 1 throughout, and scan_en opens
                                              every macro clock gate, so every edge would fail.
 ``make reset-x``                no           Its own bench checks the outputs after reset from X and has no
                                              access to check.
-``make macro-clock-netlist``    yes          Runs workload and passthru with the checker bound, on the
-                                             synthesized and the final netlist.
 =============================== ============ ==================================================================
 
-``make macro-clock-netlist`` calls ``tb/netlist_run.sh --verilator --macro-clocks`` for
-``build/flow/synth/walpolar_dfe.v`` and ``build/flow/final/walpolar_dfe.v``. The macro models keep their
-module names in both netlists (``fakeregfile_128x64 \u_fft/u_bank1_ram7/u_macro``), so the bind reaches
-them. It takes two runs, because a Verilator build of a netlist has taken about an hour, and each run adds
-many minutes. Run workload reaches all four pin groups, and passthru adds the test-mode phase and the scan
-shift, where the check must stop before scan_en rises.
+On the layout of commit a2680fe, which is the release 1.2 layout with its pins fixed from the pin file,
+both runs passed with every edge matched by an access. The netlist runs hold test_mode and scan_en at 0,
+so passthru reaches the gates only through its functional phase.
 
-The target has not been run through on the release 1.2 netlists. ``make macro-clock-netlist THREADS=3`` on
-commit db62f73 prepared the synthesized netlist and Verilator elaborated it with the checkers bound (the
-generated model holds ``u_rclk_check``), but after 8 minutes the C++ build had compiled 3 of its 151 files,
-and the run was stopped there for lack of time. The final netlist was not started. The check is therefore
-unproven on any netlist, and both netlists remain to be run.
+======================================== ================ ================ ================ ================
+Run, netlist                             Bank read        Bank write       Capture          Twiddle
+======================================== ================ ================ ================ ================
+switch100, final netlist (2,084 s)       134,296          139,264          24,576           45,592
+switch100, synthesized netlist (40 s)    134,296          139,264          24,576           45,592
+workload, synthesized netlist (45 s)     77,160           73,728           12,288           25,094
+passthru, synthesized netlist (10 s)     0                32               64               0
+======================================== ================ ================ ================ ================
+
+Each figure is the edge count of the group's pins, equal to its access count (16, 16, 4 and 2 pins). The
+final netlist's run is the ``make mode-switch`` run of ``make signoff``, which now binds the check. A
+Verilator build of a netlist had compiled 3 of its 151 files after 8 minutes, so the netlist runs use the
+flow's simulator.
+
