@@ -149,6 +149,34 @@ No window of the three draws spans more than one cell, so a third scratch draw h
 (r13c2) with every shape but the die outline moved half a cell east and north. The script places it on
 the four cells r13c2, r13c3, r14c2 and r14c3, with an extent of 23.96 to 35.45 um by 133.60 to 145.20 um.
 
+Four more draws
+---------------
+
+Seeds 4 to 7 were drawn on the layout rebuilt with its pins from the pin file (commit d66a0f9), whose
+GDS equals that of release 1.2 except for time stamps, each with ``signoff run --only drc --seed N`` and
+its own ``--out``. All four passed:
+
+.. code-block:: text
+
+   seed 4  PASS  drc  3 of 3 items passed, 769 s   (6 threads)
+   seed 5  PASS  drc  3 of 3 items passed, 745 s   (6 threads)
+   seed 6  PASS  drc  3 of 3 items passed, 756 s   (6 threads)
+   seed 7  PASS  drc  3 of 3 items passed, 1312 s  (4 threads)
+
+``make drc-windows`` on commit 4e12aea with the default draw and seeds 2 to 7 placed every window on one
+cell and gave:
+
+.. code-block:: text
+
+   7 runs drew 206 of 320 grid cells; 114 not drawn, 61 of them more than half under macros
+
+=========================== ============== ============== =============================
+Draws                       Cells reached  Not reached    Not reached, mostly macros
+=========================== ============== ============== =============================
+default, seeds 2 and 3      139            181            68
+default, seeds 2 to 7       206            114            61
+=========================== ============== ============== =============================
+
 Not checked
 -----------
 

@@ -78,3 +78,9 @@ release_1.2_try2,2026-12-21,dd40ee2,signoff,all,9.22,0.00,6.27,,,61427,9058.60,"
 drc_1.2_seed2,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 2 on the release 1.2 layout (same DEF): drc passes, 867 s at 7 threads"
 drc_1.2_seed3,2026-12-21,51ee1b5,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 3 on the release 1.2 layout (same DEF): drc passes, 840 s at 7 threads"
 pin_file_1.2.1,2026-12-21,d66a0f9,final,all,9.22,0.00,6.27,223,0,61427,9058.63,"make final with every pin placed from the pin file (the release 1.2 pins): final DEF equal to release 1.2's but for 292 pin statuses PLACED to FIXED; GDS equal but for time stamps (runs/pin_file.rst)"
+drc_1.2.1_seed4,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 4 on the layout with pins from the pin file (GDS equal to release 1.2's but for time stamps): drc passes, 769 s at 6 threads"
+drc_1.2.1_seed5,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 5 on the layout with pins from the pin file (GDS equal to release 1.2's but for time stamps): drc passes, 745 s at 6 threads"
+drc_1.2.1_seed6,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 6 on the layout with pins from the pin file (GDS equal to release 1.2's but for time stamps): drc passes, 756 s at 6 threads"
+drc_1.2.1_seed7,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc --seed 7 on the layout with pins from the pin file (GDS equal to release 1.2's but for time stamps): drc passes, 1312 s at 4 threads"
+drc_windows_1.2.1,2026-12-21,4e12aea,signoff,all,,,,,,61427,9058.63,"make drc-windows on the default draw and seeds 2 to 7: 206 of 320 grid cells reached, 114 not, 61 of them mostly under macros (runs/drc_windows.rst)"
+function_1.2.1,2026-12-21,a2680fe,signoff,all,,,,,,,,"--only design,bench,coverage,mutants with run reenable and the macro clock extra bench: all pass; mutants 29 of 30 (14 caught in the extra bench; 28 of 30 by the main bench alone) and 19 of 20, survivors 13 and 104; coverage 98.4% lines, 97.2% branches"
