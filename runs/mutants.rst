@@ -292,6 +292,9 @@ watchdog's first look, 10 us in:
 Survivors 13 and 104 are those read above. Note that at a ``--release`` run of the command only the main
 bench counts, and there mutant 14 still survives (28 of 30, which meets the bar of 26).
 
+The release 1.2.1 run (``make signoff`` on commit 4e12aea, with run reenable in both benches) gave the same
+verdicts: 29 of 30 and 19 of 20, mutant 14 caught by the extra bench, and 13 and 104 surviving.
+
 Gate level
 ~~~~~~~~~~
 

@@ -57,4 +57,6 @@ check of the rebuilt layout passes:
    pin order check: PASS, 870 pins of the layout and the page agree with the pin file in name, direction, edge, layer, position and shape
 
 The flow's own slack on the final layout equals release 1.2's (+9.2 ps setup, wide SS; +6.3 ps hold,
-shift FF). Sign-off figures of the rebuilt layout are those of the release 1.2.1 run.
+shift FF). The release 1.2.1 run rebuilt the same final DEF (sha256 prefix 7f3f0c454d002eed) from a fresh
+clone of commit 4e12aea, and its pin order check passed on all 870 pins. Its sign-off figures equal those
+of release 1.2.
