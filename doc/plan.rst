@@ -672,6 +672,11 @@ Each release is named by its design commit, the commit that its release run was 
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
 
+Release 1.2.1 is the design of commit 4e12aea, and is signed off. It has the RTL, netlist and layout of
+release 1.2, with every pin placed from the pin file of release 1.2, so its final DEF differs only in the
+placement status of 292 pins. It adds the macro clock check in an extra bench and on the netlists, bench
+run reenable and the DRC window count.
+
 Release 1.2 is the design of commit 51ee1b5, and is signed off. It gates every macro clock pin (Macro
 clocks), which took the workload's power from 187.0 to 74.9 mW. Its RTL differs from the frozen RTL only
 in the three macro wrappers. It keeps the outline, power grid and routing layers of release 1.1, with the
