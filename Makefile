@@ -174,6 +174,17 @@ hold-report: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(HOLD_DIR)
 	HOLD_OUT=$(HOLD_DIR) $(PNR_RUN) flow/hold_classes.tcl 2>&1 | tee $(HOLD_DIR)/hold_classes.log
 
+# The same report on the clock tree checkpoint, with estimated wires, and at global routing
+cts-hold-report: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cts/hold_classes
+	HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_OUT=$(BUILD)/cts/hold_classes $(PNR_RUN) flow/hold_classes.tcl 2>&1 \
+	  | tee $(BUILD)/cts/hold_classes/hold_classes.log
+
+global-route-hold-report: $(BUILD)/global_route/$(DESIGN).odb
+	@mkdir -p $(BUILD)/global_route/hold_classes
+	HOLD_LAYOUT_DIR=$(BUILD)/global_route HOLD_OUT=$(BUILD)/global_route/hold_classes $(PNR_RUN) flow/hold_classes.tcl \
+	  2>&1 | tee $(BUILD)/global_route/hold_classes/hold_classes.log
+
 hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(HOLD_DIR)
 	@if HOLD_LAYOUT_DIR=$(BUILD)/place HOLD_OUT=$(HOLD_DIR)/selftest_place $(PNR_RUN) flow/hold_classes.tcl \
@@ -518,4 +529,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

@@ -50,8 +50,14 @@ if {[setting HOLD_SPOIL 0]} {
   puts "hold classes: spoiled, $spoiled drives nothing"
 }
 
-# Time every mode at both corners on the extracted wires
-read_spef -name final $layout_dir/$design.spef
+# Time every mode at both corners, on the layout's parasitics where it has them
+# The clock tree checkpoint has none, so its wires are estimated from the placement as the tree stage does.
+set spef $layout_dir/$design.spef
+set spef_args {}
+if {[file exists $spef]} {
+  read_spef -name final $spef
+  set spef_args {-spef final}
+}
 set ::clock_tree_built 1
 set modes {wide narrow shift}
 set scenes {}
@@ -61,9 +67,17 @@ foreach mode $modes {
 foreach mode $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
-  define_scene ${mode}_ss -mode $mode -liberty $slow_scene_libs -spef final
-  define_scene ${mode}_ff -mode $mode -liberty $fast_scene_libs -spef final
+  define_scene ${mode}_ss -mode $mode -liberty $slow_scene_libs {*}$spef_args
+  define_scene ${mode}_ff -mode $mode -liberty $fast_scene_libs {*}$spef_args
   lappend scenes ${mode}_ss ${mode}_ff
+}
+if {[llength $spef_args] == 0} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  puts "hold classes: no parasitics in $layout_dir, wires estimated from the placement"
+} else {
+  puts "hold classes: parasitics from $spef"
 }
 puts "hold classes: scenes $scenes"
 
