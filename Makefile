@@ -195,6 +195,25 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
+# Hold step from the flow's extraction to the sign-off's, per endpoint, from a sign-off run's timing folder,
+# and the step's own test on a damaged table
+STEP_TIMING ?= build/signoff/$(DESIGN)/timing
+hold-step: $(BUILD)/final/$(DESIGN).odb
+	STEP_TIMING_DIR=$(STEP_TIMING) $(PNR_RUN) flow/hold_step.tcl 2>&1 | tee $(BUILD)/final/hold_step.log
+
+hold-step-selftest: $(BUILD)/final/$(DESIGN).odb
+	@for scene in wide/SS wide/FF narrow/SS narrow/FF shift/SS shift/FF; do \
+	  mkdir -p $(BUILD)/final/hold_step_selftest/timing/$$scene; \
+	  cp $(STEP_TIMING)/$$scene/sta.tsv $(BUILD)/final/hold_step_selftest/timing/$$scene/; \
+	done
+	@sed -i '0,/^\(slack\tmin\thold\t[^\t]*\t\)[^\t]*/s//\1none/' \
+	  $(BUILD)/final/hold_step_selftest/timing/shift/FF/sta.tsv
+	@if STEP_TIMING_DIR=$(BUILD)/final/hold_step_selftest/timing STEP_OUT=$(BUILD)/final/hold_step_selftest \
+	    $(PNR_RUN) flow/hold_step.tcl > $(BUILD)/final/hold_step_selftest.log 2>&1 \
+	    || ! grep -q "is not a slack line" $(BUILD)/final/hold_step_selftest.log; then \
+	  echo "hold-step-selftest: a damaged slack line was not caught"; exit 1; fi
+	@echo "hold-step-selftest: the damaged slack line was caught"
+
 # Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
 macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
 	$(PNR_RUN) flow/macro_gate_report.tcl 2>&1 | tee $(BUILD)/cts_trial/macro_gate_report.log
@@ -476,37 +495,51 @@ model-test:
 model-cases:
 	python3 model/gen_cases.py --check
 
-# CI steps, each with its own log
-# The steps after the placement judge the layout that it made and never remake it, so that a source
-# edited during the run cannot start the flow again. After a failed placement they fail unrun.
-CI_STEPS := signoff-function place check-stage check-stage-selftest equiv equiv-selftest early \
-  check check-selftest pin-file-selftest model-test model-cases
+# CI steps, each with its own log, in two lanes side by side
+# The function lane needs no layout, so it runs beside the placement and the checks of the placed design,
+# each lane on its share of the threads. The steps after the placement judge the layout that it made and
+# never remake it, so that a source edited during the run cannot start the flow again. After a failed
+# placement they fail unrun.
+CI_FUNCTION_STEPS := signoff-function model-test model-cases
+CI_LAYOUT_STEPS := place check-stage check-stage-selftest equiv equiv-selftest early check check-selftest \
+  pin-file-selftest
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 CI_PLACED := check-stage check-stage-selftest equiv equiv-selftest early check check-selftest
+CI_FUNCTION_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) - ($(THREADS) + 1) / 2 > 0 ? $(THREADS) - ($(THREADS) + 1) / 2 : 1 )))
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@rm -f $(CI_DIR)/summary.txt
-	@echo "ci: $(words $(CI_STEPS)) steps, $(THREADS) threads, logs in $(CI_DIR)/logs"
-	@passed=0; failed=0; placed=1; start_all=$$SECONDS; \
-	for step in $(CI_STEPS); do \
-	  log=$(CI_DIR)/logs/$$step.log; \
-	  start=$$SECONDS; \
-	  echo "ci: $$step started"; \
-	  hold=""; \
-	  if [[ " $(CI_PLACED) " == *" $$step "* ]]; then hold="-o $(BUILD)/place/$(DESIGN).odb"; fi; \
-	  if [ $$placed = 0 ] && [ -n "$$hold" ]; then \
-	    echo "not run, since the placement failed" > $$log; \
-	    result="FAIL not run, the placement failed"; \
-	  elif $(MAKE) --no-print-directory $$hold $$step > $$log 2>&1; then \
-	    result=PASS; \
-	  else \
-	    result="FAIL see $$log"; \
-	    tail -n 5 $$log | sed 's/^/    /'; \
-	  fi; \
-	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  if [ $$step = place ] && [ "$$result" != PASS ]; then placed=0; fi; \
-	  printf 'ci: %-22s %6d s  %s\n' $$step $$((SECONDS - start)) "$$result" | tee -a $(CI_DIR)/summary.txt; \
-	done; \
+	@rm -f $(CI_DIR)/summary.txt $(CI_DIR)/lane_*.txt
+	@echo "ci: $(words $(CI_STEPS)) steps in two lanes, $(CI_FUNCTION_THREADS) and $(CI_LAYOUT_THREADS) threads, logs in $(CI_DIR)/logs"
+	@run_lane() { \
+	  lane=$$1; threads=$$2; shift 2; placed=1; \
+	  for step in "$$@"; do \
+	    log=$(CI_DIR)/logs/$$step.log; \
+	    start=$$SECONDS; \
+	    echo "ci: $$step started"; \
+	    hold=""; \
+	    if [[ " $(CI_PLACED) " == *" $$step "* ]]; then hold="-o $(BUILD)/place/$(DESIGN).odb"; fi; \
+	    if [ $$placed = 0 ] && [ -n "$$hold" ]; then \
+	      echo "not run, since the placement failed" > $$log; \
+	      result="FAIL not run, the placement failed"; \
+	    elif $(MAKE) --no-print-directory $$hold THREADS=$$threads $$step > $$log 2>&1; then \
+	      result=PASS; \
+	    else \
+	      result="FAIL see $$log"; \
+	      tail -n 5 $$log | sed 's/^/    /'; \
+	    fi; \
+	    if [ $$step = place ] && [ "$$result" != PASS ]; then placed=0; fi; \
+	    printf 'ci: %-22s %6d s  %s\n' $$step $$((SECONDS - start)) "$$result" | tee -a $(CI_DIR)/lane_$$lane.txt; \
+	  done; \
+	}; \
+	start_all=$$SECONDS; \
+	run_lane function $(CI_FUNCTION_THREADS) $(CI_FUNCTION_STEPS) & function_lane=$$!; \
+	run_lane layout $(CI_LAYOUT_THREADS) $(CI_LAYOUT_STEPS); \
+	wait $$function_lane; \
+	cat $(CI_DIR)/lane_function.txt $(CI_DIR)/lane_layout.txt > $(CI_DIR)/summary.txt; \
+	passed=$$(grep -c ' PASS$$' $(CI_DIR)/summary.txt || true); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "ci: summary after $$((SECONDS - start_all)) s"; \
 	cat $(CI_DIR)/summary.txt; \
 	echo "$$passed passed, $$failed failed"; \
@@ -529,4 +562,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

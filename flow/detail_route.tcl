@@ -49,6 +49,7 @@ puts "detailed route: checkpoint in $dir"
 # Faults that the repair stage must still mend do not stop the extraction here.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
 write_spef $dir/$design.spef
+reread_mode_sdcs $timing_modes
 report_scenes $timing_modes $dir/scenes.txt
 report_checks -path_delay max -group_path_count 5 -format end > $dir/setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end > $dir/hold_ends.txt

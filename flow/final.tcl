@@ -27,6 +27,7 @@ close $report
 set antennas [check_antennas -report_file $dir/antenna.rpt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $dir/$design.spef
+reread_mode_sdcs $timing_modes
 report_scenes $timing_modes $dir/scenes.txt
 set file [open $dir/report.txt w]
 puts $file "router violations    $violations"

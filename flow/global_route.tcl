@@ -65,6 +65,7 @@ puts "global route: signals on M2-M7, clock trunks on M6-M7"
 tee -file $dir/congestion_first.txt \
   [list global_route -allow_congestion -verbose -congestion_report_file $dir/congestion_first.rpt]
 estimate_parasitics -global_routing
+reread_mode_sdcs $timing_modes
 puts [format "global route: routed, setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the routed wires in every scene and reroute the changed nets

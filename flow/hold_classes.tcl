@@ -79,6 +79,7 @@ if {[llength $spef_args] == 0} {
 } else {
   puts "hold classes: parasitics from $spef"
 }
+reread_mode_sdcs $modes $sdc_dir
 puts "hold classes: scenes $scenes"
 
 # Follow each cell forward to the endpoints it serves

@@ -16,11 +16,11 @@ set fill_cells {
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
 
-# Find the worst setup and hold over every scene
-proc worst_of_scenes {check} {
+# Find the worst setup or hold over every scene, or over the scenes of one corner
+proc worst_of_scenes {check {corners {ss ff}}} {
   set worst 1e9
   foreach mode $::timing_modes {
-    foreach corner {ss ff} {
+    foreach corner $corners {
       set worst [expr {min($worst, [worst_slack -scene ${mode}_$corner $check])}]
     }
   }
@@ -58,21 +58,23 @@ save_checkpoint
 set violation_file $dir/drc_start.rpt
 set violations [router_violations $violation_file]
 extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+reread_mode_sdcs $timing_modes
 report_scenes $timing_modes $dir/scenes_before.txt
 
 # Repair in rounds while a scene misses
-# Hold must stay 2 ps clear in every scene, above the step of 1.05 to 1.35 ps from these wires to the
-# sign-off extraction, and the repair aims at 4 ps.
-set hold_floor 2
-set hold_margin 4
+# Each corner's hold floor is the largest step from these wires to the sign-off's over the tightest 300
+# endpoints of its scenes, plus 2 ps. The step comes mostly from the port paths, whose reference register
+# the sign-off picks corner by corner. Hold binds at FF, so the repair aims 2 ps above the FF floor.
+set hold_margin [expr {$hold_floor_ff + 2}]
 set max_rounds 3
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set setup [worst_of_scenes -max]
-  set hold [worst_of_scenes -min]
+  set hold_ff [worst_of_scenes -min ff]
+  set hold_ss [worst_of_scenes -min ss]
   set slew [sta::max_slew_violation_count]
-  puts [format "route eco: round %d, worst setup %.2f ps, worst hold %.2f ps, %d slew misses, %d router violations" \
-          $round $setup $hold $slew $violations]
-  if {$setup >= 0 && $hold >= $hold_floor && $slew == 0 && $violations == 0} {
+  puts [format "route eco: round %d, worst setup %.2f ps, worst hold %.2f ps at FF and %.2f ps at SS, %d slew misses, %d router violations" \
+          $round $setup $hold_ff $hold_ss $slew $violations]
+  if {$setup >= 0 && $hold_ff >= $hold_floor_ff && $hold_ss >= $hold_floor_ss && $slew == 0 && $violations == 0} {
     break
   }
 
@@ -125,6 +127,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set violation_file $dir/drc_round$round.rpt
   set violations [router_violations $violation_file]
   extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+reread_mode_sdcs $timing_modes
 }
 
 # Report the repaired design

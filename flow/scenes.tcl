@@ -33,6 +33,19 @@ proc define_mode_scenes {modes} {
     define_scene ${mode}_ss -mode $mode -liberty $::slow_scene_libs
     define_scene ${mode}_ff -mode $mode -liberty $::fast_scene_libs
   }
+  reread_mode_sdcs $modes
+}
+
+# Read each mode's SDC again once both corners and the wires are in
+# at_mean_arrival picks the reference register of the port budgets from the corners and parasitics that
+# the session holds when the SDC is read. Read before the scenes existed, it picked a scan_clk register
+# 20 ps later than sign-off's at FF, and the input paths in shift read up to 22 ps better than at sign-off.
+proc reread_mode_sdcs {modes {sdc_dir constraints}} {
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
   set_mode [lindex $modes 0]
 }
 

@@ -102,6 +102,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_pin_layer M8
 
+# Routed hold floors by corner, each the largest step to the sign-off's extraction plus 2 ps
+set hold_floor_ff 6.8
+set hold_floor_ss 11.4
+
 # Placement
 set place_density 0.62
 set place_pad_left 0
