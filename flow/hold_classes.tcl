@@ -51,33 +51,50 @@ if {[setting HOLD_SPOIL 0]} {
 }
 
 # Time every mode at both corners, on the layout's parasitics where it has them
-# The clock tree checkpoint has none, so its wires are estimated from the placement as the tree stage does.
-set spef $layout_dir/$design.spef
-set spef_args {}
-if {[file exists $spef]} {
-  read_spef -name final $spef
-  set spef_args {-spef final}
-}
+# Global routing writes a file for each scene, the routed stages one for all. The clock tree checkpoint has
+# none, so its wires are estimated from the placement as the tree stage does.
 set ::clock_tree_built 1
 set modes {wide narrow shift}
 set scenes {}
+foreach mode $modes {
+  lappend scenes ${mode}_ss ${mode}_ff
+}
+set spef_of [dict create]
+foreach scene $scenes {
+  foreach file [list $layout_dir/$design.spef $layout_dir/${design}_$scene.spef] {
+    if {[file exists $file]} {
+      dict set spef_of $scene $file
+    }
+  }
+}
+if {[dict size $spef_of] != 0 && [dict size $spef_of] != [llength $scenes]} {
+  error "hold classes: parasitics for [dict keys $spef_of] only, in $layout_dir"
+}
+foreach file [lsort -unique [dict values $spef_of]] {
+  read_spef -name [file rootname [file tail $file]] $file
+}
 foreach mode $modes {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
 }
 foreach mode $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
-  define_scene ${mode}_ss -mode $mode -liberty $slow_scene_libs {*}$spef_args
-  define_scene ${mode}_ff -mode $mode -liberty $fast_scene_libs {*}$spef_args
-  lappend scenes ${mode}_ss ${mode}_ff
+  foreach corner {ss ff} libs [list $slow_scene_libs $fast_scene_libs] {
+    set scene ${mode}_$corner
+    set spef_args {}
+    if {[dict exists $spef_of $scene]} {
+      set spef_args [list -spef [file rootname [file tail [dict get $spef_of $scene]]]]
+    }
+    define_scene $scene -mode $mode -liberty $libs {*}$spef_args
+  }
 }
-if {[llength $spef_args] == 0} {
+if {[dict size $spef_of] == 0} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   puts "hold classes: no parasitics in $layout_dir, wires estimated from the placement"
 } else {
-  puts "hold classes: parasitics from $spef"
+  puts "hold classes: parasitics from [lsort -unique [dict values $spef_of]]"
 }
 reread_mode_sdcs $modes $sdc_dir
 puts "hold classes: scenes $scenes"

@@ -19,8 +19,11 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the stage's global route estimate, else estimate from the placement
-if {[file exists $dir/$design.spef]} {
+# Take the stage's global route estimate for this mode at SS, else estimate from the placement
+if {[file exists $dir/${design}_${mode}_ss.spef]} {
+  read_spef $dir/${design}_${mode}_ss.spef
+  set wires "wires from global routing"
+} elseif {[file exists $dir/$design.spef]} {
   read_spef $dir/$design.spef
   set wires "wires from global routing"
 } else {
