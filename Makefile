@@ -84,7 +84,8 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_pla
 	$(stamp)
 $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/chain_order.tcl flow/scan_trace.tcl \
+    $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
@@ -326,11 +327,14 @@ figures-selftest: $(BUILD)/final/$(DESIGN).odb
 # Netlist simulations of the final layout, and their own tests on spoiled netlists
 NETSIM_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 
+# The chains are reordered by clock leaf at the clock tree stage, whose record replaces the stitch's
+SCAN_CHAINS ?= $(BUILD)/cts/chains.txt
+
 scan-shift:
-	python3 tb/scan_shift.py $(NETSIM_NETLIST) --chains $(BUILD)/scan_stitch/chains.txt
+	python3 tb/scan_shift.py $(NETSIM_NETLIST) --chains $(SCAN_CHAINS)
 
 scan-shift-selftest:
-	python3 tb/scan_shift.py --spoil $(NETSIM_NETLIST) --chains $(BUILD)/scan_stitch/chains.txt
+	python3 tb/scan_shift.py --spoil $(NETSIM_NETLIST) --chains $(SCAN_CHAINS)
 
 reset-x:
 	python3 tb/reset_x.py $(NETSIM_NETLIST)
@@ -394,6 +398,22 @@ check-selftest: $(BUILD)/place/$(DESIGN).odb
 	CHECK_RUN="$(PNR_RUN) flow/check_floorplan.tcl" flow/check_selftest.sh $(BUILD)/place/$(DESIGN).def \
 	  $(BUILD)/check_selftest
 
+# The chain order's own checks, on the clock tree checkpoint reordered once more and spoiled
+chain-order-selftest: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/chain_order_selftest
+	@if ! CHAIN_ORDER_STAGE=chain_order_selftest $(PNR_RUN) flow/chain_order_run.tcl \
+	    > $(BUILD)/chain_order_selftest/clean.log 2>&1; then \
+	  echo "chain-order-selftest: the unspoiled order failed"; tail -3 $(BUILD)/chain_order_selftest/clean.log; exit 1; fi
+	@echo "chain-order-selftest: the unspoiled order passed"
+	@for case in "sync:a first synchronizer stage" "length:core_clk chains of 697/699/701 flops"; do \
+	  spoil=$${case%%:*}; message=$${case#*:}; \
+	  if CHAIN_ORDER_SPOIL=$$spoil CHAIN_ORDER_STAGE=chain_order_selftest $(PNR_RUN) flow/chain_order_run.tcl \
+	      > $(BUILD)/chain_order_selftest/$$spoil.log 2>&1 \
+	      || ! grep -q "^Error: .*$$message" $(BUILD)/chain_order_selftest/$$spoil.log; then \
+	    echo "chain-order-selftest: the $$spoil spoil was not caught"; exit 1; fi; \
+	  echo "chain-order-selftest: the $$spoil spoil was caught: $$message"; \
+	done
+
 # Constraint, placement and supply check of the placed design, in every mode
 CI_DIR := build/ci
 MODES := wide narrow shift
@@ -436,13 +456,13 @@ early: $(BUILD)/place/$(DESIGN).odb
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_THREADS ?= 10
 OWN_JOBS ?= 4
-OWN_CHECKS := check check-selftest figures figures-selftest final-clock-report clock-report-selftest \
+OWN_CHECKS := check check-selftest chain-order-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report
 # The power report reads the command's own output, so it runs once the command has finished
 OWN_AFTER := power-report power-report-selftest
-OWN_HELD := $(foreach stage,place cts_trial final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
+OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(BUILD)/cts_trial/$(DESIGN).odb
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -515,7 +535,7 @@ ci:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts_trial $(BUILD)/cts $(BUILD)/global_route \
-	  $(BUILD)/check_selftest $(BUILD)/equiv $(BUILD)/detail_route $(BUILD)/route_eco $(BUILD)/final \
+	  $(BUILD)/check_selftest $(BUILD)/chain_order_selftest $(BUILD)/equiv $(BUILD)/detail_route $(BUILD)/route_eco $(BUILD)/final \
 	  $(BUILD)/handoff $(BUILD)/handoff_check $(BUILD)/handoff_check_selftest $(BUILD)/pin_file_selftest \
   $(BUILD)/.made $(CI_DIR) \
 	  $(SIGNOFF_LOGS)
@@ -523,6 +543,7 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest power-report power-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report check check-selftest \
+  chain-order-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \
