@@ -390,13 +390,18 @@ cts-timing: $(BUILD)/cts/$(DESIGN).odb flow/stage_timing.tcl
 global-route-timing: $(BUILD)/global_route/$(DESIGN).odb flow/stage_timing.tcl
 	$(call stage_timing,global_route)
 
-# Floorplan and scan check, and its own test on spoiled layouts
+# Floorplan and scan check against the stitch record, and its own test on spoiled layouts and records
 check: $(BUILD)/place/$(DESIGN).odb
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check.log
 
 check-selftest: $(BUILD)/place/$(DESIGN).odb
 	CHECK_RUN="$(PNR_RUN) flow/check_floorplan.tcl" flow/check_selftest.sh $(BUILD)/place/$(DESIGN).def \
-	  $(BUILD)/check_selftest
+	  $(BUILD)/check_selftest $(BUILD)/scan_stitch/chains.txt
+
+# The same check on the clock tree checkpoint, whose chains are reordered by clock leaf
+chain-check: $(BUILD)/cts/$(DESIGN).odb
+	CHECK_DEF=$(BUILD)/cts/$(DESIGN).def CHECK_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/cts/chain_check.log
 
 # The chain order's own checks, on the clock tree checkpoint reordered once more and spoiled
 chain-order-selftest: $(BUILD)/cts/$(DESIGN).odb
@@ -456,7 +461,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_THREADS ?= 10
 OWN_JOBS ?= 4
-OWN_CHECKS := check check-selftest chain-order-selftest figures figures-selftest final-clock-report clock-report-selftest \
+OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report
@@ -543,7 +548,7 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan place mode-timing cts-trial clock-report clock-report-selftest power-report power-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report check check-selftest \
-  chain-order-selftest \
+  chain-check chain-order-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
   early signoff-function model-test model-cases ci clean FORCE \

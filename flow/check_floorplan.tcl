@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/scan_trace.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place/$design.def"}]
 set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$build_dir/synth/$design.v"}]
+set chain_record [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_stitch/chains.txt"}]
 
 # Targets of the plan and the interface
 set target_utilization 54.0
@@ -33,7 +34,7 @@ proc check {item body} {
 }
 
 # Read the kit and the layout
-puts "check: $layout against $netlist"
+puts "check: $layout against $netlist and $chain_record"
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -273,7 +274,25 @@ proc port_behind_buffers {net} {
   return ""
 }
 
+# Read the chain record: chain, domain, length, first and last flop
+proc read_chain_record {path} {
+  set record [dict create]
+  set file [open $path]
+  foreach line [split [string trimright [read $file] \n] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] == 5 && [string is digit -strict [lindex $fields 0]]} {
+      dict set record [lindex $fields 0] [lrange $fields 1 end]
+    } elseif {[lindex $fields 0] ne "chain"} {
+      close $file
+      error "$path: unreadable line {$line}"
+    }
+  }
+  close $file
+  return $record
+}
+
 check "scan chains" {
+  set record [read_chain_record $chain_record]
   set scan_flops [dict create]
   foreach inst [$block getInsts] {
     if {[is_scan_master [[$inst getMaster] getName]]} {
@@ -283,6 +302,7 @@ check "scan chains" {
   set chains 0
   set faults {}
   set lengths {}
+  set domain_lengths [dict create]
   for {set index 0} {$index < $target_chains} {incr index} {
     set bterm [$block findBTerm "$scan_in_port\[$index\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -292,6 +312,7 @@ check "scan chains" {
     set net [$bterm getNet]
     set domains {}
     set length 0
+    set first ""
     set last ""
     set ended ""
     while {1} {
@@ -320,6 +341,9 @@ check "scan chains" {
       dict set scan_flops [$next getName] 1
       lappend domains [scan_domain $next]
       incr length
+      if {$first eq ""} {
+        set first $next
+      }
       set last $next
       set net [[$next findITerm QN] getNet]
       if {$net eq "NULL"} {
@@ -336,15 +360,27 @@ check "scan chains" {
     if {$last ne "" && [is_sync_first_stage $last]} {
       lappend faults "chain $index ends on [plain_name [$last getName]], a first synchronizer stage"
     }
+    if {![dict exists $record $index]} {
+      lappend faults "chain $index is not in the record"
+    } elseif {$first ne "" && [list [lindex $domains 0] $length [plain_name [$first getName]] [plain_name [$last getName]]] \
+                ne [dict get $record $index]} {
+      lappend faults "chain $index differs from the record"
+    }
     lappend lengths $length
+    dict lappend domain_lengths [lindex $domains 0] $length
     incr chains
+  }
+  dict for {domain counts} $domain_lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+      lappend faults "$domain chains of [join [lsort -integer -unique $counts] /] flops"
+    }
   }
   set loose [llength [lsearch -all [dict values $scan_flops] 0]]
   if {$loose > 0} {
     lappend faults "$loose scan flops on no chain"
   }
   judge "scan chains" [expr {$chains == $target_chains && [llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 5] {; }] : "$chains chains, lengths [lsort -integer -unique $lengths]"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] {; }] : "$chains chains as recorded, lengths [lsort -integer -unique $lengths]"}]
   judge "chain setting" [expr {$scan_chain_count == $target_chains}] "scan_chain_count $scan_chain_count"
 }
 

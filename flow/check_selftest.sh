@@ -4,6 +4,7 @@
 set -u
 layout=$1
 folder=$2
+record=${3:-build/flow/scan_stitch/chains.txt}
 mkdir -p "$folder"
 passed=0
 failed=0
@@ -26,16 +27,25 @@ open(target, "w").write(text)
 PY
 }
 
-# Run the check on one spoiled layout, which must fail on the item named
+# Spoil a copy of the chain record: give chain 3 its first flop as its last
+spoil_record() {
+  awk -F '\t' -v OFS='\t' '$1 == "3" { $5 = $4; found = 1 } { print } END { exit !found }' "$record" > "$1" \
+    || { echo "selftest: could not spoil the record $record"; return 1; }
+}
+
+# Run the check on one spoiled layout or record, which must fail on the item named
 expect_failure() {
   local name=$1 kind=$2 item=$3
-  local bad=$folder/$name.def
+  local bad_layout=$layout bad_record=$record
   echo "selftest: $name"
-  if ! spoil "$kind" "$bad"; then
-    failed=$((failed + 1))
-    return
+  if [ "$kind" = record ]; then
+    bad_record=$folder/$name.txt
+    spoil_record "$bad_record" || { failed=$((failed + 1)); return; }
+  else
+    bad_layout=$folder/$name.def
+    spoil "$kind" "$bad_layout" || { failed=$((failed + 1)); return; }
   fi
-  CHECK_DEF=$bad $CHECK_RUN > "$folder/$name.log" 2>&1
+  CHECK_DEF=$bad_layout CHECK_CHAINS=$bad_record $CHECK_RUN > "$folder/$name.log" 2>&1
   local status=$?
   if [ $status -eq 1 ] && grep -q "^FAIL $item" "$folder/$name.log"; then
     echo "selftest: $name caught: $(grep "^FAIL $item" "$folder/$name.log" | head -1)"
@@ -48,6 +58,7 @@ expect_failure() {
 
 expect_failure turned_macro turn "macro orientation"
 expect_failure moved_pin move "pin sides"
+expect_failure wrong_chain_end record "scan chains *chain 3 differs"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
