@@ -636,6 +636,11 @@ FF. Three groups of paths need hold padding there:
   inputs.
 - Scan inputs of flops whose chain neighbour sits close by.
 
+Right after the tree is built, and before the tree stage repairs hold, each domain's chains are ordered
+anew by clock leaf: the leaves along a short path and the flops of a leaf in a row, cut into the same
+chains with the same ports and lengths, and no chain ends on a synchronizer first stage. Neighbours then
+share a leaf buffer wherever the cut allows, and the scan inputs need few cells.
+
 The repair may use the kit's HB1 to HB4 delay cells, which are barred from every other step, and keeps
 12 ps of hold margin on global-route wires, since the routed wires came out 4 to 7 ps faster at FF. On the
 extracted wires of the routed layout, hold must stay 2 ps clear in every scene, above the step from the
