@@ -85,3 +85,5 @@ drc_1.2.1_seed7,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc -
 drc_windows_1.2.1,2026-12-21,4e12aea,signoff,all,,,,,,61427,9058.63,"make drc-windows on the default draw and seeds 2 to 7: 206 of 320 grid cells reached, 114 not, 61 of them mostly under macros (runs/drc_windows.rst)"
 function_1.2.1,2026-12-21,a2680fe,signoff,all,,,,,,,,"--only design,bench,coverage,mutants with run reenable and the macro clock extra bench: all pass; mutants 29 of 30 (14 caught in the extra bench; 28 of 30 by the main bench alone) and 19 of 20, survivors 13 and 104; coverage 98.4% lines, 97.2% branches"
 release_1.2.1,2026-12-22,4e12aea,signoff,all,23.50,0.00,2.96,,0,61427,9058.63,"make signoff on a fresh clone with an empty build folder, 67 min: SIGNOFF PASS with 28 checks passed; all 25 own checks pass, the pin order check against the pin file and the macro clock check on both netlists among them; final DEF equal to the working rebuild (pins fixed from the pin file), figures equal to release 1.2; mutants 29 of 30 with 14 caught by the extra bench"
+chain_order,2026-12-22,ef4cae1,global_route,all,11.96,0.00,0.28,228,not run,60313,8996.34,"Chains ordered by clock leaf after the tree, at 4 threads: leaf changes 4,248 to 660; the repair added 3,268 cells against 3,978 on commit 4014d91 (8.07 / 0.64 ps, 61,149 cells), scan inputs 110 hold cells against 593 by the hold report"
+chain_order,2026-12-22,ef4cae1,final,all,8.26,0.00,2.81,228,0,60313,8996.34,"make final at 4 threads: no routed-stage repair round (hold above the 2 ps floor); hold report 3,665 cells, 110 on scan inputs; scan-shift 16 of 16 chains, 12,604 bits, 0 mismatches; overflow is global routing's"
