@@ -1,6 +1,9 @@
 Scan chains ordered by clock leaf
 =================================
 
+Cause
+-----
+
 The 16 scan chains are stitched after global placement along a serpentine of column bands, each within one
 clock domain. Once the clock tree is built, neighbours in such a chain often hang on different leaf buffers,
 25 to 30 ps apart, and the hop from one to the next is a short path against that skew. On the layout of
@@ -35,8 +38,8 @@ Results
 -------
 
 Before is commit 4014d91, after is commit ef4cae1, both rebuilt from the placement at 4 threads in the
-build folder ``/var/cache/walpolar_dfe/wt_chains_build``. The clock tree and global routing checkpoints of
-the before run are equal to those of release 1.2.1.
+build folder ``/var/cache/walpolar_dfe/wt_chains_build``. The before run gave the clock tree database of
+release 1.2.1 unchanged, and the same global routing and hold reports.
 
 The order, as printed by the clock tree stage:
 
