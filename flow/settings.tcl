@@ -103,7 +103,8 @@ set clock_layers M4-M7
 set supply_pin_layer M8
 
 # Routed hold floors by corner, each the largest step to the sign-off's extraction plus 2 ps
-set hold_floor_ff 6.8
+# The steps were 4.80 and 5.21 ps at FF and 9.34 and 8.61 ps at SS on two layouts (runs/hold_step.rst).
+set hold_floor_ff 7.3
 set hold_floor_ss 11.4
 
 # Placement
