@@ -195,6 +195,16 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
+# The macro tree estimate must stop on a macro input that has no hold path
+macro-tree-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cts/hold_classes_selftest
+	@if MACRO_TREE_SPOIL=1 HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_OUT=$(BUILD)/cts/hold_classes_selftest \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BUILD)/cts/hold_classes_selftest/selftest.log 2>&1 \
+	    || ! grep -q "pins without a path" $(BUILD)/cts/hold_classes_selftest/selftest.log; then \
+	  echo "macro-tree-estimate-selftest: an untimed macro input was not caught"; exit 1; fi
+	@grep -m1 "pins without a path" $(BUILD)/cts/hold_classes_selftest/selftest.log
+	@echo "macro-tree-estimate-selftest: the untimed macro input was caught"
+
 # Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
 macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
 	$(PNR_RUN) flow/macro_gate_report.tcl 2>&1 | tee $(BUILD)/cts_trial/macro_gate_report.log
@@ -529,4 +539,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest macro-tree-estimate-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

@@ -517,3 +517,6 @@ foreach line $lines {
 }
 close $file
 puts "hold classes: $out_dir/classes.txt, cells.csv and endpoints.csv"
+
+# Estimate a macro clock tree of its own
+source flow/hold_macro_tree.tcl
