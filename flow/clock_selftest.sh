@@ -27,7 +27,8 @@ expect_failure() {
   fi
 }
 
-expect_failure tight_skew "^FAIL skew" CLOCK_MODE=wide CLOCK_LIMIT_SKEW=1
+expect_failure tight_skew "^FAIL skew, all sinks" CLOCK_MODE=wide CLOCK_LIMIT_SKEW=1
+expect_failure macro_unclocked "no clock arrival" CLOCK_MODE=wide CLOCK_SPOIL=1
 expect_failure tight_insertion "^FAIL insertion" CLOCK_MODE=wide CLOCK_LIMIT_INSERTION=100
 expect_failure narrow_alone "has nothing to match" CLOCK_MODE=narrow
 expect_failure missing_layout "does not exist" CLOCK_MODE=wide CLOCK_LAYOUT=$folder/missing.odb
