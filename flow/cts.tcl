@@ -16,8 +16,10 @@ $mux setDoNotTouch 1
 puts "cts: $clock_mux is $clock_mux_cell"
 
 # Build the trees of every clock
+source flow/macro_tree.tcl
 puts "cts: SLVT cells, root $clock_root_cell, skew at most $clock_max_skew ps"
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -max_skew $clock_max_skew
+macro_tree_build
 
 # Buffer the PLL synchronizers' clocks apart from the gates
 # The tree builder leaves the fixed PLL wires alone, and the synchronizers of each PLL domain hang on the

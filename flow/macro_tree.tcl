@@ -1,0 +1,172 @@
+# Walpolar-DFE macro clock tree
+
+set macro_tree_net macro_clk_root
+set macro_tree_gates {}
+
+# Find the clock gate ahead of each macro clock pin
+set block [ord::get_db_block]
+set macro_clock_pin_names {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk} fakeram7_256x32 {clk}}
+foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_macros] {
+  set macro [$block findInst $name]
+  foreach pin_name [dict get $macro_clock_pin_names [[$macro getMaster] getName]] {
+    set gate ""
+    foreach iterm [[[$macro findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "macro tree: $name/$pin_name is not driven by a clock gate"
+    }
+    lappend macro_tree_gates $gate
+  }
+}
+if {[llength $macro_tree_gates] != 38} {
+  error "macro tree: [llength $macro_tree_gates] macro clock gates, expected 38"
+}
+
+# Move the gates onto a net of their own, out of reach of the register tree
+# The net has no driver until the register tree is built, so the tree builder neither balances the gates
+# with the registers nor buffers them.
+if {$macro_clock_offset > 0} {
+  set net [odb::dbNet_create $block $macro_tree_net]
+  $net setSigType CLOCK
+  foreach gate $macro_tree_gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "macro tree: 38 macro clock gates taken off the register tree, aim $macro_clock_offset ps ahead at SS"
+} else {
+  puts "macro tree: offset 0, the macro clock gates stay on the register tree"
+}
+
+# Mean late arrival at SS over a list of pins
+proc macro_tree_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      error "macro tree: no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $time}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Hang a buffer between a driver's net and a load pin, beside the driver
+proc macro_tree_buffer {name master from_net load_pin x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $net
+  $load_pin disconnect
+  $load_pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Build the macro tree, hang it at the core_clk root and pad it to the offset
+proc macro_tree_build {} {
+  global macro_clock_offset macro_tree_net macro_tree_gates macro_tree_max_skew clock_mux clock_cells clock_root_cell
+  global macro_masters
+  if {$macro_clock_offset <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set mux [$block findInst $clock_mux]
+  set root_net [[$mux findITerm Y] getNet]
+  lassign [$mux getLocation] x y
+
+  # Drive the gates' net from a root buffer beside the OR3
+  set net [$block findNet $macro_tree_net]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] clkbuf_macro_root]
+  [$root findITerm A] connect $root_net
+  [$root findITerm Y] connect $net
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+
+  # Build a tree on the gates' net and a buffer behind each gate
+  # Nets behind a gate get no tree unless listed, and an ICGx2 alone drives a macro clock pin at over 200 ps
+  # of slew. The tree builder pads every tree to the registers' latency unless told not to.
+  set nets [list $macro_tree_net]
+  foreach gate $macro_tree_gates {
+    lappend nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+  set before [llength [$block getInsts]]
+  clock_tree_synthesis -clk_nets $nets -buf_list $clock_cells -root_buf $clock_root_cell -no_tree_balance \
+    -max_skew $macro_tree_max_skew
+  puts "macro tree: built with [expr {[llength [$block getInsts]] - $before}] cells below clkbuf_macro_root"
+
+  # Take the placeholder root out, since the tree builder puts a root buffer of its own below it
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "macro tree: [llength $loads] loads below clkbuf_macro_root, expected the tree's own root buffer"
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $root_net
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $net
+  set root [$load getInst]
+  puts "macro tree: [$root getName] hangs at the core_clk root"
+
+  # Collect the register clock pins and the macro clock pins of core_clk
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {![string match ICG* $master] && $master ni $macro_masters} {
+      lappend registers $pin
+    }
+  }
+  set macros {}
+  foreach gate $macro_tree_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend macros [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set register_mean [macro_tree_mean $registers]
+  set target [expr {$register_mean - $macro_clock_offset}]
+  set macro_mean [macro_tree_mean $macros]
+  puts [format "macro tree: registers at %.1f ps, macros at %.1f ps before padding, aim %.1f ps" \
+          $register_mean $macro_mean $target]
+
+  # Pad the root with clock buffers, one at a time, until the macros reach the aim
+  # Each buffer goes between the OR3 and the chain, so the chain stays in order from the root.
+  set pad_cell [lindex $clock_cells 0]
+  set count 0
+  set load [$root findITerm A]
+  while {$count < 24} {
+    set buffer [macro_tree_buffer clkbuf_macro_pad$count $pad_cell $root_net $load $x $y]
+    estimate_parasitics -placement
+    set padded [macro_tree_mean $macros]
+    if {$padded > $target + 0.5 * ($padded - $macro_mean)} {
+      # Take the last buffer back when it overshoots the aim by more than half its delay
+      set input [[$buffer findITerm Y] getNet]
+      $load disconnect
+      $load connect $root_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $input
+      estimate_parasitics -placement
+      break
+    }
+    set load [$buffer findITerm A]
+    set macro_mean $padded
+    incr count
+  }
+  set macro_mean [macro_tree_mean $macros]
+  puts [format "macro tree: %d pad buffers (%s), macros at %.1f ps, %.1f ps ahead of the registers at SS" \
+          $count $pad_cell $macro_mean [expr {$register_mean - $macro_mean}]]
+}
