@@ -91,14 +91,13 @@ proc macro_tree_build {} {
 
   # Build a tree on the gates' net and a buffer behind each gate
   # Nets behind a gate get no tree unless listed, and an ICGx2 alone drives a macro clock pin at over 200 ps
-  # of slew. The tree builder pads every tree to the registers' latency unless told not to.
+  # of slew.
   set nets [list $macro_tree_net]
   foreach gate $macro_tree_gates {
     lappend nets [[[$gate findITerm GCLK] getNet] getName]
   }
   set before [llength [$block getInsts]]
-  clock_tree_synthesis -clk_nets $nets -buf_list $clock_cells -root_buf $clock_root_cell -no_tree_balance \
-    -max_skew $macro_tree_max_skew
+  clock_tree_synthesis -clk_nets $nets -buf_list $clock_cells -root_buf $clock_root_cell -max_skew $macro_tree_max_skew
   puts "macro tree: built with [expr {[llength [$block getInsts]] - $before}] cells below clkbuf_macro_root"
 
   # Take the placeholder root out, since the tree builder puts a root buffer of its own below it
