@@ -85,3 +85,8 @@ drc_1.2.1_seed7,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc -
 drc_windows_1.2.1,2026-12-21,4e12aea,signoff,all,,,,,,61427,9058.63,"make drc-windows on the default draw and seeds 2 to 7: 206 of 320 grid cells reached, 114 not, 61 of them mostly under macros (runs/drc_windows.rst)"
 function_1.2.1,2026-12-21,a2680fe,signoff,all,,,,,,,,"--only design,bench,coverage,mutants with run reenable and the macro clock extra bench: all pass; mutants 29 of 30 (14 caught in the extra bench; 28 of 30 by the main bench alone) and 19 of 20, survivors 13 and 104; coverage 98.4% lines, 97.2% branches"
 release_1.2.1,2026-12-22,4e12aea,signoff,all,23.50,0.00,2.96,,0,61427,9058.63,"make signoff on a fresh clone with an empty build folder, 67 min: SIGNOFF PASS with 28 checks passed; all 25 own checks pass, the pin order check against the pin file and the macro clock check on both netlists among them; final DEF equal to the working rebuild (pins fixed from the pin file), figures equal to release 1.2; mutants 29 of 30 with 14 caught by the extra bench"
+macro_tree_off,2026-12-22,8ba2771,cts,wide,28.02,0.00,10.14,0,not run,57171,8794.77,"macro_clock_offset 0, gates on the register tree, 4 threads: 462 macro inputs under 12 ps at FF without cells (runs/macro_tree.rst)"
+macro_tree_off,2026-12-22,8ba2771,global_route,wide,8.07,0.00,0.64,223,not run,61149,9043.43,"macro_clock_offset 0, 4 threads: 4,377 hold cells by the hold report, class for class as the 8-thread release checkpoint"
+macro_tree,2026-12-22,8ba2771,cts,wide,8.77,0.00,10.17,0,not run,57186,8798.61,"Macro clock gates on a tree of their own from the OR3, no pad: 263 macro inputs under 12 ps at FF without cells, 462 on the register tree"
+macro_tree,2026-12-22,8ba2771,global_route,wide,3.19,0.00,1.60,217,not run,60131,8972.53,"2,945 cells added by repair against 3,978; 3,189 hold cells by the hold report against 4,377, 1,008 on macro inputs against 1,525"
+macro_tree,2026-12-22,8ba2771,final,all,4.95,0.00,3.81,,0,,,"0 router violations, 0 antenna nets; 3,189 hold cells; raw core_clk spread 38.3 ps at SS, enable setup +489.2 ps, setup into the macros 401.5 ps; sign-off not run"
