@@ -102,7 +102,7 @@ foreach pin $macro_clock_pins {
   lappend gate_enables [get_pins [get_full_name $gate]/ENA]
 }
 
-# Hold into every macro data input at both corners
+# Time hold into every macro data input at both corners
 set hold_rows [dict create]
 foreach scene [concat $ff_scenes $ss_scenes] {
   set rows [read_paths $scene min $macro_data_pins]
@@ -111,7 +111,7 @@ foreach scene [concat $ff_scenes $ss_scenes] {
   puts "macro tree estimate: $scene, hold into [dict size $rows] macro inputs, root credit [format %.1f [root_credit $scene]] ps"
 }
 
-# Setup into the macros and at the gates' enables, and hold out of the macros
+# Time setup into the macros and at the gates' enables, and hold out of the macros
 set setup_rows [read_paths wide_ss max $macro_data_pins]
 require_all $setup_rows $macro_data_pins "setup into the macros" wide_ss
 set enable_rows [read_paths wide_ss max $gate_enables]
@@ -152,7 +152,7 @@ foreach pin $macro_data_pins {
 }
 close $file
 
-# Estimate every offset: each pin earlier by the offset at its corner, less the credit lost at the root
+# Estimate every offset, with each pin earlier by the offset at its corner, less the credit lost at the root
 # The offset is stated at SS and scales with the tree's delay at FF. Each pin keeps its place in the tree, so
 # the spread that a tree of its own gives is not in the estimate.
 set lines {}

@@ -41,7 +41,7 @@ if {$macro_clock_offset > 0} {
   puts "macro tree: offset 0, the macro clock gates stay on the register tree"
 }
 
-# Mean late arrival at SS over a list of pins
+# Average the late arrival at SS over a list of pins
 proc macro_tree_mean {pins} {
   set total 0.0
   foreach pin $pins {
