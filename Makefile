@@ -85,7 +85,7 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_pla
 $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/chain_order.tcl flow/scan_trace.tcl \
-    $(STAGE_COMMON) FORCE
+    flow/macro_tree.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
@@ -214,6 +214,16 @@ hold-step-selftest: $(BUILD)/final/$(DESIGN).odb
 	    || ! grep -q "is not a slack line" $(BUILD)/final/hold_step_selftest.log; then \
 	  echo "hold-step-selftest: a damaged slack line was not caught"; exit 1; fi
 	@echo "hold-step-selftest: the damaged slack line was caught"
+
+# The macro tree estimate must stop on a macro input that has no hold path
+macro-tree-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cts/hold_classes_selftest
+	@if MACRO_TREE_SPOIL=1 HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_OUT=$(BUILD)/cts/hold_classes_selftest \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BUILD)/cts/hold_classes_selftest/selftest.log 2>&1 \
+	    || ! grep -q "pins without a path" $(BUILD)/cts/hold_classes_selftest/selftest.log; then \
+	  echo "macro-tree-estimate-selftest: an untimed macro input was not caught"; exit 1; fi
+	@grep -m1 "pins without a path" $(BUILD)/cts/hold_classes_selftest/selftest.log
+	@echo "macro-tree-estimate-selftest: the untimed macro input was caught"
 
 # Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
 macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
@@ -588,4 +598,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest macro-tree-estimate-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

@@ -87,3 +87,8 @@ function_1.2.1,2026-12-21,a2680fe,signoff,all,,,,,,,,"--only design,bench,covera
 release_1.2.1,2026-12-22,4e12aea,signoff,all,23.50,0.00,2.96,,0,61427,9058.63,"make signoff on a fresh clone with an empty build folder, 67 min: SIGNOFF PASS with 28 checks passed; all 25 own checks pass, the pin order check against the pin file and the macro clock check on both netlists among them; final DEF equal to the working rebuild (pins fixed from the pin file), figures equal to release 1.2; mutants 29 of 30 with 14 caught by the extra bench"
 chain_order,2026-12-22,ef4cae1,global_route,all,11.96,0.00,0.28,228,not run,60313,8996.34,"Chains ordered by clock leaf after the tree, at 4 threads: leaf changes 4,248 to 660; the repair added 3,268 cells against 3,978 on commit 4014d91 (8.07 / 0.64 ps, 61,149 cells), scan inputs 110 hold cells against 593 by the hold report"
 chain_order,2026-12-22,ef4cae1,final,all,8.26,0.00,2.81,228,0,60313,8996.34,"make final at 4 threads: no routed-stage repair round (hold above the 2 ps floor); hold report 3,665 cells, 110 on scan inputs; scan-shift 16 of 16 chains, 12,604 bits, 0 mismatches; overflow is global routing's"
+macro_tree_off,2026-12-22,8ba2771,cts,wide,28.02,0.00,10.14,0,not run,57171,8794.77,"macro_clock_offset 0, gates on the register tree, 4 threads: 462 macro inputs under 12 ps at FF without cells (runs/macro_tree.rst)"
+macro_tree_off,2026-12-22,8ba2771,global_route,wide,8.07,0.00,0.64,223,not run,61149,9043.43,"macro_clock_offset 0, 4 threads: 4,377 hold cells by the hold report, class for class as the 8-thread release checkpoint"
+macro_tree,2026-12-22,8ba2771,cts,wide,8.77,0.00,10.17,0,not run,57186,8798.61,"Macro clock gates on a tree of their own from the OR3, no pad: 263 macro inputs under 12 ps at FF without cells, 462 on the register tree"
+macro_tree,2026-12-22,8ba2771,global_route,wide,3.19,0.00,1.60,217,not run,60131,8972.53,"2,945 cells added by repair against 3,978; 3,189 hold cells by the hold report against 4,377, 1,008 on macro inputs against 1,525"
+macro_tree,2026-12-22,8ba2771,final,all,4.95,0.00,3.81,,0,,,"0 router violations, 0 antenna nets; 3,189 hold cells; raw core_clk spread 38.3 ps at SS, enable setup +489.2 ps, setup into the macros 401.5 ps; sign-off not run"
