@@ -128,12 +128,12 @@ proc macro_tree_build {} {
       lappend registers $pin
     }
   }
+  # Take the macros' own clock pins, behind the buffer that the tree builder puts after each gate
   set macros {}
-  foreach gate $macro_tree_gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend macros [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      }
+  foreach name [concat $::capture_macros $::bank_macros(0) $::bank_macros(1) $::twiddle_macros] {
+    set master [[[$block findInst $name] getMaster] getName]
+    foreach pin_name [dict get $::macro_clock_pin_names $master] {
+      lappend macros [get_pins $name/$pin_name]
     }
   }
   set register_mean [macro_tree_mean $registers]
@@ -142,17 +142,32 @@ proc macro_tree_build {} {
   puts [format "macro tree: registers at %.1f ps, macros at %.1f ps before padding, aim %.1f ps" \
           $register_mean $macro_mean $target]
 
-  # Pad the root with clock buffers, one at a time, until the macros reach the aim
-  # Each buffer goes between the OR3 and the chain, so the chain stays in order from the root.
+  # Pad the later tree's root with clock buffers, one at a time, until the macros lead by the offset
+  # Padding only delays, so a macro tree that leads by more than the offset is padded at its own root, and
+  # one that leads by less delays the register tree's root instead. Each buffer goes between the OR3 and
+  # the padded tree, so the chain stays in order from the root.
   set pad_cell [lindex $clock_cells 0]
   set count 0
-  set load [$root findITerm A]
+  set register_root ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      set register_root [$iterm getInst]
+    }
+  }
+  if {$register_root eq ""} {
+    error "macro tree: no register tree root at the OR3 output"
+  }
+  set lead [expr {$register_mean - $macro_mean}]
+  set padded_tree [expr {$lead > $macro_clock_offset ? "macro" : "register"}]
+  set load [expr {$padded_tree eq "macro" ? [$root findITerm A] : [$register_root findITerm A]}]
   while {$count < 24} {
-    set buffer [macro_tree_buffer clkbuf_macro_pad$count $pad_cell $root_net $load $x $y]
+    set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $pad_cell $root_net $load $x $y]
     estimate_parasitics -placement
+    set register_mean [macro_tree_mean $registers]
     set padded [macro_tree_mean $macros]
-    if {$padded > $target + 0.5 * ($padded - $macro_mean)} {
-      # Take the last buffer back when it overshoots the aim by more than half its delay
+    set new_lead [expr {$register_mean - $padded}]
+    if {abs($new_lead - $macro_clock_offset) > abs($lead - $macro_clock_offset)} {
+      # Take the last buffer back when it leaves the lead further from the offset
       set input [[$buffer findITerm Y] getNet]
       $load disconnect
       $load connect $root_net
@@ -162,10 +177,11 @@ proc macro_tree_build {} {
       break
     }
     set load [$buffer findITerm A]
-    set macro_mean $padded
+    set lead $new_lead
     incr count
   }
+  set register_mean [macro_tree_mean $registers]
   set macro_mean [macro_tree_mean $macros]
-  puts [format "macro tree: %d pad buffers (%s), macros at %.1f ps, %.1f ps ahead of the registers at SS" \
-          $count $pad_cell $macro_mean [expr {$register_mean - $macro_mean}]]
+  puts [format "macro tree: %d pad buffers (%s) at the %s tree's root, macros at %.1f ps, %.1f ps ahead of the registers at SS" \
+          $count $pad_cell $padded_tree $macro_mean [expr {$register_mean - $macro_mean}]]
 }

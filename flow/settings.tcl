@@ -143,7 +143,7 @@ set clock_max_skew 30
 # The macro clock gates get a tree of their own, padded to arrive this far ahead of the registers at SS.
 # Padding only delays, so a tree that arrives later than the aim stays unpadded. 0 keeps the gates on the
 # register tree.
-set macro_clock_offset 50
+set macro_clock_offset 40
 set macro_tree_max_skew 10
 set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 
