@@ -58,6 +58,13 @@ if {[file exists $spef]} {
   read_spef -name final $spef
   set spef_args {-spef final}
 }
+# Global routing writes the same estimate once a scene, so one serves them all
+set scene_spef $layout_dir/${design}_shift_ff.spef
+if {[llength $spef_args] == 0 && [file exists $scene_spef]} {
+  read_spef -name routed $scene_spef
+  set spef_args {-spef routed}
+  set spef $scene_spef
+}
 set ::clock_tree_built 1
 set modes {wide narrow shift}
 set scenes {}

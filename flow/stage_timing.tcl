@@ -20,8 +20,13 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Take the stage's global route estimate, else estimate from the placement
-if {[file exists $dir/$design.spef]} {
-  read_spef $dir/$design.spef
+# Global routing writes the same estimate once a scene, under the scene's name.
+set spef $dir/$design.spef
+if {![file exists $spef]} {
+  set spef $dir/${design}_${mode}_ss.spef
+}
+if {[file exists $spef]} {
+  read_spef $spef
   set wires "wires from global routing"
 } else {
   estimate_parasitics -placement
