@@ -195,6 +195,23 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
+# The branch estimate's own test: a shift SDC whose scan clock reaches no register, and a branch cut off
+BRANCH_SELFTEST := $(BUILD)/cts/hold_classes/selftest
+branch-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
+	@rm -rf $(BRANCH_SELFTEST) && mkdir -p $(BRANCH_SELFTEST)/constraints
+	@cp constraints/*.sdc $(BRANCH_SELFTEST)/constraints/
+	@sed -i 's/set_case_analysis 1 \[get_ports test_mode\]/set_case_analysis 0 [get_ports test_mode]/' \
+	  $(BRANCH_SELFTEST)/constraints/clocks.sdc
+	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_SDC_DIR=$(BRANCH_SELFTEST)/constraints HOLD_OUT=$(BRANCH_SELFTEST)/sdc \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/sdc.log 2>&1 \
+	    || ! grep -q "no scan_clk register on the" $(BRANCH_SELFTEST)/sdc.log; then \
+	  echo "branch-estimate-selftest: a scan clock that reaches no register was not caught"; exit 1; fi
+	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_BRANCH_SPOIL=1 HOLD_OUT=$(BRANCH_SELFTEST)/spoil \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/spoil.log 2>&1 \
+	    || ! grep -q "no scan_clk register on the rf tree" $(BRANCH_SELFTEST)/spoil.log; then \
+	  echo "branch-estimate-selftest: an rf branch cut from the scan gate was not caught"; exit 1; fi
+	@echo "branch-estimate-selftest: both bad inputs caught"
+
 # Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
 macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
 	$(PNR_RUN) flow/macro_gate_report.tcl 2>&1 | tee $(BUILD)/cts_trial/macro_gate_report.log
@@ -529,4 +546,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest branch-estimate-selftest cts-hold-report global-route-hold-report link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

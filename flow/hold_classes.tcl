@@ -516,6 +516,9 @@ foreach offset {0 20 30 40 50 60 80 100} {
                    [expr {$hold_from - $early}]]
 }
 
+# Estimate the scan clock branches in shift
+source flow/branch_estimate.tcl
+
 # Print and keep the summary
 set file [open $out_dir/classes.txt w]
 foreach line $lines {
