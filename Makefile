@@ -84,7 +84,8 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_pla
 	$(stamp)
 $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/scan_branches.tcl \
+    flow/scan_branch_measure.tcl flow/scenes.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
 	$(stamp)

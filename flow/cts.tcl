@@ -55,6 +55,7 @@ foreach {port gate} $clock_gates {
   puts "cts: [llength $sinks] synchronizer clock pins of $port on their own buffer"
 }
 detailed_placement
+source flow/scan_branches.tcl
 
 # Count the clock cells by master
 set counts [dict create]

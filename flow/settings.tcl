@@ -137,6 +137,22 @@ set clock_mux_cell OR3x4_ASAP7_75t_SL
 set clock_max_skew 30
 set macro_clock_offset 0
 set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
+# Scan clock branches in shift, one from the scan gate to each mux, matched at FF. hclk and rf are aimed at
+# their mux output's arrival after the core mux's, dfab at its registers' mean arrival against the inputs'
+# launch from the reference register. The aims are the hold estimate's lowest total need at FF at global
+# routing of the release 1.2.1 layout, taken as arrivals there.
+set scan_gate u_clock_ctrl/u_gate_scan/g_plain.u_and
+set scan_branch_pins {
+  core u_clock_ctrl/u_core_mux/g_three.u_or/C
+  hclk u_clock_ctrl/u_h_mux/g_two.u_or/B
+  rf   u_clock_ctrl/u_rf_mux/g_two.u_or/B
+  dfab u_clock_ctrl/u_dfab_mux/g_two.u_or/B
+}
+set scan_branch_driver_cell BUFx12f_ASAP7_75t_SL
+set scan_branch_pad_cell BUFx4_ASAP7_75t_SL
+set scan_branch_aim_hclk 41
+set scan_branch_aim_rf 50
+set scan_branch_aim_dfab -9
 
 # Scan
 set scan_chain_count 16
