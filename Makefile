@@ -196,7 +196,7 @@ hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	  echo "hold-report-selftest: a cell cut from its loads was not caught"; exit 1; fi
 	@echo "hold-report-selftest: both bad layouts caught"
 
-# The branch estimate's own test: a shift SDC whose scan clock reaches no register, and a branch cut off
+# The branch estimate's own test: a shift SDC whose scan clock reaches no register, and a branch cut off the scan gate
 BRANCH_SELFTEST := $(BUILD)/cts/hold_classes/selftest
 branch-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
 	@rm -rf $(BRANCH_SELFTEST) && mkdir -p $(BRANCH_SELFTEST)/constraints
@@ -205,8 +205,8 @@ branch-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
 	  $(BRANCH_SELFTEST)/constraints/clocks.sdc
 	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_SDC_DIR=$(BRANCH_SELFTEST)/constraints HOLD_OUT=$(BRANCH_SELFTEST)/sdc \
 	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/sdc.log 2>&1 \
-	    || ! grep -q "no scan_clk register on the" $(BRANCH_SELFTEST)/sdc.log; then \
-	  echo "branch-estimate-selftest: a scan clock that reaches no register was not caught"; exit 1; fi
+	    || ! grep -q "gives scan_clk no reference register" $(BRANCH_SELFTEST)/sdc.log; then \
+	  echo "branch-estimate-selftest: a scan clock blocked by test_mode was not caught"; exit 1; fi
 	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_BRANCH_SPOIL=1 HOLD_OUT=$(BRANCH_SELFTEST)/spoil \
 	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/spoil.log 2>&1 \
 	    || ! grep -q "no scan_clk register on the rf tree" $(BRANCH_SELFTEST)/spoil.log; then \

@@ -18,6 +18,8 @@ if {[llength [get_clocks -quiet scan_clk]] == 0} {
 # Cut the rf mux from the scan gate, to see that a branch without registers fails the run
 if {[setting HOLD_BRANCH_SPOIL 0]} {
   set spoiled [sta::sta_to_db_pin [get_pins u_clock_ctrl/u_rf_mux/g_two.u_or/B]]
+  [$spoiled getInst] setDoNotTouch 0
+  [$spoiled getNet] setDoNotTouch 0
   $spoiled disconnect
   puts "branch estimate: spoiled, the rf mux has no scan clock"
 }
