@@ -85,3 +85,5 @@ drc_1.2.1_seed7,2026-12-21,d66a0f9,signoff,all,,,,,0,61427,9058.63,"--only drc -
 drc_windows_1.2.1,2026-12-21,4e12aea,signoff,all,,,,,,61427,9058.63,"make drc-windows on the default draw and seeds 2 to 7: 206 of 320 grid cells reached, 114 not, 61 of them mostly under macros (runs/drc_windows.rst)"
 function_1.2.1,2026-12-21,a2680fe,signoff,all,,,,,,,,"--only design,bench,coverage,mutants with run reenable and the macro clock extra bench: all pass; mutants 29 of 30 (14 caught in the extra bench; 28 of 30 by the main bench alone) and 19 of 20, survivors 13 and 104; coverage 98.4% lines, 97.2% branches"
 release_1.2.1,2026-12-22,4e12aea,signoff,all,23.50,0.00,2.96,,0,61427,9058.63,"make signoff on a fresh clone with an empty build folder, 67 min: SIGNOFF PASS with 28 checks passed; all 25 own checks pass, the pin order check against the pin file and the macro clock check on both netlists among them; final DEF equal to the working rebuild (pins fixed from the pin file), figures equal to release 1.2; mutants 29 of 30 with 14 caught by the extra bench"
+scan_branches,2026-12-22,d9d6ec9,global_route,all,20.31,0.00,0.15,226,not run,59637,8939.57,"Scan clock branch of its own for each test mux, aimed at FF from the hold estimate; 4 threads; hold cells by class 2,713 against 4,377 (shift crossings 41 against 1,066, dfab_out 137 against 779)"
+scan_branches,2026-12-22,d9d6ec9,final,all,22.94,0.00,9.78,,0,,,"make final once after the global routing run above: 0 router violations, 0 antenna nets; hold cells by class 3,013 (184.3 um2) against 4,712 in release 1.2.1; scan shift passes"
