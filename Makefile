@@ -85,7 +85,7 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_pla
 $(BUILD)/cts_trial/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts_trial.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/chain_order.tcl flow/scan_trace.tcl \
-    flow/macro_tree.tcl $(STAGE_COMMON) FORCE
+    flow/macro_tree.tcl flow/scan_branches.tcl flow/scan_branch_measure.tcl flow/scenes.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
@@ -224,6 +224,23 @@ macro-tree-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
 	  echo "macro-tree-estimate-selftest: an untimed macro input was not caught"; exit 1; fi
 	@grep -m1 "pins without a path" $(BUILD)/cts/hold_classes_selftest/selftest.log
 	@echo "macro-tree-estimate-selftest: the untimed macro input was caught"
+
+# The branch estimate's own test: a shift SDC whose scan clock reaches no register, and a branch cut off the scan gate
+BRANCH_SELFTEST := $(BUILD)/cts/hold_classes/selftest
+branch-estimate-selftest: $(BUILD)/cts/$(DESIGN).odb
+	@rm -rf $(BRANCH_SELFTEST) && mkdir -p $(BRANCH_SELFTEST)/constraints
+	@cp constraints/*.sdc $(BRANCH_SELFTEST)/constraints/
+	@sed -i 's/set_case_analysis 1 \[get_ports test_mode\]/set_case_analysis 0 [get_ports test_mode]/' \
+	  $(BRANCH_SELFTEST)/constraints/clocks.sdc
+	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_SDC_DIR=$(BRANCH_SELFTEST)/constraints HOLD_OUT=$(BRANCH_SELFTEST)/sdc \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/sdc.log 2>&1 \
+	    || ! grep -q "gives scan_clk no reference register" $(BRANCH_SELFTEST)/sdc.log; then \
+	  echo "branch-estimate-selftest: a scan clock blocked by test_mode was not caught"; exit 1; fi
+	@if HOLD_LAYOUT_DIR=$(BUILD)/cts HOLD_BRANCH_SPOIL=1 HOLD_OUT=$(BRANCH_SELFTEST)/spoil \
+	    $(PNR_RUN) flow/hold_classes.tcl > $(BRANCH_SELFTEST)/spoil.log 2>&1 \
+	    || ! grep -q "no scan_clk register on the rf tree" $(BRANCH_SELFTEST)/spoil.log; then \
+	  echo "branch-estimate-selftest: an rf branch cut from the scan gate was not caught"; exit 1; fi
+	@echo "branch-estimate-selftest: both bad inputs caught"
 
 # Gates of the macro clock pins: arrivals and enable setup on the tree trial, or on the final layout
 macro-gate-report: $(BUILD)/cts_trial/$(DESIGN).odb
@@ -598,4 +615,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest macro-tree-estimate-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest macro-tree-estimate-selftest branch-estimate-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

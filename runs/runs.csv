@@ -92,3 +92,5 @@ macro_tree_off,2026-12-22,8ba2771,global_route,wide,8.07,0.00,0.64,223,not run,6
 macro_tree,2026-12-22,8ba2771,cts,wide,8.77,0.00,10.17,0,not run,57186,8798.61,"Macro clock gates on a tree of their own from the OR3, no pad: 263 macro inputs under 12 ps at FF without cells, 462 on the register tree"
 macro_tree,2026-12-22,8ba2771,global_route,wide,3.19,0.00,1.60,217,not run,60131,8972.53,"2,945 cells added by repair against 3,978; 3,189 hold cells by the hold report against 4,377, 1,008 on macro inputs against 1,525"
 macro_tree,2026-12-22,8ba2771,final,all,4.95,0.00,3.81,,0,,,"0 router violations, 0 antenna nets; 3,189 hold cells; raw core_clk spread 38.3 ps at SS, enable setup +489.2 ps, setup into the macros 401.5 ps; sign-off not run"
+scan_branches,2026-12-22,d9d6ec9,global_route,all,20.31,0.00,0.15,226,not run,59637,8939.57,"Scan clock branch of its own for each test mux, aimed at FF from the hold estimate; 4 threads; hold cells by class 2,713 against 4,377 (shift crossings 41 against 1,066, dfab_out 137 against 779)"
+scan_branches,2026-12-22,d9d6ec9,final,all,22.94,0.00,9.78,,0,,,"make final once after the global routing run above: 0 router violations, 0 antenna nets; hold cells by class 3,013 (184.3 um2) against 4,712 in release 1.2.1; scan shift passes"
