@@ -17,6 +17,7 @@ if {[info exists ::env(BRANCH_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
+reread_mode_sdcs shift
 
 # Read the rising scan_clk arrival at a pin, midway between early and late
 proc arrival {pin scene} {

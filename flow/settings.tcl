@@ -145,11 +145,15 @@ set clock_max_skew 30
 # register tree.
 set macro_clock_offset 40
 set macro_tree_max_skew 10
+
 set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 # Scan clock branches in shift, one from the scan gate to each mux, matched at FF. hclk and rf are aimed at
 # their mux output's arrival after the core mux's, dfab at its registers' mean arrival against the inputs'
 # launch from the reference register. The aims are the hold estimate's lowest total need at FF at global
-# routing of the release 1.2.1 layout, taken as arrivals there.
+# routing, with the branches moved together, less the step from the placement estimate that this stage
+# reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab aim lies 14 ps before the reference
+# register at global routing, since the estimate needs 3,600 ps of delay there against about 5,800 ps
+# within 3 ps of it.
 set scan_gate u_clock_ctrl/u_gate_scan/g_plain.u_and
 set scan_branch_pins {
   core u_clock_ctrl/u_core_mux/g_three.u_or/C
@@ -159,9 +163,9 @@ set scan_branch_pins {
 }
 set scan_branch_driver_cell BUFx12f_ASAP7_75t_SL
 set scan_branch_pad_cell BUFx4_ASAP7_75t_SL
-set scan_branch_aim_hclk 41
-set scan_branch_aim_rf 50
-set scan_branch_aim_dfab -9
+set scan_branch_aim_hclk 50
+set scan_branch_aim_rf 64
+set scan_branch_aim_dfab -21
 
 # Scan
 set scan_chain_count 16
