@@ -510,9 +510,10 @@ OWN_JOBS ?= 4
 OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figures-selftest final-clock-report clock-report-selftest \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
-  hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report
-# The power report reads the command's own output, so it runs once the command has finished
-OWN_AFTER := power-report power-report-selftest
+  hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
+  branch-estimate-selftest macro-tree-estimate-selftest
+# The power report and the hold step read the command's own output, so they run once it has finished
+OWN_AFTER := power-report power-report-selftest hold-step hold-step-selftest
 OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(BUILD)/cts_trial/$(DESIGN).odb
