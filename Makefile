@@ -357,6 +357,21 @@ final-clock-report: $(BUILD)/final/$(DESIGN).odb
 	done; \
 	exit $$status
 
+# Clock trees under scan_clk in shift, at SS and FF, on the final layout, and the report's own test on a
+# branch cut from the scan gate
+shift-clock-report: $(BUILD)/final/$(DESIGN).odb
+	CLOCK_LAYOUT=$(BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/final CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	  $(PNR_RUN) flow/shift_clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report_shift.log
+
+shift-clock-report-selftest: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/final/shift_clock_selftest
+	@if CLOCK_SPOIL=1 CLOCK_LAYOUT=$(BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/final/shift_clock_selftest \
+	    CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef $(PNR_RUN) flow/shift_clock_report.tcl \
+	    > $(BUILD)/final/shift_clock_selftest/spoil.log 2>&1 \
+	    || ! grep -q "reaches no register on the rf tree" $(BUILD)/final/shift_clock_selftest/spoil.log; then \
+	  echo "shift-clock-report-selftest: an rf branch cut from the scan gate was not caught"; exit 1; fi
+	@echo "shift-clock-report-selftest: the rf branch cut from the scan gate was caught"
+
 # Grid cells that drc runs drew, from their --out folders given as DRC_RUNS="LABEL=FOLDER ..."
 drc-windows: $(BUILD)/final/$(DESIGN).odb
 	$(PYTHON_EXE) flow/drc_windows.py --def $(BUILD)/final/$(DESIGN).def \
@@ -511,7 +526,7 @@ OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figu
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
-  branch-estimate-selftest macro-tree-estimate-selftest
+  branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest
 # The power report and the hold step read the command's own output, so they run once it has finished
 OWN_AFTER := power-report power-report-selftest hold-step hold-step-selftest
 OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
@@ -616,4 +631,4 @@ FORCE:
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \
-  hold-report hold-report-selftest macro-tree-estimate-selftest branch-estimate-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows
+  hold-report hold-report-selftest macro-tree-estimate-selftest branch-estimate-selftest cts-hold-report global-route-hold-report hold-step hold-step-selftest shift-clock-report shift-clock-report-selftest link-report enable-report mutant-equiv mutant-equiv-selftest drc-windows

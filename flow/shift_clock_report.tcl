@@ -1,0 +1,154 @@
+# Walpolar-DFE clock trees in shift
+
+source flow/settings.tcl
+source flow/scenes.tcl
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set layout [setting CLOCK_LAYOUT $build_dir/final/$design.odb]
+set report_dir [setting CLOCK_REPORT_DIR $build_dir/final]
+set spef [setting CLOCK_SPEF ""]
+file mkdir $report_dir
+
+# Read the layout and time shift at SS and FF
+read_scene_libraries
+puts "shift clock report: $layout"
+read_db $layout
+set spef_args {}
+if {$spef ne ""} {
+  read_spef -name extracted $spef
+  set spef_args {-spef extracted}
+}
+set ::clock_tree_built 1
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene ss -mode shift -liberty $slow_scene_libs {*}$spef_args
+define_scene ff -mode shift -liberty $fast_scene_libs {*}$spef_args
+if {$spef eq ""} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+reread_mode_sdcs shift
+
+# Cut one branch from the scan gate for the self-test
+if {[setting CLOCK_SPOIL 0]} {
+  set pin [sta::sta_to_db_pin [get_pins [dict get $scan_branch_pins rf]]]
+  [$pin getInst] setDoNotTouch 0
+  $pin disconnect
+  puts "shift clock report: spoiled, the rf mux has no scan clock"
+}
+
+# Read the rising scan_clk arrival at a pin, midway between early and late
+proc arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\(scan_clk \^\)} $line] && [regexp {r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  return ""
+}
+
+# Sort the scan_clk registers by the tree that their mux heads
+set trees {core hclk rf dfab}
+set tree_of_mux [dict create]
+foreach {tree pin} $scan_branch_pins {
+  dict set tree_of_mux [file dirname $pin] $tree
+}
+proc tree_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [string map {\\ {}} [[$driver getInst] getName]]
+    if {[dict exists $::tree_of_mux $name]} {
+      return [dict get $::tree_of_mux $name]
+    }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set pins_of [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set master [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $master] || $master in $macro_masters} {
+    continue
+  }
+  set tree [tree_of $pin]
+  if {$tree ne ""} {
+    dict lappend pins_of $tree $pin
+  }
+}
+
+# Measure each tree and its mux at both corners
+set lines {}
+lappend lines [format "%-6s %9s %9s %9s %9s %9s %9s %7s" tree "mux FF" "mean FF" "skew FF" "mux SS" "mean SS" \
+                 "skew SS" registers]
+set means [dict create]
+foreach tree $trees {
+  if {![dict exists $pins_of $tree]} {
+    error "shift clock report: no register on the $tree tree"
+  }
+  set row [list $tree]
+  set mux_pin [get_pins [file dirname [dict get $scan_branch_pins $tree]]/Y]
+  foreach scene {ff ss} {
+    set mux [arrival $mux_pin $scene]
+    set times {}
+    foreach pin [dict get $pins_of $tree] {
+      set time [arrival $pin $scene]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {$mux eq "" || [llength $times] == 0} {
+      error "shift clock report: scan_clk reaches no register on the $tree tree at [string toupper $scene]"
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $tree $scene $mean
+    lappend row $mux $mean [expr {[lindex $times end] - [lindex $times 0]}]
+  }
+  lappend lines [format "%-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %7d" {*}$row [llength [dict get $pins_of $tree]]]
+}
+
+# Show each tree against the core tree, and the pass-through against the inputs' reference
+foreach scene {ff ss} {
+  set path [lindex [find_timing_paths -path_delay min -scenes $scene -from [get_ports dfab_in*] -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "shift clock report: no hold path from dfab_in at [string toupper $scene]"
+  }
+  set reference [get_property [lindex [get_property $path points] 0] arrival]
+  set core [dict get $means core $scene]
+  lappend lines [format "%s: hclk %+.1f ps, rf %+.1f ps, dfab %+.1f ps on the core tree's mean; dfab %+.1f ps on the inputs' reference (%.1f ps)" \
+                   [string toupper $scene] [expr {[dict get $means hclk $scene] - $core}] \
+                   [expr {[dict get $means rf $scene] - $core}] [expr {[dict get $means dfab $scene] - $core}] \
+                   [expr {[dict get $means dfab $scene] - $reference}] $reference]
+}
+
+# Print and keep the figures
+set file [open $report_dir/clock_shift.txt w]
+foreach line $lines {
+  puts "  $line"
+  puts $file $line
+}
+close $file
+puts "shift clock report: $report_dir/clock_shift.txt"
