@@ -151,9 +151,9 @@ set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 # their mux output's arrival after the core mux's, dfab at its registers' mean arrival against the inputs'
 # launch from the reference register. The aims are the hold estimate's lowest total need at FF at global
 # routing, with the branches moved together, less the step from the placement estimate that this stage
-# reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab aim lies 14 ps before the reference
-# register at global routing, since the estimate needs 3,600 ps of delay there against about 5,800 ps
-# within 3 ps of it.
+# reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab registers are aimed at the
+# reference register itself, since dfab_in and dfab_out both count from it: aims 14 ps before it took
+# fewer picoseconds of need by the estimate but more cells (runs/scan_branches.rst).
 set scan_gate u_clock_ctrl/u_gate_scan/g_plain.u_and
 set scan_branch_pins {
   core u_clock_ctrl/u_core_mux/g_three.u_or/C
@@ -165,7 +165,7 @@ set scan_branch_driver_cell BUFx12f_ASAP7_75t_SL
 set scan_branch_pad_cell BUFx4_ASAP7_75t_SL
 set scan_branch_aim_hclk 50
 set scan_branch_aim_rf 64
-set scan_branch_aim_dfab -21
+set scan_branch_aim_dfab -8
 
 # Scan
 set scan_chain_count 16
