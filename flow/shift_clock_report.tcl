@@ -36,6 +36,7 @@ reread_mode_sdcs shift
 if {[setting CLOCK_SPOIL 0]} {
   set pin [sta::sta_to_db_pin [get_pins [dict get $scan_branch_pins rf]]]
   [$pin getInst] setDoNotTouch 0
+  [$pin getNet] setDoNotTouch 0
   $pin disconnect
   puts "shift clock report: spoiled, the rf mux has no scan clock"
 }
