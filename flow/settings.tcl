@@ -151,9 +151,10 @@ set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 # their mux output's arrival after the core mux's, dfab at its registers' mean arrival against the inputs'
 # launch from the reference register. The aims are the hold estimate's lowest total need at FF at global
 # routing, with the branches moved together, less the step from the placement estimate that this stage
-# reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab registers are aimed at the
-# reference register itself, since dfab_in and dfab_out both count from it: aims 14 ps before it took
-# fewer picoseconds of need by the estimate but more cells (runs/scan_branches.rst).
+# reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab aim was meant to put the
+# pass-through registers on the reference register, from which dfab_in and dfab_out both count. On the
+# final layout they lie 10 ps before it at FF, where they take 520 hold cells against 723 at 1.4 ps
+# before it (runs/scan_branches.rst).
 set scan_gate u_clock_ctrl/u_gate_scan/g_plain.u_and
 set scan_branch_pins {
   core u_clock_ctrl/u_core_mux/g_three.u_or/C
