@@ -229,3 +229,90 @@ of release 1.2 unless a row names another run.
        283.0 and 284.4 ps, match 1.4 ps, ``runs/cts_trial.rst``). On the final layout skew is 47.4 ps,
        insertion 271.6 and 268.3 ps, and the macro inputs take 1,690 hold cells against 1,257
        (``runs/hold.rst``).
+
+Release 1.3: hold-cell recovery
+-------------------------------
+
+The plan for removing the causes of hold padding was read against the requirements, the hold study, the
+constraints by mode and the clock tree and routing scripts of release 1.2.1, looking for failures in
+ordinary operation, at corners and mode changes, and against the budgets. Figures in this table come from
+the release run of release 1.3 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - H1
+     - Equalizing the scan clock branches moves the shift hold need onto the inputs and the reverse
+       crossings: rx_ant0_i[0] counts in shift from the reference register with a minimum delay of 0 and is
+       captured by an rf register whose tree leads by up to 70 ps, and the core-to-hclk and core-to-rf
+       synchronizers and words lose the same lead.
+     - Serious
+     - Each branch delay is chosen by the hold report's estimate of the total need at FF over every class,
+       input ports and reverse crossings included, with the arrivals of one tree shifted at a time, before
+       any cell is added.
+     - Estimate tables at the clock tree checkpoint and at global routing (``runs/scan_branches.rst``); the
+       hold report by class on the final layout; hold in shift at SS and FF at sign-off
+     - Closed: the estimate at global routing finds each branch within 6 ps of its lowest need. Shift
+       crossings take 184 cells against 1,077, and hold is met in shift at SS and FF.
+   * - H2
+     - dfab_in and dfab_out count in shift from one reference register, so a dfab branch 15 ps off it costs
+       about one cell a bit on one side or the other.
+     - Serious
+     - The dfab branch is trimmed against the reference register at FF; the dfab tree and the port budgets
+       are not changed.
+     - Hold report, pass-through classes, shift at FF, before and after; ``make shift-clock-report``
+     - Not met as asked: the pass-through registers lie 10.0 ps before the reference register at FF on the
+       final layout, not within 3 ps. They take 520 cells (dfab_in 268, dfab_out 252) against 1,172 in
+       release 1.2.1 and 723 in a run 1.4 ps before it (``runs/scan_branches.rst``).
+   * - H3
+     - A macro tree of its own ends the common clock path at the root, and its pins spread, so an offset
+       sized at SS and on means barely moves the count of macro inputs under the margin at FF.
+     - Serious
+     - The offset is judged pin by pin at FF with CRPR, by the hold report's count on the clock tree
+       checkpoint, as the go or no-go before global routing.
+     - Macro input count at the tree checkpoint and on the final layout; the macro gate report
+     - Closed: at the tree checkpoint 34 macro inputs are under the 12 ps margin against 462 on the
+       register tree (go). The binding paths lose 1.6 ps of CRPR credit at the median. Macro inputs take
+       308 cells against 1,690, and every gate's enable setup is met (worst +493.1 ps).
+   * - H4
+     - A 5 ps routed floor above the routed repair's 4 ps aim leaves paths unrepaired, and the 3.3 ps step
+       was the difference of two worst slacks on different paths.
+     - Serious
+     - The step is measured endpoint by endpoint over the 300 tightest of each scene. Each corner's floor is
+       its largest step plus 2 ps (7.3 ps at FF, 11.4 ps at SS), and the routed repair aims at the FF floor
+       plus 2 ps. The measurement found the port paths' reference register picked without the FF corner,
+       which the flow now picks with both.
+     - The step table (``runs/hold_step.rst``, ``make hold-step`` after the sign-off command); the routed
+       stage's report
+     - Closed: the largest step of the release layout is 4.70 ps at FF and 8.86 ps at SS, inside both
+       floors, and the routed stage ended above its floors without a repair round.
+   * - H5
+     - Reordering the chains after the tree stage's hold repair leaves its buffers on old scan nets, and the
+       hold report stops on a cell cut from its loads.
+     - Minor
+     - The chains are reordered right after the tree is built, before that repair.
+     - Scan shift on the final netlist; the hold report; the floorplan and scan check on the clock tree
+       checkpoint (``make chain-check``)
+     - Closed: 16 of 16 chains, 12,604 bits, no mismatch; the hold report classes every cell.
+   * - H6
+     - A macro offset widens the raw spread of core_clk over all its sinks beyond the registers' skew that
+       the clock report printed.
+     - Minor
+     - The skew requirement is read over all sinks, the offset is bounded so that the raw spread stays
+       within 80 ps at SS, and the report gives it beside the registers' own skew.
+     - Final clock report
+     - Closed: 64.7 ps over all sinks at SS, registers' own 38.1 ps.
+   * - H7
+     - The branch to the north-west hclk mux is mostly wire, so padding that zeroes its lead at SS leaves
+       another lead at FF.
+     - Minor
+     - Branches are matched at FF, where shift hold binds, and SS is reported beside it.
+     - ``make shift-clock-report`` at SS and FF
+     - Closed: at FF the hclk and rf trees lead the core tree by 15.9 and 8.7 ps, at SS by 35.0 and 13.0 ps.

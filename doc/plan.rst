@@ -592,17 +592,46 @@ and OR3 about 54 ps. The wires from the pins to the gates must be routed on M6 o
 priced them as average signal wires, and the OR3 drives the root of the tree, so the layout sizes it to
 OR3x4. The figures come from the tree trial recorded in ``runs/``.
 
-Clock cells are SLVT, and clock wires use the upper layers. Macro clock pins may be taken early from the tree
-by a stated offset to meet their hold times.
-In the routed layout the macros are clocked with the registers, with no offset, and their inputs meet hold
-with delay cells, by an estimate, since the macros have only a typical timing view.
+Clock cells are SLVT, and clock wires use the upper layers.
 
-Each macro clock pin is reached through its clock gate (Macro clocks). The tree builder counts the time
-behind a gate when it balances the tree, so it taps each gate early enough that the macro pin lands among
-the registers: in the tree trial of the gated netlist each gate is about 50 ps ahead of its macro pin (the
-gate and one buffer), and the macro pins arrive at 260 to 283 ps, inside the registers' spread. No gate
-needs a place or a tree of its own. ``make macro-gate-report`` gives each gate's arrival, its macro pin's
-arrival and the setup slack of its enable.
+Each macro clock pin is reached through its clock gate (Macro clocks). The 38 gates are taken out of the
+register tree before it is built, and the tree builder gives them a tree of their own on a net that the
+OR3 drives, with a buffer behind each gate. The macro pins must arrive ahead of the registers so that the
+macro inputs, whose typical-only views need 50 ps of hold at FF too, meet hold without delay cells. The
+offset is 40 ps at SS, bounded by the skew limit, which is read over all core_clk sinks: registers and
+macro pins together stay within 80 ps at SS. The macro tree alone leads the registers by about 7 ps, so the
+tree stage puts clock buffers between the OR3 and the register tree's root until the lead is nearest the
+offset. Ending the common clock path at the OR3 costs each macro input its CRPR credit below it, 1.6 ps at
+the median on the binding paths. On the release 1.3 layout:
+
+==================================== ==================== ====================
+Figure, SS unless named              Limit or budget      Release 1.3
+==================================== ==================== ====================
+Pin to mux output                    120 ps               69.1 ps
+Tree, longest                        230 ps               218.6 ps
+Insertion, pll_fast / pll_slow       350 ps               287.8 / 286.5 ps
+Match of the two sources             25 ps                1.3 ps
+Spread of all sinks                  80 ps                64.7 ps
+Registers' own skew, SS / FF                              38.1 / 28.1 ps
+Macro pins ahead of the registers    offset 40 ps         18.3 to 47.4 ps (15.1 to 37.0 at FF)
+Pad buffers at the register root                          1 (BUFx4)
+==================================== ==================== ====================
+
+The pad spends the tree stage's budget, which is now 11 ps inside its 230 ps. ``make final-clock-report``
+judges these figures at SS and gives them at FF, with each macro pin's lead, and ``make macro-gate-report``
+gives each gate's arrival, its macro pin's arrival and the setup slack of its enable.
+
+In shift, scan_clk passes the scan gate and reaches the four test muxes (the core OR3 and the rf, hclk
+and dfab muxes), each over a branch of its own: a clock buffer beside the scan gate and pad buffers beside
+the mux. The tree stage times shift at SS and FF in a session of its own and trims each branch to its
+aim at FF, because hold binds there and the long branch to the north-west hclk mux does not scale with the
+cells. The aims come from the hold report's estimate at global routing, which delays each tree in turn and
+takes the delay of least total hold need, input ports and reverse crossings included. The rf and hclk
+trees lead the core tree by about 9 and 16 ps at FF, and the pass-through registers are aimed at the
+reference register from which dfab_in and dfab_out count in shift (10 ps before it on the release 1.3
+layout, ``runs/scan_branches.rst``). No functional clock passes a branch: the wide and narrow figures moved by at
+most 0.25 ps when the branches were added. ``make shift-clock-report`` gives each tree under scan_clk at
+SS and FF.
 
 Power
 -----
@@ -627,27 +656,35 @@ Timing closure
 
 Up to the clock tree, setup and hold are repaired in the wide mode at SS, where the period is shortest.
 After global routing both are repaired in all six scenes together: wide, narrow and shift, each at SS and
-FF. Three groups of paths need hold padding there:
+FF. Hold binds at FF, where the paths are fastest and the macros' typical view still asks 50 ps. Release
+1.3 removed most of the causes of hold padding at the clock structure and the chain order (Clock tree
+budget), so that the layout holds 1,195 hold buffers and delay cells against 4,712 in release 1.2.1
+(``runs/hold.rst``). What remains is:
 
-- In shift, scan_clk clocks every tree, so the rf FIFO and the bus-to-core words become paths of one
-  clock, and the core tree arrives after the rf and hclk trees. scan_en is timed as an input in shift,
-  because the tester switches it between shift and capture, so these capture paths are real.
-- At FF, the pass-through ports, whose minimum delays are 0 against the mean clock arrival, and the macro
-  inputs.
-- Scan inputs of flops whose chain neighbour sits close by.
+- At FF, the pass-through ports, whose minimum delays are 0 against the mean clock arrival, in the
+  functional modes, and in shift against the reference register, which dfab_in and dfab_out share.
+- Macro inputs whose macro pin lies late within the macro tree.
+- In shift, the crossings between trees under one scan_clk, which the scan branches leave small.
+- Scan inputs of a chain's first flops and of neighbours on different leaves.
 
 Right after the tree is built, and before the tree stage repairs hold, each domain's chains are ordered
 anew by clock leaf: the leaves along a short path and the flops of a leaf in a row, cut into the same
 chains with the same ports and lengths, and no chain ends on a synchronizer first stage. Neighbours then
 share a leaf buffer wherever the cut allows, and the scan inputs need few cells.
 
+The port budgets count from the register that at_mean_arrival picks as each clock's reference. The flow's
+stages read each mode's SDC again once both corners and the wires are in, so that the pick sees them. Read
+before the FF corner existed, it picked a scan_clk register 20 ps late at FF, and the input paths in shift
+read up to 22 ps better than at sign-off (``runs/hold_step.rst``).
+
 The repair may use the kit's HB1 to HB4 delay cells, which are barred from every other step, and keeps
 12 ps of hold margin on global-route wires, since the routed wires came out 4 to 7 ps faster at FF. On the
-extracted wires of the routed layout, hold must stay 2 ps clear in every scene, above the step from the
-flow's extraction to the sign-off's (1.05 and 1.35 ps on the layouts of releases 1.0 and 1.1), or the
-routed stage repairs again. On the release 1.2 layout the flow read +6.3 ps and the sign-off run +3.0 ps,
-a step of 3.3 ps, so a layout that ends between 2 and 3.3 ps in the flow could miss hold at sign-off. The
-2 ps floor was kept for release 1.2, whose layout met hold, and is to be raised with the next layout.
+extracted wires of the routed layout, each corner has a hold floor: its largest step from the flow's
+extraction to the sign-off's, taken endpoint by endpoint over the 300 tightest of each scene, plus 2 ps.
+The steps were up to 5.21 ps at FF and 9.34 ps at SS, on paths from input ports, because the sign-off
+picks the reference register at each corner and the flow one for both. The floors are therefore 7.3 ps at
+FF and 11.4 ps at SS, and the routed stage repairs again, aiming at 9.3 ps, while a scene is under its
+floor. ``make hold-step`` measures the step on a layout against a sign-off run.
 
 The scan_en tree is built at placement from the places of its 11,051 SE pins, since case analysis keeps
 the net out of the functional modes' repair: leaves of at most 44 pins, then 16 and 4 buffers a driver.

@@ -155,3 +155,56 @@ Not checked
 Every slack without cells is an estimate on the binding path. On the layout of commit 476530f, 606 of
 the cells lie on no binding path and take the class of the tightest endpoint that they reach. The script fails on a layout without hold cells
 (``build/flow/place``) and on a cell cut from its loads (``make hold-report-selftest``); both failures were seen.
+
+Release 1.3: the causes removed
+-------------------------------
+
+Release 1.3 keeps the RTL, the pins, the port budgets and the margins, and removes the causes above in
+four changes, each with a record of its own: the reference register of the port budgets picked with both
+corners in and routed hold floors by corner (``runs/hold_step.rst``), the scan chains ordered by clock leaf
+(``runs/scan_order.rst``), a tree of their own for the 38 macro clock gates (``runs/macro_tree.rst``) and a
+scan clock branch for each test mux (``runs/scan_branches.rst``). Those records judge each change alone at
+4 threads. The table below follows the changes as they were joined, each run a whole layout at 8 threads
+from a clean build folder, counted by ``make hold-report`` on its final layout. Slacks are the worst
+without cells, in ps at FF.
+
+========================== =========== =========== =========== =========== ===========
+Class                      1.2.1       Reference   + chains,   + scan      + aims at
+                           4e12aea     d94513c     macro tree  branches    global
+                                                   6d6f187     72528bd     routing
+                                                                           d889165
+========================== =========== =========== =========== =========== ===========
+Macro inputs               1,690       1,800       231         351         308
+                           (-43.2)     (-41.6)     (-17.5)     (-14.2)     (-14.1)
+Pass-through, dfab_in      388         362         248         612         268
+                           (-19.5)     (-17.1)     (-15.3)     (-16.6)     (-15.5)
+Pass-through, dfab_out     784         330         351         111         252
+                           (-29.0)     (-8.8)      (-18.0)     (0.4)       (-6.0)
+Shift crossings            1,077       1,290       1,546       512         184
+                           (-76.7)     (-54.0)     (-81.0)     (-15.2)     (-2.5)
+Scan inputs (SI)           632         825         113         117         117
+                           (-23.9)     (-23.9)     (-24.6)     (-13.9)     (-29.9)
+Other, input ports         17          33          13          6           18
+Other, D pins on one tree  124         209         41          63          48
+Total                      4,712       4,849       2,543       1,772       1,195
+Area (um2)                 307.4       310.5       171.4       110.3       73.0
+========================== =========== =========== =========== =========== ===========
+
+- Reference (commit d94513c): the release 1.2.1 tree and global routing onward with the reference register
+  picked with both corners in and the routed repair aiming at 8.8 ps (the first floor). dfab_out lost 454
+  cells, since its outputs now count from a register 20 ps earlier in shift, and the inputs and the routed
+  repair's higher aim took more.
+- Chains and macro tree (commit 6d6f187): the chains ordered by clock leaf and the macro gates on a tree
+  of their own, 33 ps ahead of the registers at SS. The shift crossings grew, because the register tree's
+  root now carries a pad buffer and the core tree arrives later under scan_clk too.
+- Scan branches (commit 72528bd): each test mux on a branch of its own, aimed as the branch record found
+  on the release 1.2.1 layout. The shift crossings fell to 512, and dfab_in rose to 612, since the
+  pass-through registers now stood 1.4 ps before the inputs' reference at FF.
+- Aims at global routing (commit d889165, the release's layout; commit 5dbab0b builds the same): the
+  branch aims taken again from the estimate at global routing of the joined layout. 1,195 cells,
+  73.0 um2, on 58,109 cells at global routing against 61,149 in release 1.2.1.
+
+Across the four runs the routed repair added 3,849, 2,322, 1,471 and 938 cells at global routing. The
+clock tree checkpoint of the last run has 34 macro inputs under the 12 ps margin at FF without cells,
+against 462 on the register tree (``runs/macro_tree.rst``). Its sign-off slack run (``signoff run --only
+slack,electrical,clocks``) passed, with setup +25.5 ps and hold +6.81 ps.

@@ -193,3 +193,48 @@ What failed or went unchecked
 - The hold report at global routing reads wires estimated from the placement, as noted above.
 - The sign-off command, scan shift, the gate-level benches and the equivalence check were not run on this
   layout, so hold at sign-off is unchecked.
+
+The register tree's root padded
+-------------------------------
+
+The 36.7 ps lead that the stage read above was taken at the buffer that the tree builder puts behind each
+gate, about 28 ps ahead of the macro pin itself, where the clock report read 7.0 ps. The stage now reads
+the macros' own clock pins (commit 6d6f187). Since padding only delays, a macro tree that leads by less
+than the offset now has its pad buffers put between the OR3 and the register tree's root, and the offset
+is 40 ps at SS, so that the raw spread of all core_clk sinks stays under 80 ps with the release 1.2.1
+register skew of 47.4 ps. In the joined layout at 8 threads (commit d889165):
+
+.. code-block:: text
+
+   macro tree: registers at 275.6 ps, macros at 268.6 ps before padding, aim 235.6 ps
+   macro tree: 1 pad buffers (BUFx4_ASAP7_75t_SL) at the register tree's root, macros at 265.0 ps, 33.0 ps ahead of the registers at SS
+
+A second buffer would have left the lead further from 40 ps than one. On the clock tree checkpoint the
+estimate's row "as built" counts 34 macro inputs under the 12 ps margin at FF and 1 under 0, against 462
+and 129 on the register tree, and a tree of its own would need about 20 ps more to clear them all:
+
+.. code-block:: text
+
+                          FF <12    FF <0   SS <12    SS <0 FF worst setup in   enable hold out
+   as built                   34        1        0        0     -1.9    365.5    448.2    151.4
+   own tree 20 / 12.6          1        0        0        0     10.7    345.5    428.2    138.8
+
+On the final layout of that run, by ``make final-clock-report`` and ``make final-macro-gate-report``:
+
+=================================== ============== ==============
+Figure                              Release 1.2.1  Joined layout
+=================================== ============== ==============
+Raw spread of all sinks, SS         47.4           64.7
+Registers' own skew, SS / FF                       38.1 / 28.1
+Macros ahead of the registers' mean 0              18.3 to 47.4 at SS, 15.1 to 37.0 at FF
+Insertion, pll_fast / pll_slow      271.6 / 268.3  287.8 / 286.5
+Tree, longest (budget 230 ps)                      218.6
+Match                               3.3            1.3
+Enable setup at the gates           +504.4         +493.1
+Setup into the macros, SS           402            394.1
+Macro input hold cells              1,690          308
+=================================== ============== ==============
+
+The pad adds to the register tree's insertion, which stays 62 ps inside the 350 ps limit, but the tree
+stage is 11.4 ps inside its 230 ps budget, so a larger offset would need the budget moved from the pin
+to mux stage (69.1 ps of its 120 ps).

@@ -192,3 +192,44 @@ run.
 scan_clk with no reference register, and a layout whose rf mux is cut from the scan gate. Its first
 version expected another message for the first case and could not cut the rf mux, which is dont_touch,
 and it failed both times; both bad inputs are now caught.
+
+Aims in the joined layout
+-------------------------
+
+Joined with the macro tree, whose pad delays the register tree below the core mux, and with the chains
+ordered by leaf, the aims above left the hclk and rf trees 26 ps ahead of the core tree at FF on the final
+layout (commit 72528bd, 8 threads), and the shift crossings took 512 cells. The branch measurement now
+picks the reference register once the wires are estimated, as the flow's stages do (``runs/hold_step.rst``),
+and reads the arrivals 2.3 (hclk), 2.9 (rf) and 7.6 ps (pass-through) earlier than global routing does.
+The aims were taken again from the estimate at global routing of the joined layout, less those steps:
+
+================= ============ ============ ============ ===================================
+Run               hclk aim     rf aim       dfab aim     Hold cells at global routing
+================= ============ ============ ============ ===================================
+72528bd           41           50           -9           1,772 (dfab_in 612, crossings 512)
+7b729d0           50           64           -21          1,648 (dfab_out 598, crossings 191)
+d889165           50           64           -8           1,195 (dfab_in 268, dfab_out 252)
+================= ============ ============ ============ ===================================
+
+The aims are in ps at FF in
+the stage's own estimate: hclk and rf after the core mux, dfab on the inputs' reference. On the final
+layout of d889165, by ``make shift-clock-report``:
+
+.. code-block:: text
+
+   tree      mux FF   mean FF   skew FF    mux SS   mean SS   skew SS registers
+   core        66.3     185.5      25.5     105.8     292.7      34.5    9089
+   hclk       121.8     169.5       7.2     185.1     257.7       7.0     544
+   rf         134.0     176.8       2.6     213.7     279.6       4.2     599
+   dfab        92.4     163.1       7.6     146.0     252.8       7.8     576
+   FF: hclk -15.9 ps, rf -8.7 ps, dfab -22.3 ps on the core tree's mean; dfab -10.0 ps on the inputs' reference (173.2 ps)
+   SS: hclk -35.0 ps, rf -13.0 ps, dfab -39.9 ps on the core tree's mean; dfab -29.9 ps on the inputs' reference (282.7 ps)
+
+Not met as asked: the pass-through registers were to be trimmed within about 3 ps of the reference
+register at FF. The aim of -8 ps was meant to land on it at global routing, but on the final layout they
+lie 10.0 ps before it. They take 520 hold cells there (dfab_in 268, dfab_out 252), against 723 in the run
+of 72528bd, where they lay 1.4 ps before it, and the estimate at global routing finds the lowest need
+6 ps earlier still. The step from the stage's placement estimate to the routed layout for the
+pass-through tree moved by about 10 ps between runs, because the reference register is the one nearest
+the mean, and which one that is changes with the wires. The branch aims are taken from the estimate at
+global routing, not at the clock tree checkpoint, for that reason.
