@@ -94,3 +94,13 @@ macro_tree,2026-12-22,8ba2771,global_route,wide,3.19,0.00,1.60,217,not run,60131
 macro_tree,2026-12-22,8ba2771,final,all,4.95,0.00,3.81,,0,,,"0 router violations, 0 antenna nets; 3,189 hold cells; raw core_clk spread 38.3 ps at SS, enable setup +489.2 ps, setup into the macros 401.5 ps; sign-off not run"
 scan_branches,2026-12-22,d9d6ec9,global_route,all,20.31,0.00,0.15,226,not run,59637,8939.57,"Scan clock branch of its own for each test mux, aimed at FF from the hold estimate; 4 threads; hold cells by class 2,713 against 4,377 (shift crossings 41 against 1,066, dfab_out 137 against 779)"
 scan_branches,2026-12-22,d9d6ec9,final,all,22.94,0.00,9.78,,0,,,"make final once after the global routing run above: 0 router violations, 0 antenna nets; hold cells by class 3,013 (184.3 um2) against 4,712 in release 1.2.1; scan shift passes"
+ref_pick,2026-12-22,d94513c,final,all,9.41,0.00,9.04,,0,,,"Release 1.2.1 tree, global routing onward with the reference register picked with both corners in and the routed aim at 8.8 ps, 8 threads: 4,849 hold cells by the hold report (runs/hold_step.rst)"
+ref_pick_slack,2026-12-22,d94513c,signoff,all,23.52,0.00,5.68,,,,,"signoff run --only slack on the layout above: pass; largest hold step 5.21 ps at FF and 8.61 ps at SS, on dfab_in"
+joined_chains_macro,2026-12-22,6d6f187,global_route,all,10.53,0.00,12.03,,not run,,,"Chains by clock leaf and the macro tree 33 ps ahead at SS with one pad buffer at the register root, 8 threads: repair added 2,322 cells"
+joined_chains_macro,2026-12-22,6d6f187,final,all,10.69,0.00,8.90,,0,,,"2,543 hold cells (macro inputs 231, shift crossings 1,546) by the hold report"
+joined_branches,2026-12-22,72528bd,global_route,all,20.47,0.00,12.00,135,not run,58342,8875.92,"Scan branches added with the aims of the release 1.2.1 layout: repair added 1,471 cells, 1,772 hold cells"
+joined_branches,2026-12-22,72528bd,final,all,31.65,0.00,9.62,,0,,,"1,772 hold cells (dfab_in 612, shift crossings 512); pass-through 1.4 ps before the reference at FF"
+joined_aims,2026-12-22,7b729d0,global_route,all,17.22,0.00,10.71,221,not run,58565,8888.58,"Branch aims retaken at global routing (hclk 50, rf 64, dfab -21): repair added 1,386 cells, 1,648 hold cells (dfab_out 598); not routed"
+joined_final,2026-12-22,5dbab0b,global_route,all,9.10,0.00,11.97,134,not run,58109,8842.07,"dfab aim -8: repair added 938 cells, 1,195 hold cells; 34 macro inputs under 12 ps at FF on the tree checkpoint"
+joined_final,2026-12-22,5dbab0b,final,all,16.84,0.00,9.10,,0,,,"No routed repair round; 1,195 hold cells (73.0 um2); raw core_clk spread 64.7 ps, insertion 287.8/286.5 ps; scan-shift 12,604 bits, 0 mismatches"
+joined_final_slack,2026-12-22,5dbab0b,signoff,all,25.46,0.00,6.81,,,,,"signoff run --only slack,electrical,clocks: pass; largest hold step 4.70 ps at FF, 8.86 ps at SS, inside the floors"
