@@ -41,7 +41,7 @@ proc scan_loads {net} {
         lappend found $iterm
       } elseif {$pin eq "A" && [string match $::scan_gate_pattern [plain_name [$inst getName]]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
