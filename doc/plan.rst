@@ -714,6 +714,10 @@ Each release is named by its design commit, the commit that its release run was 
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
 
+Release 1.3 is the design of commit c437178, and is signed off. It keeps the RTL, the netlist, the pins and
+every margin of release 1.2.1, and removes the causes of most hold padding (Clock tree budget, Timing
+closure): 1,195 hold buffers and delay cells against 4,712, at 75.3 mW on the workload.
+
 Release 1.2.1 is the design of commit 4e12aea, and is signed off. It has the RTL, netlist and layout of
 release 1.2, with every pin placed from the pin file of release 1.2, so its final DEF differs only in the
 placement status of 292 pins. It adds the macro clock check in an extra bench and on the netlists, bench
