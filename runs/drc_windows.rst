@@ -184,3 +184,27 @@ Where a window lies is inferred from its shapes, because the command does not li
 macro with no short shapes at all would stop the script. None of the 192 did, and the sparsest (window63
 of seed 2) still holds 1,132. The 0.6 um strip that each window checks in its neighbours is not counted
 as coverage.
+
+Release 1.3
+-----------
+
+On the release 1.3 layout (commit c437178) the default draw passed in the release run, and seeds 2 to 7
+passed, each with ``signoff run --only drc --seed N`` and its own ``--out``, three at a time on 4 threads:
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed, 1452 s
+   seed 3  PASS  drc  3 of 3 items passed, 1361 s
+   seed 4  PASS  drc  3 of 3 items passed, 1457 s
+   seed 5  PASS  drc  3 of 3 items passed, 1501 s
+   seed 6  PASS  drc  3 of 3 items passed, 1550 s
+   seed 7  PASS  drc  3 of 3 items passed, 1637 s
+
+``make drc-windows`` with the default draw and seeds 2 to 7:
+
+.. code-block:: text
+
+   7 runs drew 204 of 320 grid cells; 116 not drawn, 61 of them more than half under macros
+
+The draws are the command's, and place their windows by the layout, so the same seeds reach two cells
+fewer than on release 1.2.1. The 116 cells not drawn were not checked.

@@ -105,3 +105,4 @@ joined_final,2026-12-22,5dbab0b,global_route,all,9.10,0.00,11.97,134,not run,581
 joined_final,2026-12-22,5dbab0b,final,all,16.84,0.00,9.10,,0,,,"No routed repair round; 1,195 hold cells (73.0 um2); raw core_clk spread 64.7 ps, insertion 287.8/286.5 ps; scan-shift 12,604 bits, 0 mismatches"
 joined_final_slack,2026-12-22,5dbab0b,signoff,all,25.46,0.00,6.81,,,,,"signoff run --only slack,electrical,clocks: pass; largest hold step 4.70 ps at FF, 8.86 ps at SS, inside the floors"
 release_1.3,2026-12-22,c437178,signoff,all,25.46,0.00,6.81,,0,58109,8842.07,"make signoff on a fresh clone with an empty build folder, 81 min: SIGNOFF PASS with 28 checks passed; all 33 own checks pass; 1,195 hold cells; final DEF equal to the working run of 5dbab0b; 75.28 mW; mutants 29 of 30 and 19 of 20; coverage 98.4% and 97.2%"
+drc_windows_1.3,2026-12-22,c437178,signoff,all,,,,,0,58109,8842.07,"Default draw in the release run and seeds 2 to 7 (own --out each): all pass; make drc-windows: 204 of 320 grid cells reached, 116 not, 61 of them mostly under macros"
