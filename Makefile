@@ -75,7 +75,9 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(STAG
 $(BUILD)/scan_swap/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb flow/scan_swap.tcl flow/scan_trace.tcl \
     $(STAGE_COMMON) FORCE
 	$(stamp)
-$(BUILD)/global_place/inputs.sha256: $(BUILD)/scan_swap/$(DESIGN).odb flow/global_place.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/spare_cells/inputs.sha256: $(BUILD)/scan_swap/$(DESIGN).odb flow/spare_cells.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(BUILD)/global_place/inputs.sha256: $(BUILD)/spare_cells/$(DESIGN).odb flow/global_place.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(BUILD)/scan_stitch/inputs.sha256: $(BUILD)/global_place/$(DESIGN).odb flow/scan_stitch.tcl flow/scan_trace.tcl \
     $(STAGE_COMMON) FORCE
@@ -104,6 +106,8 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log
 $(BUILD)/scan_swap/$(DESIGN).odb: $(BUILD)/scan_swap/inputs.sha256
 	$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/scan_swap/scan_swap.log
+$(BUILD)/spare_cells/$(DESIGN).odb: $(BUILD)/spare_cells/inputs.sha256
+	$(PNR_RUN) flow/spare_cells.tcl 2>&1 | tee $(BUILD)/spare_cells/spare_cells.log
 $(BUILD)/global_place/$(DESIGN).odb: $(BUILD)/global_place/inputs.sha256
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place/global_place.log
 $(BUILD)/scan_stitch/$(DESIGN).odb: $(BUILD)/scan_stitch/inputs.sha256

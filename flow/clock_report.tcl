@@ -80,7 +80,9 @@ foreach name [concat $capture_macros $bank_macros(0) $bank_macros(1) $twiddle_ma
     }
   }
 }
-puts "clock report: [llength $registers] registers and [llength $macros] macro clock pins on core_clk"
+# The spare flops' gates are sinks too, though the gates pass no edge in the functional modes
+set spare_gates [get_pins -quiet spare_g*_gate_core/CLK]
+puts "clock report: [llength $registers] registers, [llength $macros] macro clock pins and [llength $spare_gates] spare gates on core_clk"
 if {[llength $registers] == 0 || [llength $macros] == 0} {
   error "clock report: core_clk reaches no registers or no macros"
 }
@@ -90,7 +92,7 @@ set latest 0.0
 set total 0.0
 set skew_low 1e9
 set skew_high -1e9
-foreach pin [concat $registers $macros] {
+foreach pin [concat $registers $macros $spare_gates] {
   set time [arrival $pin]
   set total [expr {$total + $time}]
   if {$time > $latest} {
@@ -100,7 +102,7 @@ foreach pin [concat $registers $macros] {
   set skew_low [expr {min($skew_low, $time)}]
   set skew_high [expr {max($skew_high, $time)}]
 }
-set mean [expr {$total / ([llength $registers] + [llength $macros])}]
+set mean [expr {$total / ([llength $registers] + [llength $macros] + [llength $spare_gates])}]
 set skew [expr {$skew_high - $skew_low}]
 set macro_times [lsort -real [lmap pin $macros {arrival $pin}]]
 
@@ -112,7 +114,8 @@ foreach scene {ss ff} {
   foreach pin $macros {
     dict set times [get_full_name $pin] [arrival $pin $scene]
   }
-  set all_times [lsort -real [concat $register_times [dict values $times]]]
+  set spare_times [lmap pin $spare_gates {arrival $pin $scene}]
+  set all_times [lsort -real [concat $register_times [dict values $times] $spare_times]]
   set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
   dict set spreads $scene [dict create register_mean $register_mean \
                              register_skew [expr {[lindex $register_times end] - [lindex $register_times 0]}] \
@@ -142,7 +145,7 @@ judge "insertion, longest" $latest [dict get $limits insertion] \
   [format "mean %.1f ps, longest at [get_full_name $latest_pin]" $mean]
 judge "skew, all sinks" $skew [dict get $limits skew] \
   [format "raw spread of %d sinks, registers' own %.1f ps, macros at %.1f to %.1f ps" \
-     [expr {[llength $registers] + [llength $macros]}] [dict get $spreads ss register_skew] \
+     [expr {[llength $registers] + [llength $macros] + [llength $spare_gates]}] [dict get $spreads ss register_skew] \
      [lindex $macro_times 0] [lindex $macro_times end]]
 
 # Match the narrow insertion to the wide one

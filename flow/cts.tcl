@@ -15,7 +15,8 @@ $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
 $mux setDoNotTouch 1
 puts "cts: $clock_mux is $clock_mux_cell"
 
-# Build the trees of every clock
+# Build the trees of every clock, with the spare flops' gates as sinks of their domain's tree
+keep_spares 0
 source flow/macro_tree.tcl
 puts "cts: SLVT cells, root $clock_root_cell, skew at most $clock_max_skew ps"
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -max_skew $clock_max_skew
@@ -59,6 +60,7 @@ foreach {port gate} $clock_gates {
 detailed_placement
 source flow/scan_branches.tcl
 source flow/chain_order.tcl
+puts "cts: [keep_spares 1] spare cells kept"
 
 # Count the clock cells by master
 set counts [dict create]

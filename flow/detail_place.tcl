@@ -47,7 +47,8 @@ foreach iterm [[[[sta::sta_to_db_inst $test_buffer] findITerm Y] getNet] getITer
   }
 }
 
-# Plan the scan_en tree from the SE pins' places
+# Plan the scan_en tree from the SE pins' places, the spares' pins included
+keep_spares 0
 # Buffers and nets take different names, since a net named as an instance loses its parasitics in the
 # sign-off extraction.
 # Case analysis holds scan_en in the functional modes, so the stage's repair never sees the net. Leaves
@@ -133,6 +134,7 @@ set enable_box [[$block findBTerm $scan_enable_port] getBBox]
 $root setLocation [$enable_box xMin] [expr {[$enable_box yMax] + round($dbu)}]
 $root setPlacementStatus PLACED
 global_connect
+puts "place: [keep_spares 1] spare cells kept"
 
 # Buffer long and heavy nets
 # The margins cover the step from estimated to extracted wires, which put 21 pins 5 ps over the

@@ -1,6 +1,6 @@
 # Walpolar-DFE global placement
 
-set from_stage scan_swap
+set from_stage spare_cells
 source flow/load.tcl
 set stage global_place
 file mkdir $build_dir/$stage

@@ -19,12 +19,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Collect the delay cells and the hold buffers
 # Hold repair also resizes port buffers and rebuffers to delay cells, so a delay cell counts by its master
-# whatever its name, and a buffer by the name that hold repair gives it.
+# whatever its name, and a buffer by the name that hold repair gives it. Spare delay cells are not hold cells.
 set cells [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {[string match HB*_ASAP7_75t_* $master] || [regexp {^hold[0-9]+$} $name]} {
     set output ""
     foreach iterm [$inst getITerms] {

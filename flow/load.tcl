@@ -18,6 +18,20 @@ if {![info exists defer_constraints]} {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Open or keep the spare cells
+# They stay dont_touch between stages, so no repair, resizing or removal reaches them, and are opened only
+# while a stage wires their scan and clock pins.
+proc keep_spares {kept} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      $inst setDoNotTouch $kept
+      incr count
+    }
+  }
+  return $count
+}
+
 # Split points {x y ...} at the median of their wider spread until each part holds at most $size
 proc split_points {points size} {
   if {[llength $points] <= $size} {

@@ -146,6 +146,7 @@ proc scan_gate_input {index} {
 }
 
 # Stitch each chain from scan_in to the scan gate
+keep_spares 0
 set report [open $build_dir/$stage/chains.txt w]
 puts $report "chain\tdomain\tlength\tfirst\tlast"
 set index 0
@@ -178,6 +179,7 @@ foreach chain $chains {
   incr index
 }
 close $report
+puts "scan_stitch: [keep_spares 1] spare cells kept"
 
 # Save the stitched netlist
 write_db $build_dir/$stage/$design.odb

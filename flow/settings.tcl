@@ -107,6 +107,41 @@ set supply_pin_layer M8
 set hold_floor_ff 7.3
 set hold_floor_ss 11.4
 
+# Spare cells, in groups chosen from a 2 um grid of open points, so that every point of logic area lies
+# within the reach of a group's centre
+# The group's flops are clocked from their domain's mux output through a gate that only scan_en opens.
+# The mix holds every kind that a hand change needs, at twice the count of the release 1.4.1 trial.
+set spare_reach 16.0
+set spare_group_radius 0.0
+set spare_sample_step 2.0
+set spare_row_reach 6.0
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_R 2 high
+  nor2  NOR2x1_ASAP7_75t_R  1 low
+  inv   INVx1_ASAP7_75t_R   2 low
+  buf   BUFx2_ASAP7_75t_R   1 low
+  aoi21 AOI21x1_ASAP7_75t_R 1 high
+  oai21 OAI21x1_ASAP7_75t_R 1 low
+  xor2  XOR2x2_ASAP7_75t_R  1 low
+  ao22  AO22x1_ASAP7_75t_R  1 high
+  delay HB1xp67_ASAP7_75t_R 1 low
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops_per_domain 2
+set spare_clock_gate ICGx2_ASAP7_75t_SL
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_clock_pins {
+  core_clk u_clock_ctrl/u_core_mux/g_three.u_or/Y
+  hclk     u_clock_ctrl/u_h_mux/g_two.u_or/Y
+  rf_clk   u_clock_ctrl/u_rf_mux/g_two.u_or/Y
+}
+set spare_rf_ports rx_*
+set spare_rf_reach 10.0
+set spare_ahb_ports ahb_hrdata*
+set metal_revision_cells {u_ahb_regs/u_revision/*}
+set revision_depth 3.0
+
 # Placement
 set place_density 0.62
 set place_pad_left 0
