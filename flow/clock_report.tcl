@@ -65,10 +65,11 @@ proc arrival {pin {scene ss}} {
 }
 
 # Collect the registers and macro clock pins of core_clk
+# The spare flops take no edge in the functional modes, since their gates open only in shift.
 set registers {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   set master [get_property [get_property $pin instance] ref_name]
-  if {![string match ICG* $master] && $master ni $macro_masters} {
+  if {![string match ICG* $master] && $master ni $macro_masters && ![string match spare_g* [get_full_name [get_property $pin instance]]]} {
     lappend registers $pin
   }
 }
@@ -234,7 +235,9 @@ lappend lines [format "info %-28s %7.1f ps  TNS %.1f ps, hold worst slack %.1f p
 
 # Show the other trees
 foreach clock {rf_clk hclk dfab_clk} {
-  set times [lsort -real [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {arrival $pin}]]
+  set pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] \
+                                                 {get_full_name $pin}] spare_g*]
+  set times [lsort -real [lmap pin $pins {arrival [get_pins $pin]}]]
   lappend lines [format "info %-28s %7.1f ps  to %.1f ps, skew %.1f ps over %d registers" "$clock insertion" \
                    [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] \
                    [llength $times]]

@@ -124,7 +124,7 @@ proc macro_tree_build {} {
   set registers {}
   foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
     set master [get_property [get_property $pin instance] ref_name]
-    if {![string match ICG* $master] && $master ni $macro_masters} {
+    if {![string match ICG* $master] && $master ni $macro_masters && ![string match spare_g* [get_full_name [get_property $pin instance]]]} {
       lappend registers $pin
     }
   }

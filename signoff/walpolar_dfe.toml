@@ -97,6 +97,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by location after the first placement"
 
+# spare cells
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the spare cells are placed after synthesis for later metal-only changes; with scan_en at 0 their clock gates stay shut and no spare output is read"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_g*"]
+reason = "spare cells have every input tied and no load until a metal-only change uses them"
+
 # rf FIFO
 [[crossing]]
 scheme = "synchroniser"
