@@ -94,10 +94,16 @@ foreach gate $clock_gates {
 }
 puts "scan_swap: $opened clock gates opened by $scan_enable_port"
 
-# Remove tie cells left without loads
+# Remove tie cells left without loads, but for the metal revision's
 set removed 0
+set revision_ties 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $metal_revision_cells [plain_name [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
     continue
   }
   set loads 0
@@ -112,7 +118,7 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-puts "scan_swap: $removed idle tie cells removed"
+puts "scan_swap: $removed idle tie cells removed, $revision_ties metal revision ties kept"
 
 # Connect the supplies of the new cells
 global_connect

@@ -186,3 +186,5 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_gate_pattern {u_scan_gate*}
 set sync_pattern {*sync*/stage*}
+# Both ties of every metal revision bit stay, loaded or not, so that a metal-only change can move its join.
+set metal_revision_cells {u_ahb_regs/u_revision/*}
