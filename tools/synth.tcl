@@ -47,6 +47,15 @@ set_layout_estimate -figures {leak_price 0.25}
 puts "synth: reading $mode_sdc"
 read_sdc -read_dir /opt/signoff $mode_sdc
 
+# Keep both ties of every metal revision bit
+# Without dont_touch the open tie of each bit goes, since nothing reads it.
+set revision_ties [get_cells -quiet $metal_revision_cells]
+if {[llength $revision_ties] == 0} {
+  error "synth: no metal revision cells match $metal_revision_cells"
+}
+set_dont_touch $revision_ties
+puts "synth: [llength $revision_ties] metal revision cells kept"
+
 # Build
 puts "synth: synthesizing"
 synthesize -stages $out/stages -removed $out/removed_registers.txt
