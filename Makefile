@@ -516,6 +516,21 @@ equiv-selftest: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/early -j $(THREADS)
 
+# Metal revision ties of the final layout, or of the stage that REVISION_LAYOUT_DIR names, and the check's own
+# test on spoiled copies of it. The pairs are judged only on the final layout, which places them.
+REVISION_LAYOUT_DIR ?= $(BUILD)/final
+REVISION_PAIRS_PLACED ?= $(if $(filter $(BUILD)/final,$(REVISION_LAYOUT_DIR)),1)
+
+revision-check: $(REVISION_LAYOUT_DIR)/$(DESIGN).odb
+	REVISION_LAYOUT_DIR=$(REVISION_LAYOUT_DIR) REVISION_PAIRS_PLACED=$(REVISION_PAIRS_PLACED) \
+	  $(PNR_RUN) flow/revision_check.tcl 2>&1 | tee $(REVISION_LAYOUT_DIR)/revision_check.log
+
+revision-check-selftest: $(REVISION_LAYOUT_DIR)/$(DESIGN).odb
+	CHECK_RUN="$(PNR_RUN) flow/revision_check.tcl" SPOIL_RUN="$(PNR_RUN) flow/revision_spoil.tcl" \
+	  flow/revision_check_selftest.sh $(REVISION_LAYOUT_DIR) $(BUILD)/revision_check_selftest
+
+.PHONY: revision-check revision-check-selftest
+
 # Whole sign-off of the final layout, with the project's own checks beside it, each in its own log
 # The checks judge the layout that the flow made and never remake it, so their sub-makes take the
 # stage databases as old. Threads are pinned so that both together stay within 15 cores.
@@ -526,7 +541,8 @@ OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figu
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
-  branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest
+  branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest \
+  revision-check revision-check-selftest
 # The power report and the hold step read the command's own output, so they run once it has finished
 OWN_AFTER := power-report power-report-selftest hold-step hold-step-selftest
 OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
