@@ -142,6 +142,21 @@ set spare_ahb_ports ahb_hrdata*
 set metal_revision_cells {u_ahb_regs/u_revision/*}
 set revision_depth 3.0
 
+# Spare coverage report
+# A spare is found up to a group's half-size (1.2 um on the release 1.4 placement) beyond its centre, and a
+# cell up to 1.4 um from the nearest point of the stage's 2 um grid, so the report allows 3 um over the reach.
+set spare_reach_allowance 3.0
+# Registers of these clocks have no spare flops of their own, so they are listed but not judged.
+set spare_unjudged_clock_pins {
+  dfab_clk u_clock_ctrl/u_dfab_mux/g_two.u_or/Y
+}
+# Cells by kind that the release 1.4.1 change takes from one group, and the cells that it touches
+# An empty list of needs leaves the trial unchecked.
+set spare_trial_needs {}
+set spare_trial_cells {
+  u_tracking/freq_corr* u_timing_loop/pending* u_ahb_regs/u_revision/*
+}
+
 # Placement
 set place_density 0.62
 set place_pad_left 0
