@@ -520,6 +520,23 @@ equiv-selftest: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/early -j $(THREADS)
 
+# Spare coverage of the final layout and after global placement, and the report's own test on spoiled copies
+SPARE_RUN = $(PNR_RUN) flow/spare_report.tcl
+SPARE_SELFTEST_LAYOUT ?= $(BUILD)/final
+
+spare-report: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/final/spare_report
+	SPARE_LAYOUT_DIR=$(BUILD)/final $(SPARE_RUN) 2>&1 | tee $(BUILD)/final/spare_report/spare_report.log
+
+spare-report-place: $(BUILD)/global_place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/global_place/spare_report
+	SPARE_LAYOUT_DIR=$(BUILD)/global_place $(SPARE_RUN) 2>&1 | tee $(BUILD)/global_place/spare_report/spare_report.log
+
+spare-report-selftest: $(SPARE_SELFTEST_LAYOUT)/$(DESIGN).odb
+	PNR_RUN="$(PNR_RUN)" flow/spare_report_selftest.sh $(SPARE_SELFTEST_LAYOUT) $(BUILD)/spare_report_selftest
+
+.PHONY: spare-report spare-report-place spare-report-selftest
+
 # Whole sign-off of the final layout, with the project's own checks beside it, each in its own log
 # The checks judge the layout that the flow made and never remake it, so their sub-makes take the
 # stage databases as old. Threads are pinned so that both together stay within 15 cores.
@@ -530,7 +547,8 @@ OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figu
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
-  branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest
+  branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest \
+  spare-report spare-report-selftest
 # The power report and the hold step read the command's own output, so they run once it has finished
 OWN_AFTER := power-report power-report-selftest hold-step hold-step-selftest
 OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
