@@ -357,6 +357,7 @@ module walpolar_dfe_tb;
         if (in_data >= 0) begin
           batch.rdata[in_data] = rdata_seen;
           batch.error[in_data] = error_seen === 1'b1;
+          batch.waits[in_data] = wait_cycles;
           if (error_seen !== 1'b0 && error_seen !== 1'b1)
             fail($sformatf("ahb_hresp unknown at the end of the transfer to %h", batch.address[in_data]));
           if (error_seen === 1'b1 && !(error_before === 1'b1 && ready_before === 1'b0))
@@ -457,6 +458,25 @@ module walpolar_dfe_tb;
       fail($sformatf("%s: read of %h answered ERROR", what, address));
     else if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: %h reads %h, expected %h", what, address, data & mask, expected & mask));
+  endtask
+
+  // ID and REVISION are answered by the slave itself, OKAY and with no wait state
+  task automatic expect_identity(input string what);
+    AhbBatch batch = new;
+    batch.add(0, REG_ID);
+    batch.add(0, REG_REVISION);
+    ahb_lock();
+    ahb_run(batch);
+    ahb_locked = 0;
+    foreach (batch.address[i]) begin
+      if (batch.error[i])
+        fail($sformatf("%s: read of %h answered ERROR", what, batch.address[i]));
+      else if (batch.waits[i] != 0)
+        fail($sformatf("%s: read of %h took %0d wait states", what, batch.address[i], batch.waits[i]));
+      if (!batch.error[i] && batch.rdata[i] !== register_reset(batch.address[i]))
+        fail($sformatf("%s: %h reads %h, expected %h", what, batch.address[i], batch.rdata[i],
+                       register_reset(batch.address[i])));
+    end
   endtask
 
   task automatic expect_error_read(input logic [11:0] address, input string what);
@@ -1124,7 +1144,7 @@ module walpolar_dfe_tb;
     scan_watch = 1;
 
     // register map after reset
-    expect_register(REG_ID, ID_VALUE, "reset values");
+    expect_identity("reset values");
     expect_setting_resets("reset values");
     expect_status_resets("reset values");
     expect_register(REG_COMMIT, 0, "COMMIT reads 0");
@@ -1697,7 +1717,8 @@ module walpolar_dfe_tb;
   endtask
 
   task automatic run_passthru();
-    longint start = pass_cycles;
+    longint  start = pass_cycles;
+    AhbBatch batch;
     note("pass-through: random words with resets in between");
     pass_resets = 1;
     wait (pass_cycles >= start + 4000);
@@ -1714,13 +1735,32 @@ module walpolar_dfe_tb;
     for (int offset = 'h004; offset <= 'h074; offset += 4) begin
       logic [31:0] held;
       logic [11:0] above;
-      if (offset > 'h030 && offset < 'h040) continue;
+      if (offset > REG_REVISION && offset < REG_PHASE0) continue;
       above = 12'(offset) | 12'h800;
       read_okay(12'(offset), held, "registers");
       write_register(above, ~held, 0, "registers");
       expect_register(above, 32'h0, "registers above the map");
       expect_register(12'(offset), held, "registers after a write above the map");
     end
+
+    // check that a COMMIT and writes leave ID and REVISION as they are
+    write_register(REG_COMMIT, 32'h1, 0, "identity");
+    expect_identity("identity after a COMMIT");
+    batch = new;
+    batch.add(1, REG_ID, ~ID_VALUE);
+    batch.add(1, REG_REVISION, ~REVISION_VALUE);
+    ahb_lock();
+    ahb_run(batch);
+    ahb_locked = 0;
+    foreach (batch.address[i]) begin
+      if (batch.error[i]) fail($sformatf("identity: write to %h answered ERROR", batch.address[i]));
+      else if (batch.waits[i] != 0)
+        fail($sformatf("identity: write to %h took %0d wait states", batch.address[i], batch.waits[i]));
+    end
+    expect_identity("identity after writes to ID and REVISION");
+    expect_setting_resets("settings after writes to ID and REVISION");
+    note($sformatf("registers: ID %h and REVISION %h after reset, a COMMIT and writes to both", ID_VALUE,
+                   REVISION_VALUE));
 
     // scan_out stays 0 in functional mode
     scan_on = 1;

@@ -19,6 +19,7 @@ package walpolar_dfe_tb_pkg;
   localparam logic [11:0] REG_TRS_CFG       = 12'h028;
   localparam logic [11:0] REG_TRS_CINIT0    = 12'h02C;
   localparam logic [11:0] REG_TRS_CINIT1    = 12'h030;
+  localparam logic [11:0] REG_REVISION      = 12'h034;
   localparam logic [11:0] REG_PHASE0        = 12'h040;
   localparam logic [11:0] REG_PHASE13       = 12'h074;
 
@@ -35,10 +36,14 @@ package walpolar_dfe_tb_pkg;
   localparam logic [11:0] REG_TWIDDLE       = 12'h400;
 
   // A hole in the map, which reads as 0
-  localparam logic [11:0] REG_UNMAPPED      = 12'h034;
+  localparam logic [11:0] REG_UNMAPPED      = 12'h038;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5744_4645;
-  localparam logic [31:0] STATUS_RESET = 32'h0000_0010;
+  // Metal revision of the layout, as REVISION.METAL reads it
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
+
+  localparam logic [31:0] ID_VALUE       = 32'h5744_4645;
+  localparam logic [31:0] REVISION_VALUE = {28'h0, METAL_REVISION};
+  localparam logic [31:0] STATUS_RESET   = 32'h0000_0010;
 
   // STATUS bits
   localparam int STATUS_BUSY        = 0;
@@ -88,7 +93,8 @@ package walpolar_dfe_tb_pkg;
   function automatic logic [31:0] register_mask(logic [11:0] address);
     if (address >= REG_PHASE0 && address <= REG_PHASE13) return 32'h0000_FFFF;
     case (address)
-      REG_ID, REG_FREQ, REG_FREQ_CORR, REG_SYMBOL_COUNT: return 32'hFFFF_FFFF;
+      REG_ID, REG_REVISION, REG_FREQ,
+      REG_FREQ_CORR, REG_SYMBOL_COUNT:  return 32'hFFFF_FFFF;
       REG_CTRL:                         return 32'h0000_0001;
       REG_PART:                         return 32'h0000_03FF;
       REG_WINDOW:                       return 32'h0000_00FF;
@@ -108,6 +114,7 @@ package walpolar_dfe_tb_pkg;
   function automatic logic [31:0] register_reset(logic [11:0] address);
     case (address)
       REG_ID:       return ID_VALUE;
+      REG_REVISION: return REVISION_VALUE;
       REG_PART:     return 32'h0000_03AA;
       REG_WINDOW:   return 32'h0000_0008;
       REG_SCHEDULE: return 32'h0000_07FF;
@@ -139,6 +146,7 @@ package walpolar_dfe_tb_pkg;
       "TRS_CFG":       address = REG_TRS_CFG;
       "TRS_CINIT0":    address = REG_TRS_CINIT0;
       "TRS_CINIT1":    address = REG_TRS_CINIT1;
+      "REVISION":      address = REG_REVISION;
       "STATUS":        address = REG_STATUS;
       "FFT_CYCLES":    address = REG_FFT_CYCLES;
       "DROP_COUNT":    address = REG_DROP_COUNT;
@@ -199,6 +207,7 @@ package walpolar_dfe_tb_pkg;
     logic [31:0] wdata [$];
     logic [31:0] rdata [$];
     bit          error [$];
+    int          waits [$];
 
     function void add(bit write_op, logic [11:0] address_op, logic [31:0] data_op = '0,
                       logic [2:0] size_op = 3'd2);
@@ -208,6 +217,7 @@ package walpolar_dfe_tb_pkg;
       wdata.push_back(data_op);
       rdata.push_back('0);
       error.push_back(1'b1);
+      waits.push_back(0);
     endfunction
 
     function int count();
