@@ -3,6 +3,7 @@
   "files": [
     "rtl/dfe_pkg.sv",
     "rtl/dfe_sync.sv",
+    "rtl/dfe_metal_revision.sv",
     "rtl/dfe_ahb_regs.sv",
     "rtl/dfe_ram_capture.sv",
     "rtl/dfe_capture.sv",

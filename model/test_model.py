@@ -560,7 +560,7 @@ def test_tags():
 
 INTERFACE_RESET = {
     0x000: 0x57444645, 0x004: 0, 0x008: 0x3AA, 0x00C: 0x8, 0x010: 0x7FF, 0x014: 0, 0x018: 0,
-    0x01C: 0, 0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x080: 0, 0x084: 0x10,
+    0x01C: 0, 0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x034: 0, 0x080: 0, 0x084: 0x10,
     0x088: 0, 0x08C: 0, 0x090: 0, 0x098: 0, 0x09C: 0, 0x0A0: 0,
 }
 
@@ -579,6 +579,14 @@ def test_reset_values():
 
 def test_reset_check_rejects_wrong_value():
     assert fails(check_reset, {**INTERFACE_RESET, 0x008: 0x3AB})
+
+
+def test_revision_is_read_only():
+    model = dfe.Frontend()
+    model.write(dfe.REVISION, 0xFFFFFFFF)
+    model.write(dfe.ID, 0)
+    assert model.read(dfe.REVISION) == dfe.METAL_REVISION == 0
+    assert model.read(dfe.ID) == dfe.ID_VALUE
 
 
 def test_rate_table():

@@ -41,6 +41,7 @@ module dfe_ahb_regs (
   localparam logic [9:0] ADDRESS_TRS_CFG       = 10'h00A;
   localparam logic [9:0] ADDRESS_TRS_CINIT0    = 10'h00B;
   localparam logic [9:0] ADDRESS_TRS_CINIT1    = 10'h00C;
+  localparam logic [9:0] ADDRESS_REVISION      = 10'h00D;
   localparam logic [9:0] ADDRESS_PHASE0        = 10'h010;
 
   localparam logic [31:0] ID_VALUE = 32'h5744_4645;
@@ -76,6 +77,7 @@ module dfe_ahb_regs (
   logic        settled;
   logic [31:0] core_rdata;
   logic [31:0] local_rdata;
+  logic [3:0]  metal_revision;
 
   // Decode the address phase, only once the own data phase has ended
   assign phase_end = ahb_hready && ahb_hreadyout;
@@ -159,6 +161,14 @@ module dfe_ahb_regs (
       core_rdata <= response_rdata;
   end
 
+  // Read the metal revision from its tie cells
+  dfe_metal_revision #(
+    .WIDTH(4),
+    .VALUE(dfe_pkg::METAL_REVISION)
+  ) u_revision (
+    .value(metal_revision)
+  );
+
   // Write the setting registers
   always_ff @(posedge hclk_int) begin
     if (!hresetn) begin
@@ -233,6 +243,9 @@ module dfe_ahb_regs (
     case (data_address)
       ADDRESS_ID: begin
         local_rdata = ID_VALUE;
+      end
+      ADDRESS_REVISION: begin
+        local_rdata[3:0] = metal_revision;
       end
       ADDRESS_CTRL: begin
         local_rdata[0] = settings_written.enable;
