@@ -1719,6 +1719,7 @@ module walpolar_dfe_tb;
   task automatic run_passthru();
     longint  start = pass_cycles;
     AhbBatch batch;
+    int      failures_before;
     note("pass-through: random words with resets in between");
     pass_resets = 1;
     wait (pass_cycles >= start + 4000);
@@ -1744,6 +1745,7 @@ module walpolar_dfe_tb;
     end
 
     // check that a COMMIT and writes leave ID and REVISION as they are
+    failures_before = failures;
     write_register(REG_COMMIT, 32'h1, 0, "identity");
     expect_identity("identity after a COMMIT");
     batch = new;
@@ -1759,8 +1761,9 @@ module walpolar_dfe_tb;
     end
     expect_identity("identity after writes to ID and REVISION");
     expect_setting_resets("settings after writes to ID and REVISION");
-    note($sformatf("registers: ID %h and REVISION %h after reset, a COMMIT and writes to both", ID_VALUE,
-                   REVISION_VALUE));
+    if (failures == failures_before)
+      note($sformatf("registers: ID %h and REVISION %h after a COMMIT and after writes to both", ID_VALUE,
+                     REVISION_VALUE));
 
     // scan_out stays 0 in functional mode
     scan_on = 1;
