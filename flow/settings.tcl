@@ -137,9 +137,8 @@ set spare_clock_pins {
   rf_clk   u_clock_ctrl/u_rf_mux/g_two.u_or/Y
 }
 set spare_rf_ports rx_*
-set spare_rf_reach 10.0
+set spare_rf_reach 16.0
 set spare_ahb_ports ahb_hrdata*
-set metal_revision_cells {u_ahb_regs/u_revision/*}
 set revision_depth 3.0
 
 # Spare coverage report
@@ -151,7 +150,8 @@ set spare_unjudged_clock_pins {
   dfab_clk u_clock_ctrl/u_dfab_mux/g_two.u_or/Y
 }
 # Cells by kind that the release 1.4.1 change takes from one group, and the cells that it touches
-# An empty list of needs leaves the trial unchecked.
+# The release 1.4.1 trial needs no spare gate, since both CTRL.ENABLE outcomes already hold and METAL moves
+# only a join (runs/eco_trial.rst). An empty list of needs leaves the trial unchecked.
 set spare_trial_needs {}
 set spare_trial_cells {
   u_tracking/freq_corr* u_timing_loop/pending* u_ahb_regs/u_revision/*

@@ -160,7 +160,7 @@ puts "spare_cells: [llength $centres] groups reach every point of logic area wit
 
 # Tell each group's clock domains from the unit boxes of the floorplan
 # Groups in the north band, where the AHB registers sit, get hclk flops as well, and groups in the
-# south-west box beside the RF pins get rf_clk flops in place of core_clk ones.
+# south-west box beside the RF pins get rf_clk flops as well.
 set rf_x2 0
 foreach bterm [$block getBTerms] {
   if {[string match $spare_rf_ports [$bterm getName]]} {
@@ -176,7 +176,7 @@ foreach name $capture_macros {
 }
 proc group_domains {x y} {
   if {$y <= $::capture_bottom && $x <= $::rf_x2 + $::spare_rf_reach} {
-    return {rf_clk}
+    return {core_clk rf_clk}
   }
   if {$y >= $::macro_top} {
     return {core_clk hclk}
