@@ -223,8 +223,8 @@ foreach inst [$block getInsts] {
 }
 
 # Put a cell on the free sites nearest to a point, one site apart from its neighbours
-proc place_spare {inst x y} {
-  set width [[$inst getMaster] getWidth]
+proc place_spare {inst x y {extra 0}} {
+  set width [expr {[[$inst getMaster] getWidth] + $extra}]
   set x [expr {round($x * $::dbu)}]
   set y [expr {round($y * $::dbu)}]
   set options {}
@@ -402,18 +402,18 @@ if {[llength $revision_pairs] > 0} {
   set y [expr {$core_y2 - $revision_depth}]
   foreach pair [lsort -index 0 $revision_pairs] {
     lassign $pair name high low
-    place_spare $high $x $y
+    # Abut the tie-low on the east side of the tie-high in the same row
+    place_spare $high $x $y [[$low getMaster] getWidth]
     set box [$high getBBox]
     set row_y [$box yMin]
-    # Abut the tie-low on the east side of the tie-high in the same row
     $low setOrient [$high getOrient]
     $low setLocation [$box xMax] $row_y
     $low setPlacementStatus FIRM
-    mark_busy [$box xMax] $row_y [expr {[$box xMax] + [[$low getMaster] getWidth]}] [$box yMax]
     foreach inst [list $high $low] {
       $inst setDoNotTouch 1
     }
-    puts [format "spare_cells: revision pair %s at %.3f %.3f" [file dirname $name] [microns [$box xMin]] [microns $row_y]]
+    puts [format "spare_cells: revision pair %s at %.3f %.3f" [regsub {\.u_high$} $name {}] [microns [$box xMin]] \
+            [microns $row_y]]
   }
 } else {
   puts "spare_cells: no metal revision cells match $metal_revision_cells"
