@@ -297,6 +297,10 @@ doc/layout_route.png: $(BUILD)/final/$(DESIGN).odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(BUILD)/final/layout_small.log 2>&1
 
+# Units and spare groups of the routed layout, spares in white, for the README and the integration notes
+doc/layout_spares.png: $(BUILD)/final/$(DESIGN).odb flow/unit_map.py
+	python3 flow/unit_map.py $(BUILD)/final/$(DESIGN).def $@ $(wildcard $(PLATFORM_DIR)/lef/*.lef)
+
 # Pin file, written once from a layout that fixes the pin order, and only on purpose
 PIN_LAYOUT ?= $(BUILD)/final/$(DESIGN).odb
 pin-file:

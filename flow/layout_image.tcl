@@ -10,9 +10,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/$stage/$design.def
 
-# Mark the spare groups
-select -type Inst -name {spare_g.*} -highlight 0
-
 # Draw cells, macros and pins without the supply grid
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build_dir/$stage/layout.png"}]

@@ -8,10 +8,11 @@ import zlib
 
 # Colours by unit, first match wins
 UNITS = [
+    ("spare_g", (255, 255, 255)),
     ("u_passthru/u_stage1", (255, 80, 80)),
     ("u_passthru/u_stage2", (255, 160, 40)),
     ("u_passthru/", (160, 90, 60)),
-    ("clk", (255, 255, 255)),
+    ("clk", (190, 190, 190)),
     ("u_tracking/", (80, 200, 255)),
     ("u_demapper/", (60, 120, 255)),
     ("u_ahb_regs/", (200, 120, 255)),
@@ -24,7 +25,7 @@ UNITS = [
     ("u_fft/g_bfu", (255, 110, 200)),
     ("u_fft/u_twiddle/", (180, 60, 140)),
     ("u_fft/", (230, 60, 120)),
-    ("u_clock_ctrl/", (255, 255, 255)),
+    ("u_clock_ctrl/", (190, 190, 190)),
 ]
 OTHER = (130, 130, 130)
 MACRO = (70, 70, 70)
