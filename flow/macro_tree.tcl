@@ -55,15 +55,17 @@ proc macro_tree_mean {pins} {
 }
 
 # Hang a buffer between a driver's net and a load pin, beside the driver
-proc macro_tree_buffer {name master from_net load_pin x y} {
+proc macro_tree_buffer {name master from_net load_pins x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $from_net
   [$buffer findITerm Y] connect $net
-  $load_pin disconnect
-  $load_pin connect $net
+  foreach load_pin $load_pins {
+    $load_pin disconnect
+    $load_pin connect $net
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -148,20 +150,22 @@ proc macro_tree_build {} {
   # the padded tree, so the chain stays in order from the root.
   set pad_cell [lindex $clock_cells 0]
   set count 0
-  set register_root ""
+  # The tree builder may hang more than one top buffer of the register tree on the OR3, so every one moves.
+  set register_roots {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
-      set register_root [$iterm getInst]
+      lappend register_roots $iterm
     }
   }
-  if {$register_root eq ""} {
+  if {[llength $register_roots] == 0} {
     error "macro tree: no register tree root at the OR3 output"
   }
+  puts "macro tree: [llength $register_roots] register tree roots at the OR3 output"
   set lead [expr {$register_mean - $macro_mean}]
   set padded_tree [expr {$lead > $macro_clock_offset ? "macro" : "register"}]
-  set load [expr {$padded_tree eq "macro" ? [$root findITerm A] : [$register_root findITerm A]}]
+  set loads [expr {$padded_tree eq "macro" ? [list [$root findITerm A]] : $register_roots}]
   while {$count < 24} {
-    set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $pad_cell $root_net $load $x $y]
+    set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $pad_cell $root_net $loads $x $y]
     estimate_parasitics -placement
     set register_mean [macro_tree_mean $registers]
     set padded [macro_tree_mean $macros]
@@ -169,14 +173,16 @@ proc macro_tree_build {} {
     if {abs($new_lead - $macro_clock_offset) > abs($lead - $macro_clock_offset)} {
       # Take the last buffer back when it leaves the lead further from the offset
       set input [[$buffer findITerm Y] getNet]
-      $load disconnect
-      $load connect $root_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $root_net
+      }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $input
       estimate_parasitics -placement
       break
     }
-    set load [$buffer findITerm A]
+    set loads [list [$buffer findITerm A]]
     set lead $new_lead
     incr count
   }
