@@ -22,6 +22,42 @@ puts "cts: SLVT cells, root $clock_root_cell, skew at most $clock_max_skew ps"
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -max_skew $clock_max_skew
 macro_tree_build
 
+# Give each spare flop pair a leaf buffer behind its gate, as the tree builder gives the other gates
+# The builder leaves a gate of two flops unbuffered, and the pairs then took their edge about 28 ps
+# before the registers at FF, which cost a hold cell on most scan hops out of a pair.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster [lindex $clock_cells 0]]
+set spare_leaves 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^(spare_g[0-9]+)_([a-z]+)_clk$} $name -> group label]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_${group}_$label]
+  set leaf [odb::dbNet_create $block ${group}_${label}_leaf]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr spare_leaves
+}
+puts "cts: $spare_leaves spare flop pairs on a leaf buffer of their own"
+
 # Buffer the PLL synchronizers' clocks apart from the gates
 # The tree builder leaves the fixed PLL wires alone, and the synchronizers of each PLL domain hang on the
 # wire from the port buffer to the clock gate, with 65 ps of clock slew at SS. A buffer of their own

@@ -204,7 +204,8 @@ set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 # reads to global routing (2.3, 2.9 and 7.6 ps later there). The dfab aim was meant to put the
 # pass-through registers on the reference register, from which dfab_in and dfab_out both count. On the
 # final layout they lie 10 ps before it at FF, where they take 520 hold cells against 723 at 1.4 ps
-# before it (runs/scan_branches.rst).
+# before it (runs/scan_branches.rst). The spare layout of release 1.4 moved the lowest needs at global
+# routing by -8 ps for hclk and +4 ps for dfab, and the aims follow (runs/spare_cells.rst).
 set scan_gate u_clock_ctrl/u_gate_scan/g_plain.u_and
 set scan_branch_pins {
   core u_clock_ctrl/u_core_mux/g_three.u_or/C
@@ -214,9 +215,9 @@ set scan_branch_pins {
 }
 set scan_branch_driver_cell BUFx12f_ASAP7_75t_SL
 set scan_branch_pad_cell BUFx4_ASAP7_75t_SL
-set scan_branch_aim_hclk 50
+set scan_branch_aim_hclk 42
 set scan_branch_aim_rf 64
-set scan_branch_aim_dfab -8
+set scan_branch_aim_dfab -4
 
 # Scan
 set scan_chain_count 16

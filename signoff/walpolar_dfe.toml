@@ -99,14 +99,9 @@ reason = "the chains are swapped in and stitched by location after the first pla
 
 # spare cells
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SI" = 0 }
 stage = "layout"
-reason = "the spare cells are placed after synthesis for later metal-only changes; with scan_en at 0 their clock gates stay shut and no spare output is read"
-
-[[allow]]
-what = "constant_output"
-names = ["spare_g*"]
-reason = "spare cells have every input tied and no load until a metal-only change uses them"
+reason = "the spare cells are placed after synthesis for later metal-only changes; with scan_en at 0 their clock gates stay shut and no spare output is read, and every scan input is unused, so holding it lets each spare flop, whose scan input may come from the other spare flop of its pair, be decided"
 
 # rf FIFO
 [[crossing]]
