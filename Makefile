@@ -301,6 +301,15 @@ doc/layout_route.png: $(BUILD)/final/$(DESIGN).odb flow/layout_image.tcl
 doc/layout_spares.png: $(BUILD)/final/$(DESIGN).odb flow/unit_map.py
 	python3 flow/unit_map.py $(BUILD)/final/$(DESIGN).def $@ $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 
+# Start of the metal-only release: a signed-off final DEF, compressed, with the sha256 of the DEF itself
+ECO_START_DIR ?= eco/release_1_4
+eco-start: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(ECO_START_DIR)
+	gzip -n -9 -c $< > $(ECO_START_DIR)/$(DESIGN).def.gz
+	(cd $(<D) && sha256sum $(DESIGN).def) > $(ECO_START_DIR)/$(DESIGN).def.sha256
+	@gzip -dc $(ECO_START_DIR)/$(DESIGN).def.gz | sha256sum | cut -d' ' -f1 | grep -qf <(cut -d' ' -f1 $(ECO_START_DIR)/$(DESIGN).def.sha256)
+	@cat $(ECO_START_DIR)/$(DESIGN).def.sha256
+
 # Pin file, written once from a layout that fixes the pin order, and only on purpose
 PIN_LAYOUT ?= $(BUILD)/final/$(DESIGN).odb
 pin-file:
@@ -554,7 +563,7 @@ spare-report-place: $(BUILD)/global_place/$(DESIGN).odb
 spare-report-selftest: $(SPARE_SELFTEST_LAYOUT)/$(DESIGN).odb
 	PNR_RUN="$(PNR_RUN)" flow/spare_report_selftest.sh $(SPARE_SELFTEST_LAYOUT) $(BUILD)/spare_report_selftest
 
-.PHONY: spare-report spare-report-place spare-report-selftest
+.PHONY: spare-report spare-report-place spare-report-selftest eco-start
 
 # Whole sign-off of the final layout, with the project's own checks beside it, each in its own log
 # The checks judge the layout that the flow made and never remake it, so their sub-makes take the

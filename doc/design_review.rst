@@ -316,3 +316,75 @@ the release run of release 1.3 unless a row names another run.
      - Branches are matched at FF, where shift hold binds, and SS is reported beside it.
      - ``make shift-clock-report`` at SS and FF
      - Closed: at FF the hclk and rf trees lead the core tree by 15.9 and 8.7 ps, at SS by 35.0 and 13.0 ps.
+
+Release 1.4: spare cells and metal revision
+-------------------------------------------
+
+The plan for spare cells, a metal revision register and the metal-only change of release 1.4.1 was read
+against the requirements, the flow's scripts and the sign-off configuration, looking for steps that would
+leave the later metal-only change without a cell it needs. Figures in this table come from the release run
+of release 1.4 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - E1
+     - The flow removes tie cells left without loads after the scan swap, so the tie-high beside each
+       REVISION bit that reads 0 is gone, and the metal-only release would have to add a cell.
+     - Serious
+     - Synthesis keeps both cells of every bit (set_dont_touch), the scan swap's tie removal passes them by
+       and marks them dont_touch, and the spare stage places each pair side by side.
+     - ``make revision-check`` on the final layout, and its self-test on spoiled copies
+     - {{E1}}
+   * - E2
+     - A spare flop is clocked through a gate whose enable is tied to 0; a new state bit needs that enable
+       at 1 and a reset gate, and a group with only a tie-low offers no 1.
+     - Serious
+     - Every group holds a tie-high and a tie-low. The release 1.4.1 trial counts the retie of a gate's
+       enable and the reset gate for each spare flop that it uses.
+     - The trial's table (``runs/eco_trial.rst``); ``make spare-report`` (a group without its tie-high
+       fails); gatesim of the release 1.4.1 change, in that release
+     - {{E2}}
+   * - E3
+     - equiv and rtl compare the final netlist with the synthesized netlist and the RTL, and the spare flops
+       and gates appear as registers that neither holds.
+     - Serious
+     - The sign-off configuration declares the spares as inserted at layout, compared with scan_en at 0 and
+       every scan input held at 0, which is unused there.
+     - Sign-off equiv and rtl
+     - {{E3}}
+   * - E4
+     - The change needs two cells of one kind beside the changed logic, and the nearest group holds one.
+     - Serious
+     - Each group holds twice the trial's count of every kind that the change needs, and the rule is checked
+       after global placement and on the final layout.
+     - ``make spare-report-place`` and ``make spare-report``
+     - {{E4}}
+   * - E5
+     - A rebuild of release 1.4 under a later tool version or thread count differs in one detailed route,
+       and the metal-only stage stops although the signed-off layout is unchanged.
+     - Serious
+     - The signed-off final DEF of release 1.4 is kept compressed in the repository with its generator and
+       sha256, as the start of the metal-only stage. A rebuild from the release 1.4 commit is a separate
+       check.
+     - The hash in ``runs/release_1_4.rst``; the metal-only stage's hash check, in release 1.4.1
+     - {{E5}}
+   * - E6
+     - The tracking unit clears FREQ_CORR one core cycle after the commit that clears CTRL.ENABLE, and the
+       timing loop drops a pending step or correction on stop, so the release 1.4.1 change may already be
+       what the RTL does, and the spare mix would be sized for gates that are never used.
+     - Serious
+     - The trial first compared the changed RTL with the release 1.4 RTL. Both CTRL.ENABLE outcomes hold in
+       the release 1.4 RTL, so the change is closed in the specification and METAL alone changes, by a
+       join. North-band groups hold core_clk and hclk flops, and the groups beside the RF pins core_clk
+       and rf_clk flops.
+     - ``runs/eco_trial.rst``: a directed bench over 42 trials, and a k-induction proof of the FREQ_CORR
+       read, each seen to fail on a spoiled copy
+     - {{E6}}

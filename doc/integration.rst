@@ -368,6 +368,24 @@ expect the complement on chains 1 to 13 and 15. In shift, scan_en and every data
 scan_clk with 3 ns (30% of its period) each way, and scan_in is also timed in the functional modes against
 the clock of the chain that it feeds, with 30% of that clock's period.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.4 the layout holds 60 groups of spare cells, so that a functional change after tape-out
+can be made in the metal layers alone. Each group holds NAND2, NOR2, inverters, a buffer, AOI21, OAI21,
+XOR2, AO22, a delay cell, a tie-high, a tie-low, and two scan flops behind a spare clock gate for each of
+its clock domains (core_clk in every group, hclk in the north band, rf_clk beside the RF pins). Every
+standard cell lies within about 15 um of a group. The spare inputs are tied, their outputs have no load,
+and the spare gates open only in shift, so the spares draw leakage alone in the functional modes. The
+spare flops are on the scan chains, and the chain lengths under Test include them. The spares are named
+``spare_g*`` in the netlist, the DEF and the hand-off views; keep them when you read the block's netlist
+into your own tools.
+
+REVISION (offset 0x034) reads the layout's metal revision in METAL[3:0]: 0 on a layout made on all layers,
+1 more with each revision that changes only metal. Each bit is joined by metal to one cell of a tie-high
+and tie-low pair that stands beside it, so the chip's software can tell a metal revision of the block from
+this register without a port. ID stays 0x57444645.
+
 Supplies
 --------
 

@@ -699,13 +699,84 @@ a pin comes within the spacing rule of the macro's own M4 supply stubs, which st
 The repair on the routed design routes its changed nets under the same blockages, and reroutes every net
 that the router still reports.
 
+Spare cells and metal revision
+------------------------------
+
+The layout holds spare cells and a metal revision cell, so that a functional change after tape-out can be
+made in the metal layers alone, with the base layers of the signed-off layout kept.
+
+Spare groups
+~~~~~~~~~~~~
+
+A stage after the scan swap (``flow/spare_cells.tcl``) places the spare groups as fixed cells, before
+global placement and before the scan chains and the clock trees are built. It samples the logic area on a
+2 um grid: the core less the macros and their 2 um halos. The pass-through columns count as logic area,
+but take no group. Group centres are chosen from the open points, each at the point that brings the most
+points within 16 um, until every point is reached, and a last pass drops every group whose points the
+others already reach. A group's cells lie within about 1.2 um of its centre, so every standard cell of the
+core lies within about 15 um of the nearest cell of a group.
+
+Each group holds the kinds of cell that a hand change needs, of the masters that the netlist already
+uses. The release 1.4.1 trial (``runs/eco_trial.rst``) found that its change needs no spare gate, so the
+counts are those of a small hand change:
+
+================== ========================== =========== ========================================
+Kind               Cell                       Per group   Inputs
+================== ========================== =========== ========================================
+NAND2              NAND2x1_ASAP7_75t_R        2           tie-high
+NOR2               NOR2x1_ASAP7_75t_R         1           tie-low
+Inverter           INVx1_ASAP7_75t_R          2           tie-low
+Buffer             BUFx2_ASAP7_75t_R          1           tie-low
+AOI21              AOI21x1_ASAP7_75t_R        1           tie-high
+OAI21              OAI21x1_ASAP7_75t_R        1           tie-low
+XOR2               XOR2x2_ASAP7_75t_R         1           tie-low
+AO22 (multiplexer  AO22x1_ASAP7_75t_R         1           tie-high
+with an inverter)
+Delay cell         HB1xp67_ASAP7_75t_R        1           tie-low
+Tie-high, tie-low  TIEHIx1, TIELOx1 (R)       1 each
+Clock gate         ICGx2_ASAP7_75t_SL         1 a domain  ENA tie-low, SE scan_en
+Scan flop          SDFHx1_ASAP7_75t_R         2 a domain  D tie-low, SE scan_en, SI on the chain
+================== ========================== =========== ========================================
+
+Every group has a core_clk pair. Groups in the north band, where the AHB registers sit, also have an hclk
+pair, and groups in the south-west box beside the RF pins an rf_clk pair. Each pair's gate takes its clock
+from the domain's mux output, so it is a sink of that domain's tree, and a leaf buffer behind the gate
+drives the two flops. The gate opens only in shift, so the pair's clock does not toggle in the functional
+modes. The spare flops are stitched into their domain's chains like any other flop, so a flop that a
+change takes stays testable.
+
+The spare cells are named ``spare_g<group>_<kind>`` and are dont_touch from their stage on, so no repair,
+resizing or removal of unloaded cells reaches them. The scan stitch, the scan_en tree and the clock tree
+open them only while they wire the spares' scan and clock pins. The tie nets are dont_touch too. The hold
+cell count leaves the spare delay cells out, and the clock report counts the core_clk gates among the
+sinks of its skew.
+
+The sign-off configuration declares the spares as inserted at layout: equiv and rtl compare the design
+with scan_en at 0, where the gates stay shut and no spare output is read, and with every scan input held
+at 0, which is unused there. The structure check finds no constant output on the spares, whose outputs
+have no load, so no allowance is listed for them. ``make spare-report`` measures the groups on a layout.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+REVISION.METAL (offset 0x034, see the interface) comes from ``dfe_metal_revision``: for each of its four
+bits a tie-high and a tie-low (TIEHIx1_ASAP7_75t_R and TIELOx1_ASAP7_75t_R), with the register's read
+input joined to one of them as the parameter METAL_REVISION gives. Synthesis keeps both cells of every bit
+(set_dont_touch in the synthesis script), the scan swap's removal of unloaded tie cells passes them by and
+marks them dont_touch, and the spare stage places each bit's pair side by side in one row at the north
+edge, below the AHB read-data pins. A metal-only revision moves a bit's join from one cell of its pair to
+the other. ``make revision-check`` finds both cells of every bit on the final layout, one join each, the
+value that the RTL gives, and the pairs side by side.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 80392c2, which removed a false loop in the FFT crossbar that the sign-off
-rtl check reported. Later RTL changes need a reason from a report, a review or a failing test. The one
-change since is the macro clock gates of release 1.2 (commit c7821ee), whose reason is the power report
-of release 1.1.
+rtl check reported. Later RTL changes need a reason from a report, a review or a failing test. The changes
+since are the macro clock gates of release 1.2 (commit c7821ee), whose reason is the power report of
+release 1.1, and the REVISION register of release 1.4 (commit 8e793af). A layout that is changed in metal
+after tape-out must tell software which revision it is, and the metal revision cell behind REVISION gives
+that value a place in the metal layers (Spare cells and metal revision).
 
 Releases
 --------

@@ -136,8 +136,10 @@ set spare_clock_pins {
   hclk     u_clock_ctrl/u_h_mux/g_two.u_or/Y
   rf_clk   u_clock_ctrl/u_rf_mux/g_two.u_or/Y
 }
+# Groups up to 24 um east of the last RF pin get rf_clk flops, since the FIFO words and the rf reset
+# synchronizers stand up to 72 um from the west edge.
 set spare_rf_ports rx_*
-set spare_rf_reach 16.0
+set spare_rf_reach 24.0
 set spare_ahb_ports ahb_hrdata*
 set revision_depth 3.0
 
