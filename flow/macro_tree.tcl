@@ -41,17 +41,24 @@ if {$macro_clock_offset > 0} {
   puts "macro tree: offset 0, the macro clock gates stay on the register tree"
 }
 
-# Average the late arrival at SS over a list of pins
-proc macro_tree_mean {pins} {
+# Take the mean, earliest and latest late arrival at SS over a list of pins
+proc macro_tree_stats {pins} {
   set total 0.0
+  set low 1e9
+  set high -1e9
   foreach pin $pins {
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} {
       error "macro tree: no clock arrival at [get_full_name $pin]"
     }
     set total [expr {$total + $time}]
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
   }
-  return [expr {$total / [llength $pins]}]
+  return [list [expr {$total / [llength $pins]}] $low $high]
+}
+proc macro_tree_mean {pins} {
+  return [lindex [macro_tree_stats $pins] 0]
 }
 
 # Hang a buffer between a driver's net and a load pin, beside the driver
@@ -147,9 +154,14 @@ proc macro_tree_build {} {
   # Pad the later tree's root with clock buffers, one at a time, until the macros lead by the offset
   # Padding only delays, so a macro tree that leads by more than the offset is padded at its own root, and
   # one that leads by less delays the register tree's root instead. Each buffer goes between the OR3 and
-  # the padded tree, so the chain stays in order from the root.
-  set pad_cell [lindex $clock_cells 0]
+  # the padded tree, so the chain stays in order from the root. Each step takes the clock buffer that
+  # brings the lead nearest the offset, and none that spreads all sinks beyond the skew limit less a
+  # margin for the routed tree: one size of pad stepped 24 ps, and a second pad put the macros 58 ps
+  # ahead and the raw spread at 92 ps on the routed spare layout.
+  set pad_cells [lsearch -all -inline -glob $clock_cells BUF*]
+  set spread_limit [expr {[dict get $::clock_limits skew] - $::macro_tree_spread_margin}]
   set count 0
+  set used {}
   # The tree builder may hang more than one top buffer of the register tree on the OR3, so every one moves.
   set register_roots {}
   foreach iterm [$root_net getITerms] {
@@ -165,13 +177,20 @@ proc macro_tree_build {} {
   set padded_tree [expr {$lead > $macro_clock_offset ? "macro" : "register"}]
   set loads [expr {$padded_tree eq "macro" ? [list [$root findITerm A]] : $register_roots}]
   while {$count < 24} {
-    set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $pad_cell $root_net $loads $x $y]
-    estimate_parasitics -placement
-    set register_mean [macro_tree_mean $registers]
-    set padded [macro_tree_mean $macros]
-    set new_lead [expr {$register_mean - $padded}]
-    if {abs($new_lead - $macro_clock_offset) > abs($lead - $macro_clock_offset)} {
-      # Take the last buffer back when it leaves the lead further from the offset
+    set best ""
+    set best_lead $lead
+    foreach cell $pad_cells {
+      set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $cell $root_net $loads $x $y]
+      estimate_parasitics -placement
+      lassign [macro_tree_stats $registers] register_mean register_low register_high
+      lassign [macro_tree_stats $macros] padded macro_low macro_high
+      set new_lead [expr {$register_mean - $padded}]
+      set spread [expr {max($register_high, $macro_high) - min($register_low, $macro_low)}]
+      puts [format "macro tree: pad %d of %s, lead %.1f ps, spread of all sinks %.1f ps" $count $cell $new_lead $spread]
+      if {$spread <= $spread_limit && abs($new_lead - $macro_clock_offset) < abs($best_lead - $macro_clock_offset)} {
+        set best $cell
+        set best_lead $new_lead
+      }
       set input [[$buffer findITerm Y] getNet]
       foreach load $loads {
         $load disconnect
@@ -179,15 +198,20 @@ proc macro_tree_build {} {
       }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $input
+    }
+    if {$best eq ""} {
       estimate_parasitics -placement
       break
     }
+    set buffer [macro_tree_buffer clkbuf_${padded_tree}_pad$count $best $root_net $loads $x $y]
     set loads [list [$buffer findITerm A]]
-    set lead $new_lead
+    set lead $best_lead
+    lappend used $best
     incr count
   }
+  estimate_parasitics -placement
   set register_mean [macro_tree_mean $registers]
   set macro_mean [macro_tree_mean $macros]
   puts [format "macro tree: %d pad buffers (%s) at the %s tree's root, macros at %.1f ps, %.1f ps ahead of the registers at SS" \
-          $count $pad_cell $padded_tree $macro_mean [expr {$register_mean - $macro_mean}]]
+          $count [join $used {, }] $padded_tree $macro_mean [expr {$register_mean - $macro_mean}]]
 }

@@ -196,6 +196,8 @@ set clock_max_skew 30
 # Padding only delays, so a tree that arrives later than the aim stays unpadded. 0 keeps the gates on the
 # register tree.
 set macro_clock_offset 40
+# The routed tree put the macros 8 ps further ahead than the tree stage's estimate (runs/spare_cells.rst).
+set macro_tree_spread_margin 12
 set macro_tree_max_skew 10
 
 set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}

@@ -1,0 +1,105 @@
+Spare cells and metal revision
+==============================
+
+Release 1.4 adds spare groups and a metal revision cell to the release 1.3 design (design plan, Spare
+cells and metal revision). Every release 1.3 figure had to hold, among them at most 1,400 hold buffers and
+delay cells and 80 ps of core_clk skew over all sinks, the spare gates included. Each run below is a whole
+layout from synthesis or from the tree at 8 threads, counted by ``make hold-report`` and ``make
+final-clock-report`` on its final layout.
+
+Group plan
+----------
+
+A first grid of group centres, 17 to 26 um apart and moved onto free area, needed 93 to 117 groups, since
+many grid points fell under macros and landed in the same channel while the pass-through columns and the
+channel ends stayed out of reach. The stage now picks the centres greedily from a 2 um grid of open points,
+each at the point that reaches the most points still out of reach, and drops groups that the others make
+redundant:
+
+============ ======== ====================================================
+Reach (um)   Groups   Cells with the first mix (2 of NAND2, NOR2, inverter, buffer)
+============ ======== ====================================================
+15           65       1,233
+16           60       1,134
+17           54       1,017
+============ ======== ====================================================
+
+A group's cells lie within about 1.2 um of its centre, so a reach of 16 um to the centre puts every cell
+within about 15 um of a group's nearest cell. With one NOR2 and one buffer a group, 60 groups hold 993
+cells in 137.0 um2. The release 1.4.1 trial needs no spare gate (``runs/eco_trial.rst``), so the counts
+are those of a small hand change.
+
+Runs
+----
+
+========================= ========= ========= ========= ========= =========
+Figure                    spare_1   spare_2   spare_3   spare_4   spare_5
+                          2b98fb9   14ea699   547fdc1   26fc0c0   5fc3ae0
+========================= ========= ========= ========= ========= =========
+Spare cells               993       1,014     1,014     1,014     {{S5_CELLS}}
+Hold cells                1,536               1,493     1,398     {{S5_HOLD}}
+core_clk skew, SS (ps)    75.0      95.7      65.9      66.1      {{S5_SKEW}}
+Registers' own skew (ps)  48.2      79.0      36.4      38.4      {{S5_REG}}
+Tree, longest (ps)        221.4     240.8     221.5     224.0     {{S5_TREE}}
+Setup, wide SS (ps)       11.9                          21.2      {{S5_SETUP}}
+========================= ========= ========= ========= ========= =========
+
+- spare_1: the spares alone, before the REVISION register. The spare flops take no edge in the functional
+  modes, since their gates open only in shift, so the macro tree and the clock report had to leave them out
+  of their register lists. The spare coverage report then found 997 core_clk registers up to 47 um from a
+  core_clk spare flop: the groups beside the RF pins held only rf_clk flops, and the rotator's registers
+  sit there too. Those groups now hold both.
+- spare_2: with REVISION merged, the tree builder hung two top buffers of the register tree on the OR3, and
+  the macro tree's pad went in front of one of them. 1,700 registers in the east took their edge 45 ps
+  early, and the tree and skew figures failed. The pad now goes in front of every register root.
+- spare_3: skew back to 65.9 ps, but 1,493 hold cells. The classes showed 46 hold endpoints on scan hops
+  into and out of spare flops, whose edge came 28 ps before the registers' at FF, because the tree builder
+  gives a gate of two flops no leaf buffer. The estimate at global routing also put the lowest shift need
+  at -8 ps for the hclk branch and +4 ps for dfab.
+- spare_4: a leaf buffer behind each spare gate, and the hclk and dfab aims moved by those steps: 1,398
+  hold cells. The spare report found 16 rf_clk registers (FIFO words and the rf reset synchronizers at x =
+  67 to 72 um) up to 21.2 um from an rf_clk spare flop, against its 19 um. rf_clk flops now go to groups
+  up to 24 um east of the last RF pin.
+- spare_5: {{S5_NOTE}}
+
+Hold cells by class, from ``make hold-report``:
+
+========================== =========== =========== =========== ===========
+Class                      Release 1.3 spare_3     spare_4     spare_5
+========================== =========== =========== =========== ===========
+Macro inputs               308         303         374         {{C_MACRO}}
+Pass-through, dfab_in      268         242         248         {{C_IN}}
+Pass-through, dfab_out     252         350         220         {{C_OUT}}
+Shift crossings            184         103         95          {{C_SHIFT}}
+Scan inputs (SI)           117         218         218         {{C_SI}}
+Other, input ports         18          51          55          {{C_PORTS}}
+Other, D pins on one tree  48          226         188         {{C_TREE}}
+Total                      1,195       1,493       1,398       {{C_TOTAL}}
+========================== =========== =========== =========== ===========
+
+The scan inputs stay near 218, against 117 in release 1.3. Each spare pair adds a chain hop into a group
+that stands apart from its neighbours' leaves. The D pins on one tree rose from 48 to 188. Those are
+shift-register paths, such as the correlator's reference words, between registers whose gates the tree
+builder put about 28 ps apart at FF. The spare stage changes the placement that the tree starts from, and
+no setting of the tree was changed to win them back.
+
+Sign-off logic checks
+---------------------
+
+On spare_3 the sign-off command's equiv failed: 57 of 10,920 registers undecided, each the second flop of a
+spare pair, whose scan input comes from the pair's first flop. rtl passed (349 s), and structure failed on
+an allowance for constant outputs that matched nothing, since it finds no constant output on the unloaded
+spares. The declaration of the spares as inserted at layout now holds every scan input at 0 beside
+scan_en, which leaves the functional comparison unchanged, and has no allowance. equiv then passed in 25 s:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 21 s
+
+Not run
+-------
+
+- No placed and timed trial of the release 1.4.1 change, since it needs no spare gate; its one change is a
+  join of a REVISION bit.
+- The runs above were not signed off one by one; the release run signs off the last.
