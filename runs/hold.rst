@@ -208,3 +208,30 @@ Across the four runs the routed repair added 3,849, 2,322, 1,471 and 938 cells a
 clock tree checkpoint of the last run has 34 macro inputs under the 12 ps margin at FF without cells,
 against 462 on the register tree (``runs/macro_tree.rst``). Its sign-off slack run (``signoff run --only
 slack,electrical,clocks``) passed, with setup +25.5 ps and hold +6.81 ps.
+
+Release 1.4: the spare layout
+-----------------------------
+
+Release 1.4 keeps every margin of release 1.3 and adds the spare groups and the metal revision cell,
+which changes the placement that the trees and the repair start from. Six whole layouts were needed to
+bring the clock figures back within their limits (``runs/spare_cells.rst``). The release layout holds
+1,405 hold buffers and delay cells (85.5 um2), 5 over the release's target of 1,400, and stands as a
+listed miss (``signoff/pending``):
+
+========================== =========== ===========
+Class                      Release 1.3 Release 1.4
+========================== =========== ===========
+Macro inputs               308         416
+Pass-through, dfab_in      268         236
+Pass-through, dfab_out     252         158
+Shift crossings            184         53
+Scan inputs (SI)           117         213
+Other, input ports         18          121
+Other, D pins on one tree  48          208
+Total                      1,195       1,405
+========================== =========== ===========
+
+The scan inputs rose with the spare pairs on the chains, and the D pins on one tree with the tree that the
+builder grew on the new placement. The macro inputs take 416 cells because the macro lead is 28.4 ps at the
+tree stage against 31.9 to 50.4 ps in the trial runs: a second pad would have put the raw spread of
+core_clk over its 80 ps limit. The spare delay cells are not counted.

@@ -106,3 +106,10 @@ joined_final,2026-12-22,5dbab0b,final,all,16.84,0.00,9.10,,0,,,"No routed repair
 joined_final_slack,2026-12-22,5dbab0b,signoff,all,25.46,0.00,6.81,,,,,"signoff run --only slack,electrical,clocks: pass; largest hold step 4.70 ps at FF, 8.86 ps at SS, inside the floors"
 release_1.3,2026-12-22,c437178,signoff,all,25.46,0.00,6.81,,0,58109,8842.07,"make signoff on a fresh clone with an empty build folder, 81 min: SIGNOFF PASS with 28 checks passed; all 33 own checks pass; 1,195 hold cells; final DEF equal to the working run of 5dbab0b; 75.28 mW; mutants 29 of 30 and 19 of 20; coverage 98.4% and 97.2%"
 drc_windows_1.3,2026-12-22,c437178,signoff,all,,,,,0,58109,8842.07,"Default draw in the release run and seeds 2 to 7 (own --out each): all pass; make drc-windows: 204 of 320 grid cells reached, 116 not, 61 of them mostly under macros"
+eco_trial_1.4.1,2026-12-22,202bf97,synth,all,,,,,,,,"Release 1.4.1 change as RTL, 4 threads: both CTRL.ENABLE outcomes hold in the release 1.4 RTL (directed bench, 42 trials; k-induction of the FREQ_CORR read); the metal change needs no spare gate (runs/eco_trial.rst)"
+spare_1,2026-12-22,2b98fb9,final,all,11.88,0.00,11.14,,0,,,"993 spare cells in 60 groups, 137.0 um2; 1,536 hold cells; core_clk skew 75.0 ps, registers' own 48.2 ps; 997 core_clk registers beyond reach of a core_clk spare flop at placement (runs/spare_cells.rst)"
+spare_2,2026-12-22,14ea699,final,all,15.83,0.00,9.88,,0,,,"REVISION merged: two register tree roots on the OR3, pad in front of one; skew 95.7 ps and tree 240.8 ps over their limits"
+spare_3,2026-12-22,547fdc1,final,all,,0.00,9.10,,0,,,"Pad in front of every register root: skew 65.9 ps; 1,493 hold cells; sign-off equiv failed on 57 spare flops undecided, rtl passed"
+spare_4,2026-12-22,26fc0c0,final,all,21.22,0.00,8.14,,0,,,"Leaf buffer behind each spare gate, hclk and dfab aims retaken: 1,398 hold cells, skew 66.1 ps; spare report: 16 rf_clk registers beyond reach"
+spare_5,2026-12-22,5fc3ae0,final,all,12.90,0.00,10.00,,0,,,"rf_clk pairs 24 um east of the RF pins: spare report passes; 1,144 hold cells; two pads, skew 92.1 ps and tree 240.7 ps over their limits; sign-off structure, equiv, electrical and slack pass"
+spare_6,2026-12-22,3b40da2,final,all,15.29,0.00,7.32,,0,,,"Pad chosen by lead and estimated spread: one BUFx4, lead 28.4 ps; skew 69.2 ps, tree 219.6 ps; 1,405 hold cells, 5 over 1,400; spare, revision, check and chain checks pass"

@@ -32,17 +32,18 @@ are those of a small hand change.
 Runs
 ----
 
-========================= ========= ========= ========= ========= =========
-Figure                    spare_1   spare_2   spare_3   spare_4   spare_5
-                          2b98fb9   14ea699   547fdc1   26fc0c0   5fc3ae0
-========================= ========= ========= ========= ========= =========
-Spare cells               993       1,014     1,014     1,014     {{S5_CELLS}}
-Hold cells                1,536               1,493     1,398     {{S5_HOLD}}
-core_clk skew, SS (ps)    75.0      95.7      65.9      66.1      {{S5_SKEW}}
-Registers' own skew (ps)  48.2      79.0      36.4      38.4      {{S5_REG}}
-Tree, longest (ps)        221.4     240.8     221.5     224.0     {{S5_TREE}}
-Setup, wide SS (ps)       11.9                          21.2      {{S5_SETUP}}
-========================= ========= ========= ========= ========= =========
+========================= ========= ========= ========= ========= ========= =========
+Figure                    spare_1   spare_2   spare_3   spare_4   spare_5   spare_6
+                          2b98fb9   14ea699   547fdc1   26fc0c0   5fc3ae0   3b40da2
+========================= ========= ========= ========= ========= ========= =========
+Spare cells               993       1,014     1,014     1,014     1,020     1,020
+Hold cells                1,536               1,493     1,398     1,144     1,405
+core_clk skew, SS (ps)    75.0      95.7      65.9      66.1      92.1      69.2
+Registers' own skew (ps)  48.2      79.0      36.4      38.4      44.0      46.3
+Tree, longest (ps)        221.4     240.8     221.5     224.0     240.7     219.6
+Macro lead, tree stage    37.8                31.9      31.9      50.4      28.4
+Setup, wide SS (ps)       11.9      15.8                21.2      12.9      15.3
+========================= ========= ========= ========= ========= ========= =========
 
 - spare_1: the spares alone, before the REVISION register. The spare flops take no edge in the functional
   modes, since their gates open only in shift, so the macro tree and the clock report had to leave them out
@@ -60,22 +61,31 @@ Setup, wide SS (ps)       11.9                          21.2      {{S5_SETUP}}
   hold cells. The spare report found 16 rf_clk registers (FIFO words and the rf reset synchronizers at x =
   67 to 72 um) up to 21.2 um from an rf_clk spare flop, against its 19 um. rf_clk flops now go to groups
   up to 24 um east of the last RF pin.
-- spare_5: {{S5_NOTE}}
+- spare_5: with two more rf_clk pairs the spare report passed, but the macro tree came out 10 ps after the
+  registers before padding, and two BUFx4 pads put the macros 50 ps ahead at the tree stage and 36 to 71
+  ps ahead on the routed layout: 92.1 ps over all sinks and a tree of 240.7 ps, both over their limits,
+  while the macro inputs took only 67 hold cells. One size of pad stepped 24 ps there.
+- spare_6, the release layout: each pad step now takes the clock buffer that brings the lead nearest the
+  offset without an estimated spread of all sinks above 68 ps (the limit less 12 ps, since the routed
+  spread came out 7.4 ps above the tree stage's estimate on spare_5). The second step's best, a BUFx6f at
+  41.3 ps of lead, would have spread the sinks over 75.6 ps, so one BUFx4 stays, at 28.4 ps of lead. Skew
+  and tree pass, and the macro inputs take 416 cells: 1,405 in all, 5 over the release's 1,400, which
+  stands as a listed miss.
 
 Hold cells by class, from ``make hold-report``:
 
-========================== =========== =========== =========== ===========
-Class                      Release 1.3 spare_3     spare_4     spare_5
-========================== =========== =========== =========== ===========
-Macro inputs               308         303         374         {{C_MACRO}}
-Pass-through, dfab_in      268         242         248         {{C_IN}}
-Pass-through, dfab_out     252         350         220         {{C_OUT}}
-Shift crossings            184         103         95          {{C_SHIFT}}
-Scan inputs (SI)           117         218         218         {{C_SI}}
-Other, input ports         18          51          55          {{C_PORTS}}
-Other, D pins on one tree  48          226         188         {{C_TREE}}
-Total                      1,195       1,493       1,398       {{C_TOTAL}}
-========================== =========== =========== =========== ===========
+========================== =========== =========== =========== =========== ===========
+Class                      Release 1.3 spare_3     spare_4     spare_5     spare_6
+========================== =========== =========== =========== =========== ===========
+Macro inputs               308         303         374         67          416
+Pass-through, dfab_in      268         242         248         217         236
+Pass-through, dfab_out     252         350         220         178         158
+Shift crossings            184         103         95          185         53
+Scan inputs (SI)           117         218         218         217         213
+Other, input ports         18          51          55          45          121
+Other, D pins on one tree  48          226         188         235         208
+Total                      1,195       1,493       1,398       1,144       1,405
+========================== =========== =========== =========== =========== ===========
 
 The scan inputs stay near 218, against 117 in release 1.3. Each spare pair adds a chain hop into a group
 that stands apart from its neighbours' leaves. The D pins on one tree rose from 48 to 188. Those are
