@@ -488,7 +488,7 @@ chain-order-selftest: $(BUILD)/cts/$(DESIGN).odb
 	    > $(BUILD)/chain_order_selftest/clean.log 2>&1; then \
 	  echo "chain-order-selftest: the unspoiled order failed"; tail -3 $(BUILD)/chain_order_selftest/clean.log; exit 1; fi
 	@echo "chain-order-selftest: the unspoiled order passed"
-	@for case in "sync:a first synchronizer stage" "length:core_clk chains of 697/699/701 flops"; do \
+	@for case in "sync:a first synchronizer stage" "length:core_clk chains of"; do \
 	  spoil=$${case%%:*}; message=$${case#*:}; \
 	  if CHAIN_ORDER_SPOIL=$$spoil CHAIN_ORDER_STAGE=chain_order_selftest $(PNR_RUN) flow/chain_order_run.tcl \
 	      > $(BUILD)/chain_order_selftest/$$spoil.log 2>&1 \

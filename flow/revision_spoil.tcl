@@ -38,9 +38,9 @@ proc pair_all {} {
     }
     set low [$::block findInst [string range $name 0 end-4]low]
     set box [$low getBBox]
+    $inst setPlacementStatus PLACED
     $inst setOrient [$low getOrient]
     $inst setLocation [$box xMax] [$box yMin]
-    $inst setPlacementStatus PLACED
   }
 }
 

@@ -72,7 +72,7 @@ def main():
     for match in pattern.finditer(section):
         name, master, x, y, orient = match.groups()
         name = name.replace("\\", "")
-        if master not in sizes:
+        if master not in sizes or re.match(r"(FILLER|DECAP|TAPCELL)", master):
             continue
         w, h = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
