@@ -342,7 +342,9 @@ of release 1.4 unless a row names another run.
      - Synthesis keeps both cells of every bit (set_dont_touch), the scan swap's tie removal passes them by
        and marks them dont_touch, and the spare stage places each pair side by side.
      - ``make revision-check`` on the final layout, and its self-test on spoiled copies
-     - {{E1}}
+     - Closed for release 1.4: the check passes on the release layout, 4 of 4 bits with both cells side by
+       side and the joins reading 0, and its self-test catches a removed tie-high and a swapped join. The
+       frozen check's cells_added belongs to release 1.4.1.
    * - E2
      - A spare flop is clocked through a gate whose enable is tied to 0; a new state bit needs that enable
        at 1 and a reset gate, and a group with only a tie-low offers no 1.
@@ -351,7 +353,8 @@ of release 1.4 unless a row names another run.
        enable and the reset gate for each spare flop that it uses.
      - The trial's table (``runs/eco_trial.rst``); ``make spare-report`` (a group without its tie-high
        fails); gatesim of the release 1.4.1 change, in that release
-     - {{E2}}
+     - Closed for release 1.4: every group holds a tie-high and a tie-low on the release layout, and the
+       trial needs no spare flop. The gatesim of the change belongs to release 1.4.1.
    * - E3
      - equiv and rtl compare the final netlist with the synthesized netlist and the RTL, and the spare flops
        and gates appear as registers that neither holds.
@@ -359,14 +362,18 @@ of release 1.4 unless a row names another run.
      - The sign-off configuration declares the spares as inserted at layout, compared with scan_en at 0 and
        every scan input held at 0, which is unused there.
      - Sign-off equiv and rtl
-     - {{E3}}
+     - Closed: equiv and rtl pass in the release 1.4 run. With scan_en alone held, equiv left the
+       second flop of each spare pair undecided (``runs/spare_cells.rst``).
    * - E4
      - The change needs two cells of one kind beside the changed logic, and the nearest group holds one.
      - Serious
      - Each group holds twice the trial's count of every kind that the change needs, and the rule is checked
        after global placement and on the final layout.
      - ``make spare-report-place`` and ``make spare-report``
-     - {{E4}}
+     - Open: the trial needs no spare gate, so there is no need to check near the changed logic. The
+       final layout passes (every cell within 16.6 um of a group, every register within 19 um of a spare
+       flop of its clock). After global placement 18 cells, not yet legalized between the capture macros,
+       lie up to 27.6 um from a group, and that report fails.
    * - E5
      - A rebuild of release 1.4 under a later tool version or thread count differs in one detailed route,
        and the metal-only stage stops although the signed-off layout is unchanged.
@@ -374,8 +381,9 @@ of release 1.4 unless a row names another run.
      - The signed-off final DEF of release 1.4 is kept compressed in the repository with its generator and
        sha256, as the start of the metal-only stage. A rebuild from the release 1.4 commit is a separate
        check.
-     - The hash in ``runs/release_1_4.rst``; the metal-only stage's hash check, in release 1.4.1
-     - {{E5}}
+     - ``make eco-start`` and the hash it records; the metal-only stage's hash check, in release 1.4.1
+     - Open: release 1.4 is not signed off, so no final DEF is kept yet. ``make eco-start`` writes the
+       compressed DEF and its sha256 once it is.
    * - E6
      - The tracking unit clears FREQ_CORR one core cycle after the commit that clears CTRL.ENABLE, and the
        timing loop drops a pending step or correction on stop, so the release 1.4.1 change may already be
@@ -387,4 +395,6 @@ of release 1.4 unless a row names another run.
        and rf_clk flops.
      - ``runs/eco_trial.rst``: a directed bench over 42 trials, and a k-induction proof of the FREQ_CORR
        read, each seen to fail on a spoiled copy
-     - {{E6}}
+     - Closed: both outcomes hold in the release 1.4 RTL, and the change is METAL alone. North-band
+       groups hold core_clk and hclk pairs, and the spare report matches every register's clock to a spare
+       flop of its own clock.
