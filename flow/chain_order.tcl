@@ -350,6 +350,34 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 puts "chain order: $moved chain ends moved off synchronizer first stages"
 
+# Move each chain's spare flops to its end, just ahead of the scan output gate
+# A spare gate's functional enable is tied low, so the timer takes its flops as unclocked, and a register
+# whose scan input follows a spare flop would be an unconstrained endpoint. At the end of a chain they feed
+# only the scan output gate, which test_mode holds shut in the functional modes.
+set moved 0
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set flops [lindex $new_chains $index]
+  set spares [lsearch -all -inline -glob [lmap flop $flops {$flop getName}] spare_g*]
+  if {[llength $spares] == 0} {
+    continue
+  }
+  set kept {}
+  set tail {}
+  foreach flop $flops {
+    if {[string match spare_g* [$flop getName]]} {
+      lappend tail $flop
+    } else {
+      lappend kept $flop
+    }
+  }
+  if {[llength $kept] == 0} {
+    error "chain order: chain $index holds only spare flops"
+  }
+  lset new_chains $index [concat $kept $tail]
+  incr moved [llength $tail]
+}
+puts "chain order: $moved spare flops moved to the ends of their chains"
+
 # Spoil the order on request, so that the self-test sees the checks below fail
 set spoil [expr {[info exists ::env(CHAIN_ORDER_SPOIL)] ? $::env(CHAIN_ORDER_SPOIL) : ""}]
 if {$spoil eq "sync"} {
@@ -445,6 +473,11 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   }
   if {[is_sync_first_stage [lindex $flops end]]} {
     lappend faults "chain $index ends on [plain_name [[lindex $flops end] getName]], a first synchronizer stage"
+  }
+  set names [lmap flop $flops {$flop getName}]
+  set first_spare [lsearch -glob $names spare_g*]
+  if {$first_spare >= 0 && [llength [lsearch -all -not -glob [lrange $names $first_spare end] spare_g*]] > 0} {
+    lappend faults "chain $index has a register behind a spare flop"
   }
 }
 foreach domain [lsort -unique $chain_domains] {
