@@ -107,6 +107,35 @@ scan_en, which leaves the functional comparison unchanged, and has no allowance.
    PASS  equiv        6 of 6 items passed, 25 s
    PASS  structure    7 of 7 items passed, 21 s
 
+Release run
+-----------
+
+The release run of commit 5829988 rebuilt the spare_6 layout (same final DEF) and gave SIGNOFF FAIL on
+constrained alone:
+
+.. code-block:: text
+
+   FAIL  constrained  23 of 26 items passed, 1276 s
+           fail endpoints/wide: 56 endpoints are unconstrained: u_ahb_regs/data_address[0]$_DFFE_PP_/SI, ...
+           fail endpoints/shift: 58 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+
+Each listed register follows a spare flop on its chain, and the two scan outputs end chains on one. The
+sign-off timer takes a spare gate, whose functional enable is tied low, as shut in every mode, so the
+spare flops launch nothing, though scan_en opens their gates in shift. The flow's own timer had clocked
+them in shift. A generated clock at each spare gate's output in every mode, tried with ``signoff run
+--only`` on the same layout, passed slack and crossings, but the narrow mode's audit still listed the same
+61 unconstrained items, since case analysis holds the gates' outputs at 0 there. Commit 7b5411a therefore
+moves every chain's spare flops to its end, where they feed only the scan output gate that test_mode shuts
+in the functional modes, and keeps the generated clocks for shift alone.
+
+Three own checks failed in that run. The chain order's self-test rewired spare scan inputs while the
+spares were dont_touch, and expected the core_clk chain lengths of release 1.3; the metal revision's
+self-test moved ties that the layout now holds fixed. Both are mended in commit 8282a99 and pass on the
+same layout. The read-back of the hand-off views found no arc for scan_in[1] and scan_in[15], whose
+chains began at a spare flop, and scan_en's hold 8.1 ps better in the shift views than flat timing,
+against 5 ps allowed. Its worst flat hold, 92.7 ps at SS, is at a spare flop's scan enable, whose clock
+comes through the spare gate and its leaf buffer.
+
 Not run
 -------
 
