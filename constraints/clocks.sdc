@@ -73,20 +73,6 @@ switch $timing_mode {
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks $core_clock]
 set_clock_uncertainty -hold 8 [get_clocks $core_clock]
 
-# Time the spare flops through their gates in shift
-# The timer takes a spare gate, whose functional enable is tied low, as shut in every mode, though scan_en
-# opens it in shift, and would leave the scan outputs behind the spare flops without a launching clock. A
-# clock at each gate's output, from scan_clk, times them. In the functional modes the gates stay shut.
-if {$timing_mode eq "shift"} {
-  foreach pin [get_pins -quiet spare_g*_gate_*/GCLK] {
-    set gate [file dirname [get_full_name $pin]]
-    create_generated_clock -name ${gate}_clk -source [get_pins $gate/CLK] -master_clock scan_clk -divide_by 1 \
-      $pin
-    set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks ${gate}_clk]
-    set_clock_uncertainty -hold 8 [get_clocks ${gate}_clk]
-  }
-}
-
 # Forward the core clock to the modem
 create_generated_clock -name core_clk_out -source [get_pins $core_mux/Y] -master_clock $core_clock \
   -divide_by 1 [get_ports core_clk_out]
