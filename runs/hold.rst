@@ -214,9 +214,10 @@ Release 1.4: the spare layout
 
 Release 1.4 keeps every margin of release 1.3 and adds the spare groups and the metal revision cell,
 which changes the placement that the trees and the repair start from. Six whole layouts were needed to
-bring the clock figures back within their limits (``runs/spare_cells.rst``). The release layout holds
-1,405 hold buffers and delay cells (85.5 um2), 5 over the release's target of 1,400, and stands as a
-listed miss (``signoff/pending``):
+bring the clock figures back within their limits (``runs/spare_cells.rst``). The release layout of
+commit 5829988 holds 1,405 hold buffers and delay cells (85.5 um2), 5 over the release's target of
+1,400, and that of commit 7b5411a, with the spare flops at the ends of their chains, 1,413 (85.7 um2).
+Both stand as a listed miss (``signoff/pending``). The classes of the first:
 
 ========================== =========== ===========
 Class                      Release 1.3 Release 1.4

@@ -113,3 +113,6 @@ spare_3,2026-12-22,547fdc1,final,all,,0.00,9.10,,0,,,"Pad in front of every regi
 spare_4,2026-12-22,26fc0c0,final,all,21.22,0.00,8.14,,0,,,"Leaf buffer behind each spare gate, hclk and dfab aims retaken: 1,398 hold cells, skew 66.1 ps; spare report: 16 rf_clk registers beyond reach"
 spare_5,2026-12-22,5fc3ae0,final,all,12.90,0.00,10.00,,0,,,"rf_clk pairs 24 um east of the RF pins: spare report passes; 1,144 hold cells; two pads, skew 92.1 ps and tree 240.7 ps over their limits; sign-off structure, equiv, electrical and slack pass"
 spare_6,2026-12-22,3b40da2,final,all,15.29,0.00,7.32,,0,,,"Pad chosen by lead and estimated spread: one BUFx4, lead 28.4 ps; skew 69.2 ps, tree 219.6 ps; 1,405 hold cells, 5 over 1,400; spare, revision, check and chain checks pass"
+release_1.4,2026-12-22,5829988,signoff,all,25.72,0.00,6.24,,0,59500,9056.67,"make signoff on a fresh clone, empty build and HOME: SIGNOFF FAIL on constrained (56/56/58 endpoints behind spare flops), 27 passed; 33 of 36 own checks (chain-order-selftest, revision-check-selftest, handoff-check failed); final DEF aa04876c4687eab9 as spare_6; drc seeds 2 and 3 pass"
+release_1.4_b,2026-12-23,7b5411a,signoff,all,19.48,0.00,8.64,,0,59518,9049.31,"Spare flops at chain ends, shift clocks at the spare gates: 24 passed, sdc/exceptions/clocks/constrained ERROR (shift audit past 60 min); all 37 own checks pass; 1,413 hold cells; skew 69.4 ps; 75.7 mW; final DEF bb798d873cd0bc33"
+drc_windows_1.4_b,2026-12-23,7b5411a,signoff,all,,,,,0,59518,9049.31,"Default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 205 of 320 grid cells, 115 not, 61 of them mostly under macros"
