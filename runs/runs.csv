@@ -116,3 +116,4 @@ spare_6,2026-12-22,3b40da2,final,all,15.29,0.00,7.32,,0,,,"Pad chosen by lead an
 release_1.4,2026-12-22,5829988,signoff,all,25.72,0.00,6.24,,0,59500,9056.67,"make signoff on a fresh clone, empty build and HOME: SIGNOFF FAIL on constrained (56/56/58 endpoints behind spare flops), 27 passed; 33 of 36 own checks (chain-order-selftest, revision-check-selftest, handoff-check failed); final DEF aa04876c4687eab9 as spare_6; drc seeds 2 and 3 pass"
 release_1.4_b,2026-12-23,7b5411a,signoff,all,19.48,0.00,8.64,,0,59518,9049.31,"Spare flops at chain ends, shift clocks at the spare gates: 24 passed, sdc/exceptions/clocks/constrained ERROR (shift audit past 60 min); all 37 own checks pass; 1,413 hold cells; skew 69.4 ps; 75.7 mW; final DEF bb798d873cd0bc33"
 drc_windows_1.4_b,2026-12-23,7b5411a,signoff,all,,,,,0,59518,9049.31,"Default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 205 of 320 grid cells, 115 not, 61 of them mostly under macros"
+release_1.4_c,2026-12-23,1554988,signoff,all,21.15,0.00,9.43,,0,59683,9058.42,"Shift clocks dropped, shift endpoints pending as a timer fault: SIGNOFF OPEN, 27 passed, constrained open (15 scan outputs in shift); all 37 own checks pass; 1,623 hold cells; skew 68.4 ps; 75.7 mW; final DEF be1accbc41437b6d"
