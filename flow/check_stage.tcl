@@ -80,8 +80,25 @@ foreach line [split $report \n] {
     set listing 0
   }
 }
-judge "unconstrained endpoints" [expr {[llength $endpoints] == 0}] \
-  "[llength $endpoints] endpoints without a required time" $endpoints
+# A spare flop's gate has its functional enable tied low, so in a mode that holds scan_en at 0 the flop
+# takes no clock edge and its inputs have no required time by design. Those endpoints are counted apart,
+# and only where the flop's clock pin carries no clock in this mode; a clocked spare flop stays a fault.
+set unclocked_spares {}
+set faults {}
+foreach name $endpoints {
+  if {[regexp {^(spare_g[0-9]+_flop_[a-z]+_[0-9]+)/(SI|SE|D)$} $name -> flop]
+      && [llength [get_property [get_pins $flop/CLK] clocks]] == 0} {
+    lappend unclocked_spares $name
+  } else {
+    lappend faults $name
+  }
+}
+judge "unconstrained endpoints" [expr {[llength $faults] == 0}] \
+  "[llength $faults] endpoints without a required time" $faults
+if {[llength $unclocked_spares] > 0} {
+  puts [format "note %-22s %s" "unclocked spare flops" \
+          "[llength $unclocked_spares] inputs of spare flops without a required time, since no clock reaches their gates in this mode"]
+}
 
 if {$check_layout} {
   # Check the placement, macros included

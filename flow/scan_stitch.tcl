@@ -107,6 +107,33 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 }
 puts "scan_stitch: $moved chain ends moved off synchronizer first stages"
 
+# Put each chain's spare flops at its end, in their order, as the chain order after the tree does
+# A spare gate's functional enable is tied low, so in the functional modes its flops take no clock edge,
+# and a register whose scan input followed a spare flop would be an endpoint without a launching clock.
+# The placed design's checks see the chains as stitched here.
+set spare_moved 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] domain members
+  set plain {}
+  set spares {}
+  foreach member $members {
+    if {[string match spare_g* [[lindex $member 0] getName]]} {
+      lappend spares $member
+    } else {
+      lappend plain $member
+    }
+  }
+  if {[llength $spares] == 0} {
+    continue
+  }
+  if {[llength $plain] == 0} {
+    error "scan_stitch: a $domain chain holds only spare flops"
+  }
+  lset chains $index [list $domain [concat $plain $spares]]
+  incr spare_moved [llength $spares]
+}
+puts "scan_stitch: $spare_moved spare flops put at the ends of their chains"
+
 # Find a pin's net, making one if the pin is open
 proc pin_net {iterm} {
   set net [$iterm getNet]
