@@ -196,9 +196,12 @@ set clock_max_skew 30
 # Padding only delays, so a tree that arrives later than the aim stays unpadded. 0 keeps the gates on the
 # register tree.
 set macro_clock_offset 40
-# The routed tree put the macros 8 ps further ahead than the tree stage's estimate (runs/spare_cells.rst).
-set macro_tree_spread_margin 12
+# The routed tree put the macros 8 ps further ahead than the tree stage's estimate (runs/spare_cells.rst), and
+# the routed trial of the macro trunk spread all sinks 9 ps wider than its estimate (runs/macro_tree.rst).
+set macro_tree_spread_margin 16
 set macro_tree_max_skew 10
+# The macro pins are balanced among themselves to within this, after the macro tree is built
+set macro_branch_tolerance 3
 
 set clock_limits {pin_to_mux_output 120 tree 230 insertion 350 skew 80 match 25}
 # Scan clock branches in shift, one from the scan gate to each mux, matched at FF. hclk and rf are aimed at
