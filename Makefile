@@ -374,8 +374,8 @@ final-clock-report: $(BUILD)/final/$(DESIGN).odb
 	done; \
 	exit $$status
 
-# Clock trees under scan_clk in shift, at SS and FF, on the final layout, and the report's own test on a
-# branch cut from the scan gate
+# Clock trees under scan_clk in shift, at SS and FF, with the spare flops' paths timed, on the final layout,
+# and the report's own test on a branch cut from the scan gate and on a spare gate held shut
 shift-clock-report: $(BUILD)/final/$(DESIGN).odb
 	CLOCK_LAYOUT=$(BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/final CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef \
 	  $(PNR_RUN) flow/shift_clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report_shift.log
@@ -388,6 +388,12 @@ shift-clock-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	    || ! grep -q "reaches no register on the rf tree" $(BUILD)/final/shift_clock_selftest/spoil.log; then \
 	  echo "shift-clock-report-selftest: an rf branch cut from the scan gate was not caught"; exit 1; fi
 	@echo "shift-clock-report-selftest: the rf branch cut from the scan gate was caught"
+	@if CLOCK_SPOIL=spare CLOCK_LAYOUT=$(BUILD)/final/$(DESIGN).odb CLOCK_REPORT_DIR=$(BUILD)/final/shift_clock_selftest \
+	    CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef $(PNR_RUN) flow/shift_clock_report.tcl \
+	    > $(BUILD)/final/shift_clock_selftest/spare.log 2>&1 \
+	    || ! grep -q "spare flop paths untimed" $(BUILD)/final/shift_clock_selftest/spare.log; then \
+	  echo "shift-clock-report-selftest: a spare gate held shut in shift was not caught"; exit 1; fi
+	@echo "shift-clock-report-selftest: a spare gate held shut in shift was caught"
 
 # Grid cells that drc runs drew, from their --out folders given as DRC_RUNS="LABEL=FOLDER ..."
 drc-windows: $(BUILD)/final/$(DESIGN).odb

@@ -33,12 +33,17 @@ if {$spef eq ""} {
 reread_mode_sdcs shift
 
 # Cut one branch from the scan gate for the self-test
-if {[setting CLOCK_SPOIL 0]} {
+if {[setting CLOCK_SPOIL 0] eq "1"} {
   set pin [sta::sta_to_db_pin [get_pins [dict get $scan_branch_pins rf]]]
   [$pin getInst] setDoNotTouch 0
   [$pin getNet] setDoNotTouch 0
   $pin disconnect
   puts "shift clock report: spoiled, the rf mux has no scan clock"
+}
+# Or hold one spare gate shut, so that its flops take no scan_clk edge
+if {[setting CLOCK_SPOIL 0] eq "spare"} {
+  set_case_analysis 0 [get_pins spare_g00_gate_core/SE]
+  puts "shift clock report: spoiled, spare_g00_gate_core held shut"
 }
 
 # Read the rising scan_clk arrival at a pin, midway between early and late
@@ -143,6 +148,52 @@ foreach scene {ff ss} {
                    [string toupper $scene] [expr {[dict get $means hclk $scene] - $core}] \
                    [expr {[dict get $means rf $scene] - $core}] [expr {[dict get $means dfab $scene] - $core}] \
                    [expr {[dict get $means dfab $scene] - $reference}] $reference]
+}
+
+# Time the spare flops in shift: their scan inputs, and the scan outputs of the chains that end on them
+# A spare gate's functional enable is tied low and scan_en opens it in shift. The sign-off timer takes such a
+# gate as shut in shift too (signoff/pending), so this report times these paths with the flow's timer on the
+# final layout, and fails on any that has no path or misses at SS (setup) or FF (hold).
+set spare_ends {}
+foreach pin [get_pins -quiet spare_g*_flop_*/SI] {
+  lappend spare_ends $pin
+}
+set scan_outputs {}
+foreach port [get_ports scan_out*] {
+  set path [lindex [find_timing_paths -path_delay max -scenes ss -to $port -group_path_count 1] 0]
+  if {$path ne "" && [string match spare_g* [get_full_name [get_property [get_property $path startpoint] instance]]]} {
+    lappend scan_outputs $port
+  }
+}
+if {[llength $spare_ends] == 0} {
+  error "shift clock report: no spare flop in the layout"
+}
+set untimed {}
+set missed {}
+set worst [dict create max 1e9 min 1e9]
+foreach end [concat $spare_ends $scan_outputs] {
+  foreach {delay scene} {max ss min ff} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $end -group_path_count 1] 0]
+    set name [get_full_name $end]
+    if {$path eq "" || ![string is double -strict [get_property $path slack]]} {
+      lappend untimed "$name ($delay at [string toupper $scene])"
+      continue
+    }
+    set slack [get_property $path slack]
+    dict set worst $delay [expr {min([dict get $worst $delay], $slack)}]
+    if {$slack < 0} {
+      lappend missed [format "%s (%s at %s, %.1f ps)" $name $delay [string toupper $scene] $slack]
+    }
+  }
+}
+lappend lines [format "spare flops in shift: %d scan inputs and %d scan outputs behind spare flops, %d untimed, %d missed; worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
+                 [llength $spare_ends] [llength $scan_outputs] [llength $untimed] [llength $missed] \
+                 [dict get $worst max] [dict get $worst min]]
+if {[llength $untimed] > 0 || [llength $missed] > 0} {
+  foreach fault [lrange [concat $untimed $missed] 0 19] {
+    puts "  spare flop path fault: $fault"
+  }
+  error "shift clock report: [llength $untimed] spare flop paths untimed and [llength $missed] missed in shift"
 }
 
 # Print and keep the figures
