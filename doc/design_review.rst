@@ -371,7 +371,7 @@ of release 1.4 unless a row names another run.
        after global placement and on the final layout.
      - ``make spare-report-place`` and ``make spare-report``
      - Open: the trial needs no spare gate, so there is no need to check near the changed logic. The
-       final layout passes (every cell within 16.6 um of a group, every register within 19 um of a spare
+       final layout passes (every cell within 16.5 um of a group, every register within 19 um of a spare
        flop of its clock). After global placement 18 cells, not yet legalized between the capture macros,
        lie up to 27.6 um from a group, and that report fails.
    * - E5
@@ -382,8 +382,10 @@ of release 1.4 unless a row names another run.
        sha256, as the start of the metal-only stage. A rebuild from the release 1.4 commit is a separate
        check.
      - ``make eco-start`` and the hash it records; the metal-only stage's hash check, in release 1.4.1
-     - Open: release 1.4 is not signed off, so no final DEF is kept yet. ``make eco-start`` writes the
-       compressed DEF and its sha256 once it is.
+     - Closed for release 1.4: the final DEF of the release run of commit ea81e2a is kept in
+       ``eco/release_1_4`` (sha256 prefix dec02f7d7c3fc906), written by ``make eco-start``. That run is
+       SIGNOFF OPEN on the pending timer fault in shift, so the DEF is the release's, not a signed-off one.
+       Two builds from empty folders, at 8 and 6 threads, gave the same DEF.
    * - E6
      - The tracking unit clears FREQ_CORR one core cycle after the commit that clears CTRL.ENABLE, and the
        timing loop drops a pending step or correction on stop, so the release 1.4.1 change may already be

@@ -349,22 +349,28 @@ With test_mode = 1, scan_clk drives every domain through the test inputs of the 
 selects shift (1) or capture (0). In capture the design works as in the functional modes, on scan_clk.
 Each scan_out is 0 while test_mode is 0, and test_mode must be 0 in the functional modes.
 
-The 16 chains run from scan_in[i] to scan_out[i], each within one clock domain. Their lengths come from
-the scan shift simulation of the final netlist of commit dbbc1d7, which traced 10,804 scan flops, shifted
-a pattern through every chain and compared 12,604 bits with no mismatch:
+The 16 chains run from scan_in[i] to scan_out[i], each within one clock domain, and the spare flops of
+each chain stand at its end. Their lengths come from the scan shift simulation of the final netlist of
+release 1.4 (commit ea81e2a), which traced 10,964 scan flops, shifted a pattern through every chain and
+compared 12,764 bits with no mismatch:
 
 =========== ========== ============ ================================================================
 Chains      Domain     Length       scan_out
 =========== ========== ============ ================================================================
-0           hclk       544          the bit shifted in
-1 to 13     core_clk   699 each     the complement of the bit shifted in
+0           hclk       566          the bit shifted in
+1 to 6      core_clk   708 each     the bit shifted in
+7           core_clk   709          the complement of the bit shifted in
+8 to 10     core_clk   708 each     the bit shifted in
+11          core_clk   709          the complement of the bit shifted in
+12          core_clk   708          the bit shifted in
+13          core_clk   709          the complement of the bit shifted in
 14          dfab_clk   576          the bit shifted in
-15          rf_clk     597          the complement of the bit shifted in
+15          rf_clk     615          the complement of the bit shifted in
 =========== ========== ============ ================================================================
 
-The longest chain takes 699 scan_clk cycles to load, 6.99 us at 100 MHz. A chain with an odd number of
-inversions between its flops gives the complement of its pattern at scan_out, so the test program must
-expect the complement on chains 1 to 13 and 15. In shift, scan_en and every data port are timed against
+The longest chain takes 709 scan_clk cycles to load, 7.09 us at 100 MHz. Every scan flop inverts, so a
+chain of odd length gives the complement of its pattern at scan_out, and the test program must expect the
+complement on chains 7, 11, 13 and 15. In shift, scan_en and every data port are timed against
 scan_clk with 3 ns (30% of its period) each way, and scan_in is also timed in the functional modes against
 the clock of the chain that it feeds, with 30% of that clock's period.
 

@@ -595,14 +595,21 @@ OR3x4. The figures come from the tree trial recorded in ``runs/``.
 Clock cells are SLVT, and clock wires use the upper layers.
 
 Each macro clock pin is reached through its clock gate (Macro clocks). The 38 gates are taken out of the
-register tree before it is built, and the tree builder gives them a tree of their own on a net that the
-OR3 drives, with a buffer behind each gate. The macro pins must arrive ahead of the registers so that the
-macro inputs, whose typical-only views need 50 ps of hold at FF too, meet hold without delay cells. The
-offset is 40 ps at SS, bounded by the skew limit, which is read over all core_clk sinks: registers and
-macro pins together stay within 80 ps at SS. The macro tree alone leads the registers by about 7 ps, so the
-tree stage puts clock buffers between the OR3 and the register tree's root until the lead is nearest the
-offset. Ending the common clock path at the OR3 costs each macro input its CRPR credit below it, 1.6 ps at
-the median on the binding paths. On the release 1.3 layout:
+register tree before it is built, and given a trunk of their own from the OR3: a root buffer beside it and
+one buffer at the centre of the gates in each quarter of the die around it. The tree builder adds only the
+buffer behind each gate, and each macro branch that arrives early on the latest macro pin is padded by
+clock buffers in front of its gate, so that the macro pins arrive together (from release 1.4; the tree
+builder's own macro tree of three levels spread them over 33 ps on the routed spare layout, and the late
+macros took most of the macro input hold cells, ``runs/macro_tree.rst``). The macro pins must arrive ahead
+of the registers so that the macro inputs, whose typical-only views need 50 ps of hold at FF too, meet hold
+without delay cells. The offset is 40 ps at SS, bounded by the skew limit, which is read over all core_clk
+sinks: registers and macro pins together stay within 80 ps at SS. The balanced trunk alone leads the
+registers by about 28 ps at the tree stage's estimate (release 1.4), so the tree stage puts clock buffers
+between the OR3 and the roots until the lead is nearest the offset; a step may pad either root or both, so
+that the lead can move by the difference of two clock buffers, and each step keeps the estimated spread of
+all sinks 16 ps under the skew limit, for the routed tree. Ending the common clock path at the OR3 costs
+each macro input its CRPR credit below it, 1.6 ps at the median on the binding paths. On the release 1.3
+layout:
 
 ==================================== ==================== ====================
 Figure, SS unless named              Limit or budget      Release 1.3
@@ -784,6 +791,13 @@ Releases
 Each release is named by its design commit, the commit that its release run was made from. A release's
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
+
+Release 1.4 is the design of commit ea81e2a, and is not signed off: its run gave SIGNOFF OPEN on the
+sign-off timer's fault in shift alone (Spare cells and metal revision), and one own check, the hand-off
+read-back, missed by 0.2 ps. It adds the spare groups and the metal revision register to release 1.3,
+gives the macro clock gates a trunk of their own (Clock tree budget), and holds 1,279 hold buffers and
+delay cells at 75.9 mW on the workload. Its final DEF is kept in ``eco/release_1_4`` as the start of the
+metal-only release 1.4.1.
 
 Release 1.3 is the design of commit c437178, and is signed off. It keeps the RTL, the netlist, the pins and
 every margin of release 1.2.1, and removes the causes of most hold padding (Clock tree budget, Timing

@@ -208,3 +208,22 @@ passed, each with ``signoff run --only drc --seed N`` and its own ``--out``, thr
 
 The draws are the command's, and place their windows by the layout, so the same seeds reach two cells
 fewer than on release 1.2.1. The 116 cells not drawn were not checked.
+
+Release 1.4
+-----------
+
+On the release 1.4 layout (commit ea81e2a, final DEF sha256 prefix dec02f7d7c3fc906), the release run's
+default draw and seeds 2 to 7, each run with ``signoff run --only drc --seed N`` into its own folder,
+passed:
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed, 530 s
+   seed 3  PASS  drc  3 of 3 items passed, 498 s
+   seed 4  PASS  drc  3 of 3 items passed, 554 s
+   seed 5  PASS  drc  3 of 3 items passed, 515 s
+   seed 6  PASS  drc  3 of 3 items passed, 589 s
+   seed 7  PASS  drc  3 of 3 items passed, 623 s
+   7 runs drew 204 of 320 grid cells; 116 not drawn, 60 of them more than half under macros
+
+The 116 cells not drawn were not checked.

@@ -125,3 +125,25 @@ The same check on the release 1.0 layout (commit 476530f) passed in 108 s, with 
 
 In both, no port read more than 2.5 ps better through a view than flat, within the 5 ps that the check allows.
 
+
+Release 1.4: el_ready in shift
+------------------------------
+
+In the release run of commit ea81e2a the read-back failed on one port: el_ready reads 5.2 ps better for
+setup through the shift view at SS than in flat timing, against the 5 ps that the check allows (3.2 ps at
+FF). Every other port stays within 3.5 ps. From ``build/flow/handoff_check/report.log``:
+
+.. code-block:: text
+
+   FAIL view: el_ready reads 5.2 ps better setup from the view than flat in shift ss
+   mode    corner interface     ports    setup     hold flat setup flat hold gap setup gap hold
+   shift   ss     element link     90  6328.39    67.60    6323.16     68.57      5.23    -0.97
+   shift   ff     element link     90  6487.22    28.46    6483.98     28.88      3.24    -0.43
+
+In flat timing, el_ready's worst setup path in shift runs through 12 cells of the demapper's skid counter
+to u_demapper/skid_count[1] and is captured 274 ps down the core tree. Its input delay counts from the
+reference register u_demapper/next_k[0], which sits behind a clock gate, so the launch takes that branch's
+late arrival and the capture the other branch's early one. The view's setup arc for el_ready comes out
+5.2 ps shorter. The gap was under 5 ps on the earlier spare layouts, and it is a modelling gap on a path
+with 6.3 ns of slack, but the check stands and the miss is listed in ``signoff/pending``. The cause in the
+view was not traced further in this run.

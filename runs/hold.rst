@@ -236,3 +236,27 @@ The scan inputs rose with the spare pairs on the chains, and the D pins on one t
 builder grew on the new placement. The macro inputs take 416 cells because the macro lead is 28.4 ps at the
 tree stage against 31.9 to 50.4 ps in the trial runs: a second pad would have put the raw spread of
 core_clk over its 80 ps limit. The spare delay cells are not counted.
+
+The release layout of commit ea81e2a (run release_1.4_d) holds 1,279, within the target, after two
+changes: every chain has its spare flops at its end from the stitch on, and the 38 macro clock gates have
+a trunk of two levels with each macro branch padded to the latest macro pin, which puts the macro pins 30.2
+to 43.4 ps ahead of the registers at SS against 14.4 to 47.3 (``runs/macro_tree.rst``). By class, from
+``make hold-report`` in that run:
+
+========================== =========== =========== =====================
+Class                      Release 1.3 spare_6     Release 1.4, ea81e2a
+========================== =========== =========== =====================
+Macro inputs               308         416         478
+Pass-through, dfab_in      268         236         246
+Pass-through, dfab_out     252         158         158
+Shift crossings            184         53          19
+Scan inputs (SI)           117         213         161
+Other, input ports         18          121         100
+Other, D pins on one tree  48          208         117
+Total                      1,195       1,405       1,279
+========================== =========== =========== =====================
+
+The macro inputs still take 478 cells: the pins arrive together, but at 30 to 43 ps ahead at SS (17.5 to
+26.8 ps at FF) against the 50 ps that each macro input needs at FF, and the skew limit over all core_clk
+sinks bounds the lead (65.3 ps of 80 on this layout, with 16 ps kept for the step from the tree stage's
+estimate to the routed tree).

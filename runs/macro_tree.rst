@@ -238,3 +238,62 @@ Macro input hold cells              1,690          308
 The pad adds to the register tree's insertion, which stays 62 ps inside the 350 ps limit, but the tree
 stage is 11.4 ps inside its 230 ps budget, so a larger offset would need the budget moved from the pin
 to mux stage (69.1 ps of its 120 ps).
+
+Release 1.4: a trunk of two levels
+----------------------------------
+
+On the spare layout the tree builder's macro tree had three levels over the 38 gates: a root buffer
+beside the OR3, three or four buffers, and eight to ten leaves, each up to 40 um from its gates. The
+gates' clock pins arrived 179 to 205 ps after the PLL pin on the routed layout of commit 1554988, and the
+macro pins 14.4 to 47.3 ps ahead of the registers' mean at SS (226.2 to 259.0 ps). Each macro input needs
+about 50 ps of hold at FF, so the macros that the tree clocked late took most of the 501 macro input
+hold cells there: 74 of 80 inputs of bank 0 macro 5 (16.4 ps ahead) were padded, 4 of 80 of bank 0
+macro 1 (42 ps ahead).
+
+Three changes in ``flow/macro_tree.tcl`` (commit de23d96):
+
+- The trunk is the project's own: a root buffer beside the OR3 and one BUFx12f at the centre of the
+  gates in each quarter of the die around the OR3 (6, 10, 10 and 12 gates). The tree builder now builds
+  only the buffer behind each gate.
+- Each macro branch that arrives early on the latest macro pin at SS is padded by clock buffers in front
+  of its gate, beside it; each buffer's delay there is measured once, and each round measures every pin
+  again.
+- A step of the root padding may put one buffer at either root or one at each, since a single clock
+  buffer steps the lead by 15 to 27 ps and a pair by their difference. The margin for the routed tree
+  under the 80 ps skew limit rises from 12 to 16 ps.
+
+A first try hung each late gate one level up the builder's tree instead (28 gates), which loaded the
+upper nets: the pins went from 253.9 to 303.7 ps to 243.6 to 293.9 ps at the tree stage estimate, and it
+was dropped. With the trunk the estimate read, on the placement of commit f63c544:
+
+.. code-block:: text
+
+   macro tree: macro pins at 215.1 to 258.5 ps before balancing, aim 258.5 ps
+   macro tree: 43 branch pads, macro pins at 251.2 to 265.4 ps after balancing
+   macro tree: 2 pad buffers (BUFx4_ASAP7_75t_SL at the register root, BUFx6f_ASAP7_75t_SL at the macro root), macros at 264.4 ps, 39.3 ps ahead of the registers at SS
+
+Three whole layouts from the same placement (spare flops at the ends of their chains from the stitch on,
+commit f63c544), by ``make final-clock-report``, ``make hold-report`` and the final stage's own timing:
+
+=================================== ==================== ==================== ====================
+Figure                              Builder's tree       Trunk, single pads,  Trunk, pairs,
+                                    (commit f63c544)     margin 12            margin 16 (de23d96)
+=================================== ==================== ==================== ====================
+Macros ahead of the registers, SS   2.9 to 48.6 ps       34.2 to 49.3 ps      30.2 to 43.4 ps
+Skew over all sinks, SS             75.0 ps              76.6 ps              65.3 ps
+Registers' own skew, SS             48.9 ps              48.9 ps              43.1 ps
+Tree, longest (budget 230 ps)       219.9 ps             220.0 ps             223.3 ps
+Insertion, longest, pll_fast        298.7 ps             297.6 ps             295.9 ps
+Setup, wide SS (the flow's timer)   +19.0 ps             +19.2 ps             +37.7 ps
+Macro input hold cells              523                  293                  478
+Hold buffers and delay cells        1,398                1,158                1,279
+Final DEF, sha256 prefix            ebadbd8b1cf4033f                          dec02f7d7c3fc906
+=================================== ==================== ==================== ====================
+
+The middle layout, a trial whose scripts were not committed, made at 6 threads by the stage scripts,
+took the lead furthest and gave the fewest hold cells, but left 3.4 ps under the skew limit: its routed spread was 9.0 ps wider than the tree stage's estimate (67.6 ps), against the 12 ps
+margin. The last keeps 14.7 ps, at 121 cells under the release's 1,400, and is the release's tree. The
+first and last were made at 8 threads by make from an empty build folder; the last was also made at 6
+threads, by the stage scripts from the same placement, and gave the same final DEF. Class by class (the
+last against the first): macro inputs 478 (523), dfab_in 246 (267), dfab_out 158 (169), shift crossings
+19 (16), scan inputs 161 (152), input ports 100 (136), D pins on one tree 117 (135).

@@ -117,3 +117,8 @@ release_1.4,2026-12-22,5829988,signoff,all,25.72,0.00,6.24,,0,59500,9056.67,"mak
 release_1.4_b,2026-12-23,7b5411a,signoff,all,19.48,0.00,8.64,,0,59518,9049.31,"Spare flops at chain ends, shift clocks at the spare gates: 24 passed, sdc/exceptions/clocks/constrained ERROR (shift audit past 60 min); all 37 own checks pass; 1,413 hold cells; skew 69.4 ps; 75.7 mW; final DEF bb798d873cd0bc33"
 drc_windows_1.4_b,2026-12-23,7b5411a,signoff,all,,,,,0,59518,9049.31,"Default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 205 of 320 grid cells, 115 not, 61 of them mostly under macros"
 release_1.4_c,2026-12-23,1554988,signoff,all,21.15,0.00,9.43,,0,59683,9058.42,"Shift clocks dropped, shift endpoints pending as a timer fault: SIGNOFF OPEN, 27 passed, constrained open (15 scan outputs in shift); all 37 own checks pass; 1,623 hold cells; skew 68.4 ps; 75.7 mW; final DEF be1accbc41437b6d"
+stitch_end,2026-12-23,f63c544,final,wide,18.97,0.00,8.93,,,,,"Spare flops at the chain ends from the stitch on, the tree builder's macro tree: stage check passes in all modes, early run PARTIAL; skew 75.0 ps, macros 2.9 to 48.6 ps ahead, 1,398 hold cells; final DEF ebadbd8b1cf4033f; the flow's own timing at 8 threads"
+trunk_trial,2026-12-23,,final,wide,19.23,0.00,9.21,,,,,"Trial, not committed: macro trunk of two levels, branch pads, single root pads, routed margin 12 ps, 6 threads by the stage scripts: skew 76.6 ps, macros 34.2 to 49.3 ps ahead, 1,158 hold cells"
+trunk,2026-12-23,de23d96,final,wide,37.68,0.00,9.59,,,,,"Macro trunk with pad pairs and a 16 ps routed margin: skew 65.3 ps, macros 30.2 to 43.4 ps ahead, 1,279 hold cells; the same final DEF (dec02f7d7c3fc906) at 8 threads by make and at 6 by the stage scripts"
+release_1.4_d,2026-12-23,ea81e2a,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 27 passed, constrained open on the pending shift timer fault alone; 36 of 37 own checks (handoff-check: el_ready's view 5.2 ps optimistic in shift SS against 5); 1,279 hold cells; skew 65.3 ps; 75.9 mW; IR 1.29%; final DEF dec02f7d7c3fc906, kept in eco/release_1_4"
+drc_windows_1.4_d,2026-12-23,ea81e2a,signoff,all,,,,,0,59287,9048.86,"Default draw and seeds 2 to 7 (own --out each) pass on the release layout; make drc-windows: 204 of 320 grid cells, 116 not, 60 of them mostly under macros"

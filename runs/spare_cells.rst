@@ -143,6 +143,33 @@ each that its source pin has no path from scan_clk, the shift audit ran past its
 of its table that was written still listed the scan outputs of the chains that end on spare flops.
 Commit 1554988 drops the shift clocks and lists those endpoints as a fault of the timer.
 
+Chain ends from the stitch on
+-----------------------------
+
+CI on the records of commit 1554988 failed two steps on the placed design, where the chains are still in
+the stitch's order, with spare flops among the registers: the stage check listed 254 inputs without a
+required time in wide and narrow (94 scan inputs behind spare flops and 160 inputs of the spare flops
+themselves), and the early sign-off run 94 in each mode. Commit f63c544 stitches every chain with its
+spare flops at its end, as the chain order after the tree already did, and the stage check now counts the
+inputs of a spare flop whose clock pin carries no clock in the mode apart, in a note line (160 in wide and
+narrow); any other endpoint without a required time still fails it. On the placement of that commit the
+stage check passes in all three modes, and the early run ends PARTIAL, open only on the scan outputs of
+the 14 chains that end on spare flops in shift, which ``signoff/pending`` now lists for the early run too.
+
+The timer fault, tried again
+----------------------------
+
+The fault was looked at once more on the final layout of commit 1554988, with the constraints that the
+sign-off run wrote for shift at SS read into a timer session of its own. The sign-off timer's constant
+simulation gives each spare gate's output as 0 (``ENA`` 0 from the tie-low, ``SE`` unknown, since scan_en
+is timed data in shift), and the register-to-port path from a spare flop to ``scan_out[0]`` is not
+found. The flow's timer, on the same layout and constraints, gives the output as unknown and times the
+path. The fault is therefore in the timer's simulation of the gate, not in the design or its constraints,
+and stays open as a ``tool:`` row. ``make shift-clock-report`` now times every spare flop's scan input and
+every scan output behind a spare flop at SS (setup) and FF (hold) on the final layout, and fails on any
+that is untimed or missed; on the layout of commit 1554988: 160 scan inputs and 15 scan outputs, none
+untimed, worst hold +15.2 ps. Its self-test holds spare_g00's core gate shut and sees 6 paths go untimed.
+
 Not run
 -------
 
