@@ -123,13 +123,14 @@ Offset    Name          Acc  Fields                                             
                              [24] ENABLE
 0x02C     TRS_CINIT0    RW   [30:0] c_init of the Gold sequence for symbol L1                      0x00000000
 0x030     TRS_CINIT1    RW   [30:0] c_init for symbol L2                                           0x00000000
-0x034     REVISION      RO   [3:0] METAL: metal revision of the layout                             0x00000000
+0x034     REVISION      RO   [3:0] METAL: metal revision of the layout                             0x00000001
 0x040 +4l PHASE0..13    RW   [15:0] phase term of symbol l, 2^16 a turn                            0x00000000
 ========= ============= ==== ==================================================================== ============
 
 ID and REVISION are read-only. A write to either is answered OKAY and has no effect. METAL counts the
 metal-only revisions of the layout. It reads 0 on a layout made on all layers, and every later revision that
-changes only the metal layers adds 1.
+changes only the metal layers adds 1. Release 1.4 reads 0 and release 1.4.1, a metal-only revision of its
+layout, reads 1.
 
 Commit, status and twiddle table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,19 +181,23 @@ Commit against an arrival symbol boundary        Settings that the timing loop u
                                                  the commit is taken. While the engine keeps up with the
                                                  arrivals, that is the symbol arriving when the commit is
                                                  taken.
-Commit that clears CTRL.ENABLE, until the        The loop stops at the first arrival boundary after the core
-loop stops                                       has taken the commit, and FREQ_CORR reads 0 from then on.
-                                                 Before that boundary, whether FREQ_CORR reads its old value or
-                                                 0, and which frequency word rotates the rest of the arriving
-                                                 symbol, is free. Clear the enable in a symbol that carries no
-                                                 elements that you need.
+Commit that clears CTRL.ENABLE, until the        FREQ_CORR reads 0 from the first core cycle after the core
+loop stops                                       has taken the commit, and the loop stops at the first arrival
+                                                 boundary after that. Which frequency word rotates the rest of
+                                                 the arriving symbol is free. Clear the enable in a symbol that
+                                                 carries no elements that you need. (From release 1.4.1, so
+                                                 that software that reads FREQ_CORR after clearing the enable
+                                                 never sees a stale correction.)
 Commit that sets CTRL.ENABLE again               Defined when no samples arrive from the commit until
                                                  STATUS.ENABLED reads 1. The next sample is then sample 0 of
                                                  symbol 0 of slot 0, the NCO accumulator and FREQ_CORR start
                                                  from 0, and no L1 sums are held. With samples arriving,
                                                  which of them becomes sample 0 is free.
-Window step or correction pending when the       Free: it is either dropped or applied after the loop is
-loop stops                                       enabled again.
+Window step or correction pending when the       Dropped, as is one whose tracking update is still being
+loop stops                                       computed. The loop starts again from no correction and no
+                                                 step when the enable is set again. (From release 1.4.1, so
+                                                 that a restart does not apply a correction measured before
+                                                 the stop.)
 el_ready low against a filling capture buffer    The readout waits with its word held. The next load waits for
                                                  the readout, and arriving symbols fill the buffer. A symbol that
                                                  finds it full is dropped whole and counted in DROP_COUNT.
