@@ -7,6 +7,11 @@ SHELL := /bin/bash
 
 DESIGN := walpolar_dfe
 BUILD := build/flow
+# A release made in metal alone takes its final layout from the committed final DEF of the release before
+# it, changed by its change list, in place of the main flow's final stage. Leave ECO_BASE empty for a
+# release on all layers.
+ECO_BASE := eco/release_1_4
+ECO_CHANGES := eco/release_1_4_1/changes.txt
 DESIGN_JSON ?= design.json
 THREADS ?= 8
 PYTHON_EXE ?= python3
@@ -95,8 +100,17 @@ $(BUILD)/detail_route/inputs.sha256: $(BUILD)/global_route/$(DESIGN).odb flow/de
 	$(stamp)
 $(BUILD)/route_eco/inputs.sha256: $(BUILD)/detail_route/$(DESIGN).odb flow/route_eco.tcl flow/routing.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
+ifeq ($(ECO_BASE),)
 $(BUILD)/final/inputs.sha256: $(BUILD)/route_eco/$(DESIGN).odb flow/final.tcl $(SCENE_COMMON) FORCE
 	$(stamp)
+else
+$(BUILD)/eco_start/inputs.sha256: $(ECO_BASE)/$(DESIGN).def.gz $(ECO_BASE)/$(DESIGN).def.sha256 flow/eco_start.tcl \
+    $(LAYOUT_COMMON) FORCE | $(BUILD)/.made
+	$(stamp)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_start/$(DESIGN).odb flow/eco.tcl flow/routing.tcl $(ECO_CHANGES) \
+    $(SCENE_COMMON) FORCE
+	$(stamp)
+endif
 $(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/gds_merge.py FORCE
 	$(stamp)
 
@@ -124,8 +138,39 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha256
 	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
 $(BUILD)/route_eco/$(DESIGN).odb: $(BUILD)/route_eco/inputs.sha256
 	$(PNR_RUN) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco/route_eco.log
+ifeq ($(ECO_BASE),)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
+else
+# Check the start DEF against its recorded sha256 before the ECO reads it
+$(BUILD)/eco_start/$(DESIGN).odb: $(BUILD)/eco_start/inputs.sha256
+	gzip -dc $(ECO_BASE)/$(DESIGN).def.gz > $(BUILD)/eco_start/$(DESIGN).def
+	@if ! (cd $(BUILD)/eco_start && sha256sum --quiet -c $(CURDIR)/$(ECO_BASE)/$(DESIGN).def.sha256); then \
+	  echo "eco start: $(ECO_BASE)/$(DESIGN).def.gz does not match its recorded sha256"; \
+	  rm -f $(BUILD)/eco_start/$(DESIGN).def; exit 1; fi
+	@echo "eco start: $(ECO_BASE)/$(DESIGN).def.gz matches $$(cut -c1-16 $(ECO_BASE)/$(DESIGN).def.sha256)"
+	$(PNR_RUN) flow/eco_start.tcl 2>&1 | tee $(BUILD)/eco_start/eco_start.log
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	ECO_CHANGES=$(ECO_CHANGES) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/final/eco.log
+endif
+
+# GDS merge of the ECO's start DEF, to list the masks that the ECO changes
+$(BUILD)/eco_start/$(DESIGN).gds: $(BUILD)/eco_start/$(DESIGN).odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/eco_start/$(DESIGN).def $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) 2>&1 | tee $(BUILD)/eco_start/gds_merge.log
+
+# GDS layers that differ between the ECO's start and its final layout, for the mask order, and the list's
+# own test on spoiled copies
+mask-list: $(BUILD)/eco_start/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON_EXE) flow/mask_list.py $(BUILD)/eco_start/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds \
+	  --out $(BUILD)/final/mask_list.txt 2>&1 | tee $(BUILD)/final/mask_list.log
+
+mask-list-selftest: $(BUILD)/eco_start/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
+	PYTHON_EXE=$(PYTHON_EXE) flow/mask_list_selftest.sh $(BUILD)/eco_start/$(DESIGN).gds \
+	  $(BUILD)/final/$(DESIGN).gds $(BUILD)/mask_list_selftest
+
+.PHONY: mask-list mask-list-selftest
 
 # GDS merge of the final DEF with the kit's cell layouts
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
@@ -304,6 +349,8 @@ doc/layout_spares.png: $(BUILD)/final/$(DESIGN).odb flow/unit_map.py
 # Start of the metal-only release: a signed-off final DEF, compressed, with the sha256 of the DEF itself
 ECO_START_DIR ?= eco/release_1_4
 eco-start: $(BUILD)/final/$(DESIGN).def
+	@if [ "$(ECO_START_DIR)" = "$(ECO_BASE)" ]; then \
+	  echo "eco-start: $(ECO_BASE) is this release's own start; give ECO_START_DIR for the next"; exit 1; fi
 	@mkdir -p $(ECO_START_DIR)
 	gzip -n -9 -c $< > $(ECO_START_DIR)/$(DESIGN).def.gz
 	(cd $(<D) && sha256sum $(DESIGN).def) > $(ECO_START_DIR)/$(DESIGN).def.sha256
