@@ -143,12 +143,8 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 else
 # Check the start DEF against its recorded sha256 before the ECO reads it
-$(BUILD)/eco_start/$(DESIGN).odb: $(BUILD)/eco_start/inputs.sha256
-	gzip -dc $(ECO_BASE)/$(DESIGN).def.gz > $(BUILD)/eco_start/$(DESIGN).def
-	@if ! (cd $(BUILD)/eco_start && sha256sum --quiet -c $(CURDIR)/$(ECO_BASE)/$(DESIGN).def.sha256); then \
-	  echo "eco start: $(ECO_BASE)/$(DESIGN).def.gz does not match its recorded sha256"; \
-	  rm -f $(BUILD)/eco_start/$(DESIGN).def; exit 1; fi
-	@echo "eco start: $(ECO_BASE)/$(DESIGN).def.gz matches $$(cut -c1-16 $(ECO_BASE)/$(DESIGN).def.sha256)"
+$(BUILD)/eco_start/$(DESIGN).odb: $(BUILD)/eco_start/inputs.sha256 flow/eco_start_check.sh
+	flow/eco_start_check.sh $(ECO_BASE) $(BUILD)/eco_start
 	$(PNR_RUN) flow/eco_start.tcl 2>&1 | tee $(BUILD)/eco_start/eco_start.log
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	ECO_CHANGES=$(ECO_CHANGES) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/final/eco.log
@@ -159,6 +155,28 @@ $(BUILD)/eco_start/$(DESIGN).gds: $(BUILD)/eco_start/$(DESIGN).odb flow/gds_merg
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/eco_start/$(DESIGN).def $@ \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) 2>&1 | tee $(BUILD)/eco_start/gds_merge.log
+
+# The ECO start's hash check on spoiled copies
+eco-start-selftest:
+	flow/eco_start_check_selftest.sh $(ECO_BASE) $(BUILD)/eco_start_selftest
+
+# Rebuild the ECO's start layout from the commit of its release, and compare its DEF with the recorded one
+ECO_BASE_COMMIT := ea81e2a
+rebuild-check:
+	@rm -rf $(BUILD)/rebuild && mkdir -p $(BUILD)/rebuild
+	git clone -q --no-local . $(BUILD)/rebuild/repo
+	git -C $(BUILD)/rebuild/repo checkout -q $(ECO_BASE_COMMIT)
+	$(MAKE) -C $(BUILD)/rebuild/repo THREADS=$(THREADS) build/flow/final/$(DESIGN).odb > $(BUILD)/rebuild/flow.log 2>&1
+	@recorded=$$(cut -d' ' -f1 $(ECO_BASE)/$(DESIGN).def.sha256); \
+	rebuilt=$$(sha256sum $(BUILD)/rebuild/repo/build/flow/final/$(DESIGN).def | cut -d' ' -f1); \
+	if [ "$$rebuilt" = "$$recorded" ]; then \
+	  echo "rebuild-check: the final DEF rebuilt from commit $(ECO_BASE_COMMIT) equals the recorded one ($${recorded:0:16})"; \
+	else \
+	  echo "rebuild-check: the final DEF rebuilt from commit $(ECO_BASE_COMMIT) differs from the recorded one ($${rebuilt:0:16} against $${recorded:0:16})"; \
+	  exit 1; \
+	fi
+
+.PHONY: eco-start-selftest rebuild-check
 
 # GDS layers that differ between the ECO's start and its final layout, for the mask order, and the list's
 # own test on spoiled copies
@@ -630,11 +648,23 @@ OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figu
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
   branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest \
   revision-check revision-check-selftest spare-report spare-report-selftest
+# A metal-only release has no placed or tree stage of its own, so the checks of those stages, which the
+# release run of its start layout passed, give way to the checks of the ECO: its start's hash check and
+# the masks that it changes.
+STAGE_CHECKS := check check-selftest chain-check chain-order-selftest clock-report-selftest macro-gate-report \
+  macro-gate-report-selftest branch-estimate-selftest macro-tree-estimate-selftest
+ifneq ($(ECO_BASE),)
+OWN_CHECKS := $(filter-out $(STAGE_CHECKS),$(OWN_CHECKS)) eco-start-selftest mask-list mask-list-selftest
+SIGNOFF_STAGES := $(BUILD)/eco_start/$(DESIGN).gds
+else
+SIGNOFF_STAGES := $(BUILD)/cts_trial/$(DESIGN).odb
+endif
 # The power report and the hold step read the command's own output, so they run once it has finished
 OWN_AFTER := power-report power-report-selftest hold-step hold-step-selftest
-OWN_HELD := $(foreach stage,place cts_trial cts final,-o $(BUILD)/$(stage)/$(DESIGN).odb) -o $(BUILD)/handoff/.done
+OWN_HELD := $(foreach stage,place cts_trial cts eco_start final,-o $(BUILD)/$(stage)/$(DESIGN).odb) \
+  -o $(BUILD)/handoff/.done
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(BUILD)/cts_trial/$(DESIGN).odb
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/handoff/.done $(SIGNOFF_STAGES)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	@echo "signoff: sign-off command with $(SIGNOFF_THREADS) threads, $(OWN_JOBS) own checks at a time beside it"
