@@ -107,8 +107,8 @@ else
 $(BUILD)/eco_start/inputs.sha256: $(ECO_BASE)/$(DESIGN).def.gz $(ECO_BASE)/$(DESIGN).def.sha256 flow/eco_start.tcl \
     $(LAYOUT_COMMON) FORCE | $(BUILD)/.made
 	$(stamp)
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_start/$(DESIGN).odb flow/eco.tcl flow/routing.tcl $(ECO_CHANGES) \
-    $(SCENE_COMMON) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_start/$(DESIGN).odb flow/eco_rejoin.py flow/eco.tcl flow/routing.tcl \
+    $(ECO_CHANGES) $(SCENE_COMMON) FORCE
 	$(stamp)
 endif
 $(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/gds_merge.py FORCE
@@ -147,7 +147,9 @@ $(BUILD)/eco_start/$(DESIGN).odb: $(BUILD)/eco_start/inputs.sha256 flow/eco_star
 	flow/eco_start_check.sh $(ECO_BASE) $(BUILD)/eco_start
 	$(PNR_RUN) flow/eco_start.tcl 2>&1 | tee $(BUILD)/eco_start/eco_start.log
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	ECO_CHANGES=$(ECO_CHANGES) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/final/eco.log
+	$(PYTHON_EXE) flow/eco_rejoin.py $(BUILD)/eco_start/$(DESIGN).def $(ECO_CHANGES) $(BUILD)/final/rejoined.def \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) 2>&1 | tee $(BUILD)/final/eco.log
+	ECO_CHANGES=$(ECO_CHANGES) ECO_DEF=$(BUILD)/final/rejoined.def $(PNR_RUN) flow/eco.tcl 2>&1 | tee -a $(BUILD)/final/eco.log
 endif
 
 # GDS merge of the ECO's start DEF, to list the masks that the ECO changes

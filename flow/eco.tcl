@@ -1,8 +1,23 @@
 # Walpolar-DFE metal-only ECO
 
-set from_stage eco_start
-source flow/load_scenes.tcl
+source flow/settings.tcl
+source flow/reports.tcl
+source flow/scenes.tcl
 source flow/routing.tcl
+
+# Read both corners' libraries and the start layout with its rejoins made
+read_scene_libraries
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(ECO_DEF)
+puts "eco: $::env(ECO_DEF)"
+set_dont_use $dont_use_cells
+set timing_modes {wide narrow shift}
+define_mode_scenes $timing_modes
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 # The changed layout is the release's final layout
 set stage final
 set dir $build_dir/$stage
@@ -73,18 +88,20 @@ set steps {}
 set source [open $changes_file]
 foreach line [split [read $source] \n] {
   set line [string trim [regsub {#.*$} $line {}]]
-  if {$line eq ""} {
+  if {$line eq "" || [string match "rejoin *" $line]} {
     continue
   }
   lappend steps $line
 }
 close $source
-puts "eco: [llength $steps] changes in $changes_file"
+puts "eco: [llength $steps] changes for the router in $changes_file, its rejoins made already"
 
 # Apply the changes inside an incremental global route
 set touched [dict create]
-global_route -start_incremental
 set records {}
+if {[llength $steps] > 0} {
+  global_route -start_incremental
+}
 foreach step $steps {
   set words [regexp -all -inline {\S+} $step]
   switch -- [lindex $words 0] {
@@ -129,17 +146,19 @@ foreach record $records {
 }
 
 # Route only the changed nets again
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {[llength $steps] > 0} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "eco: [dict size $touched] nets to route: [dict keys $touched]"
+  global_route -end_incremental
+  set pin_blockages [block_macro_pin_edges $block]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/route.rpt -verbose 1
+  free_macro_pin_edges $pin_blockages
 }
-puts "eco: [dict size $touched] nets to route: [dict keys $touched]"
-global_route -end_incremental
-set pin_blockages [block_macro_pin_edges $block]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $dir/route.rpt -verbose 1
-free_macro_pin_edges $pin_blockages
 global_connect
 
 # Keep the change record
