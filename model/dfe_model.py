@@ -60,7 +60,7 @@ REGISTER_NAMES = {
 REGISTER_NAMES.update({PHASE0 + 4 * l: f"PHASE{l}" for l in range(SLOT_SYMBOLS)})
 
 ID_VALUE = 0x57444645
-METAL_REVISION = 0
+METAL_REVISION = 1
 SETTING_RESET = {
     CTRL: 0x00000000, PART: 0x000003AA, WINDOW: 0x00000008, SCHEDULE: 0x000007FF,
     FREQ: 0x00000000, LOOP: 0x00000000, SSB_CFG: 0x00000000, CORESET_CFG: 0x00000000,
@@ -543,6 +543,7 @@ class Frontend:
         self.accumulator = 0
         self.frequency = 0
         self.pending_update = None
+        self.dropped_updates = []
         self.sample_count = 0
 
         # status
@@ -615,8 +616,6 @@ class Frontend:
         if address == DROP_COUNT:
             return 0
         if address == FREQ_CORR:
-            if self.stop_pending:
-                raise ValueError("FREQ_CORR before the loop stops on a cleared CTRL.ENABLE is not defined")
             return self.freq_corr
         if address == TIME_OFFSET:
             return self.time_offset & 0xFFFF
@@ -686,8 +685,10 @@ class Frontend:
 
     def _stop(self):
         # the loop stops at the boundary and drops this sample and all later ones
+        # A pending update is dropped with it, also one that the design was still computing.
         if self.pending_update is not None:
-            raise ValueError("a loop update pending as CTRL.ENABLE clears is not defined")
+            self.dropped_updates.append(self.pending_update)
+            self.pending_update = None
         self.enabled = False
         self.stopped = True
         self.stop_pending = False
@@ -814,9 +815,19 @@ def run_case(setup, items):
     model = Frontend()
     for address, data in setup:
         model.write(address, data)
+    polls = []
     for item in items:
         if item[0] == "sample":
             model.sample(item[1])
+
+            # a poll must read one value from its start to its last sample
+            for poll in polls:
+                poll["left"] -= 1
+                value = model.read(poll["address"])
+                if value != poll["value"]:
+                    raise ValueError(f"poll of {poll['address']:03x} reads {value:08x} after "
+                                     f"{poll['count'] - poll['left']} samples, {poll['value']:08x} at its start")
+            polls = [poll for poll in polls if poll["left"] > 0]
         elif item[1] == "commit":
             args = item[2]
             for address, data in zip(args[0::2], args[1::2]):
@@ -827,13 +838,20 @@ def run_case(setup, items):
         elif item[1] == "rf_reset":
             model.rf_reset()
         elif item[1] == "drain":
+            if polls:
+                raise ValueError("a drain while a poll runs would hold the poll")
             model.pause()
-        elif item[1] == "read":
-            address, expected = int(item[2][0], 16), item[2][1]
+        elif item[1] in ("read", "poll"):
+            address, expected = int(item[2][0], 16), item[2][-1]
             value = model.read(address)
             if expected != "-" and int(expected, 16) != value:
-                raise ValueError(f"read of {address:03x} gives {value:08x}, the case has {expected}")
+                raise ValueError(f"{item[1]} of {address:03x} gives {value:08x}, the case has {expected}")
+            if item[1] == "poll":
+                count = int(item[2][1])
+                polls.append(dict(address=address, value=value, count=count, left=count))
             model.reads.append(value)
-        elif item[1] != "gap":
+        elif item[1] not in ("gap", "hold"):
             raise ValueError(f"unknown event {item[1]}")
+    if polls:
+        raise ValueError("a poll runs past the last sample")
     return model

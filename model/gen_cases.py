@@ -39,6 +39,7 @@ class Case:
         self.stall_cycles = 0
         self.max_load = None
         self.overloaded = False
+        self.dropped_updates = None
 
         # load the twiddle table, then the settings
         self.setup = [(dfe.TWIDDLE + 4 * row, value) for row, value in enumerate(dfe.twiddle_table())]
@@ -158,6 +159,13 @@ class Case:
         """Register read at this point of the stream; files() fills in the model's value."""
         return f"# EVENT read {address:03x} -"
 
+    def poll_event(self, address, count):
+        """Back-to-back reads from the commit before it until count more samples have arrived."""
+        return f"# EVENT poll {address:03x} {count} -"
+
+    def hold_event(self):
+        return "# EVENT hold"
+
     # results
 
     def files(self):
@@ -168,8 +176,17 @@ class Case:
 
         # fill in the values of the register reads
         reads = iter(model.reads)
-        rx = [f"{line[:-1]}{next(reads):08x}" if line.startswith("# EVENT read ") else line
+        rx = [f"{line[:-1]}{next(reads):08x}" if line.startswith(("# EVENT read ", "# EVENT poll ")) else line
               for line in rx]
+
+        # a case built to stop the loop over pending updates must drop each with a correction and a step
+        if self.dropped_updates is not None:
+            dropped = model.dropped_updates
+            if len(dropped) != self.dropped_updates:
+                raise ValueError(f"{self.name}: {len(dropped)} updates dropped at the stops, "
+                                 f"{self.dropped_updates} expected")
+            if any(update["correction"] is None or update["step"] == 0 for update in dropped):
+                raise ValueError(f"{self.name}: an update dropped at a stop lacks a correction or a step")
 
         # check the load of every symbol against the rate table
         over = [s for s in model.symbols
@@ -486,6 +503,61 @@ def reenable():
     return case
 
 
+def stop_pending():
+    # TRS in symbols 1 and 2, so that an update is due at symbol 4 and the restarts reach it quickly
+    distance = 512 + 36
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.WINDOW: 2,
+        dfe.LOOP: dfe.encode_loop(round(0.5 * 65536 / distance), 16, True, True),
+        dfe.SSB_CFG: dfe.encode_ssb(120, [0, 1, 2, 4, 5]),
+        dfe.CORESET_CFG: dfe.encode_coreset(24, 2, 3, 6, 3, True, 0),
+        dfe.TRS_CFG: dfe.encode_trs(1, 2, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x2F0F0F1,
+        dfe.TRS_CINIT1: 0x10A0B0C,
+    }
+    case = Case("stop_pending", 24, 100, settings)
+    case.offset = 0.2 / distance
+    case.dropped_updates = 2
+
+    # The poll runs 32 samples past the stop boundary, since the loop takes the boundary sample
+    # from the rf FIFO a few cycles after it is driven.
+    clear_at = 274
+    poll_samples = 512 + 36 - clear_at + 32
+
+    def stop_and_restart(offset):
+        restart = [case.drain_event(), case.read_event(dfe.FREQ_CORR), case.read_event(dfe.TIME_OFFSET),
+                   case.read_event(dfe.STATUS), case.commit_event([(dfe.CTRL, 1)]), case.drain_event()]
+        case.add_symbol(events=[(300, line) for line in restart], stop=300)
+        case.symbol = 0
+        case.offset = offset
+
+    # first trial: the update of the pair is pending when the clear is taken
+    # The drain makes sure that the update has been computed before the clear.
+    for _ in range(3):
+        case.add_symbol()
+    case.add_symbol(events=[(clear_at, case.drain_event()),
+                            (clear_at, case.commit_event([(dfe.CTRL, 0)])),
+                            (clear_at, case.poll_event(dfe.FREQ_CORR, poll_samples))])
+    stop_and_restart(0.25 / distance)
+
+    # second trial: the update is still being computed when the clear is taken
+    # el_ready is held low from symbol 2 until the clear has been taken, so the readout of symbol 2
+    # waits at its first element and the tracking unit has not yet read its TRS.
+    case.add_symbol()
+    case.add_symbol()
+    case.add_symbol(events=[(clear_at, case.hold_event())])
+    case.add_symbol(events=[(clear_at, case.commit_event([(dfe.CTRL, 0)])),
+                            (clear_at, case.poll_event(dfe.FREQ_CORR, poll_samples))])
+    stop_and_restart(0.3 / distance)
+
+    # a last slot start, whose own pair gives the only update applied, at symbol 4
+    for _ in range(6):
+        case.add_symbol()
+    return case
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -501,7 +573,7 @@ CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
-    "passthru": passthru,
+    "stop_pending": stop_pending, "passthru": passthru,
 }
 
 

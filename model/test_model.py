@@ -525,10 +525,9 @@ def test_undefined_enable_changes_raise():
     send_symbol(model, 0, rng)
     assert raises(clear_enable, model)
 
-    # FREQ_CORR before the loop has stopped, and a set before the stop
+    # a set before the stop
     model = enable_model(RESTART_SETTINGS)
     send_symbol(model, 0, rng, stop=300, events={200: clear_enable})
-    assert raises(model.read, dfe.FREQ_CORR)
     assert raises(set_enable, model)
 
     # clear in the window of a symbol with elements
@@ -542,12 +541,91 @@ def test_undefined_enable_changes_raise():
     send_symbol(model, 2, rng, stop=10)
     assert raises(set_enable, model)
 
-    # a loop update still pending at the stop
+
+
+def test_freq_corr_reads_0_from_the_clear():
+    rng = np.random.default_rng(4)
+    model = enable_model(RESTART_SETTINGS)
+    model.freq_corr = 0x1234
+    send_symbol(model, 0, rng)
+    reads = []
+    events = {200: clear_enable, 201: lambda m: reads.append(m.read(dfe.FREQ_CORR)),
+              547: lambda m: reads.append(m.read(dfe.FREQ_CORR))}
+    send_symbol(model, 1, rng, events=events)
+    assert model.stop_pending and reads == [0, 0]
+    send_symbol(model, 2, rng, stop=10)
+    assert model.stopped and model.read(dfe.FREQ_CORR) == 0
+
+
+def pending_at_stop(update, symbols=4):
+    """Clear with an update pending, restart, and return the model after the given symbols."""
+    rng = np.random.default_rng(8)
     model = enable_model(RESTART_SETTINGS)
     send_symbol(model, 0, rng)
-    send_symbol(model, 1, rng, stop=300, events={200: clear_enable})
-    model.pending_update = dict(symbol=3, correction=5, step=0)
-    assert raises(send_symbol, model, 1, rng, 0.0, 0, 300)
+    model.pending_update = dict(update)
+    send_symbol(model, 1, rng, events={200: clear_enable})
+    send_symbol(model, 2, rng, stop=300)
+    model.pause()
+    set_enable(model)
+    for symbol in range(symbols):
+        send_symbol(model, symbol, rng)
+    return model
+
+
+def check_dropped(model, update):
+    assert model.dropped_updates == [update], "the pending update was not dropped at the stop"
+    assert model.pending_update is None
+    assert model.read(dfe.FREQ_CORR) == 0 and model.read(dfe.TIME_OFFSET) == 0
+    assert model.frequency == RESTART_SETTINGS[dfe.FREQ]
+    check_windows_from(model, 2)
+
+
+def check_windows_from(model, first):
+    """Windows after the restart start at CP(l) less the backoff of 0, with no step."""
+    start = model.symbols[first].first_sample - dfe.cp_length(512, 0)
+    for result in model.symbols[first:]:
+        cp = dfe.cp_length(result.n, result.symbol)
+        assert result.first_sample == start + cp, f"symbol {result.symbol}: window at {result.first_sample}"
+        start += result.n + cp
+
+
+def test_stop_drops_pending_update():
+    # due at symbol 2, which the stop reaches first, and due at symbol 3, after the restart
+    for target in (2, 3):
+        update = dict(symbol=target, correction=0x4000, step=1)
+        check_dropped(pending_at_stop(update), update)
+
+
+def test_dropped_update_check_rejects_applied_update():
+    update = dict(symbol=3, correction=0x4000, step=1)
+    model = pending_at_stop(update, symbols=0)
+    model.pending_update = dict(update)
+    rng = np.random.default_rng(8)
+    for symbol in range(4):
+        send_symbol(model, symbol, rng)
+    assert fails(check_dropped, model, update)
+
+
+def poll_items(address, clear):
+    """Setup and rx items with a poll from sample 300 of symbol 1 to past its end."""
+    setup = [(dfe.TWIDDLE + 4 * row, value) for row, value in enumerate(TABLE)]
+    setup += list(RESTART_SETTINGS.items()) + [(dfe.COMMIT, 1)]
+    items = [("sample", 0)] * (552 + 300)
+    if clear:
+        items.append(("event", "commit", ["004", "00000000", "080", "00000001"]))
+    items.append(("event", "poll", [f"{address:03x}", "280", "-"]))
+    items += [("sample", 0)] * 300
+    return setup, items
+
+
+def test_poll_holds_freq_corr_over_the_stop():
+    model = dfe.run_case(*poll_items(dfe.FREQ_CORR, True))
+    assert model.stopped and model.reads == [0]
+
+
+def test_poll_rejects_a_change():
+    # SYMBOL_COUNT rises as the window of symbol 1 ends within the poll
+    assert raises(dfe.run_case, *poll_items(dfe.SYMBOL_COUNT, False))
 
 
 def test_tags():
@@ -560,7 +638,7 @@ def test_tags():
 
 INTERFACE_RESET = {
     0x000: 0x57444645, 0x004: 0, 0x008: 0x3AA, 0x00C: 0x8, 0x010: 0x7FF, 0x014: 0, 0x018: 0,
-    0x01C: 0, 0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x034: 0, 0x080: 0, 0x084: 0x10,
+    0x01C: 0, 0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0, 0x034: 1, 0x080: 0, 0x084: 0x10,
     0x088: 0, 0x08C: 0, 0x090: 0, 0x098: 0, 0x09C: 0, 0x0A0: 0,
 }
 
@@ -585,7 +663,7 @@ def test_revision_is_read_only():
     model = dfe.Frontend()
     model.write(dfe.REVISION, 0xFFFFFFFF)
     model.write(dfe.ID, 0)
-    assert model.read(dfe.REVISION) == dfe.METAL_REVISION == 0
+    assert model.read(dfe.REVISION) == dfe.METAL_REVISION
     assert model.read(dfe.ID) == dfe.ID_VALUE
 
 
