@@ -109,6 +109,7 @@
       "+test=overload",
       "+test=tracking",
       "+test=reenable",
+      "+test=stop_pending",
       "+test=passthru"
     ]
   },

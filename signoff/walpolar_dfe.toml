@@ -81,6 +81,7 @@ plusargs = [
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
   "+test=reenable +macro_clocks",
+  "+test=stop_pending +macro_clocks",
   "+test=passthru +macro_clocks",
 ]
 

@@ -6,12 +6,13 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: tb/run.sh [--flow-sim] [--extra] [-j JOBS] [--no-build] [TEST ...]
+usage: tb/run.sh [--flow-sim] [--extra] [-j JOBS] [--build-jobs JOBS] [--no-build] [TEST ...]
 
 Builds the testbench in Verilator, as sign-off does, and runs every entry of the bench's
 plusargs in design.json, or the runs whose test is named. --extra takes the files and runs
 of the extra bench in signoff/walpolar_dfe.toml instead (the macro clock check), built in
 build/tb/extra. --flow-sim runs them in the team's simulator instead, through tools/sim.mk.
+--build-jobs sets the compile jobs of the Verilator build (3 unless given).
 Logs go to build/tb/logs, or build/tb/extra/logs.
 EOF
 }
@@ -19,6 +20,7 @@ EOF
 simulator=verilator
 bench=main
 jobs=1
+build_jobs=3
 build=1
 tests=()
 while [ $# -gt 0 ]; do
@@ -26,6 +28,7 @@ while [ $# -gt 0 ]; do
     --flow-sim) simulator=flow ;;
     --extra) bench=extra ;;
     -j) jobs="$2"; shift ;;
+    --build-jobs) build_jobs="$2"; shift ;;
     --no-build) build=0 ;;
     -h|--help) usage; exit 0 ;;
     -*) usage; exit 2 ;;
@@ -100,7 +103,7 @@ if [ "$simulator" = verilator ] && [ "$build" = 1 ]; then
   # Split the model and compile at -O1, as sign-off does, since one -Os unit of the bench takes most of an hour
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    --top-module "$top" -Mdir $out/verilator --build-jobs 3 -f $out/files.f \
+    --top-module "$top" -Mdir $out/verilator --build-jobs "$build_jobs" -f $out/files.f \
     > $out/logs/build.log 2>&1 || { tail -30 $out/logs/build.log; echo "build: failed"; exit 1; }
   echo "build: done in $((SECONDS - start)) s"
 fi

@@ -660,6 +660,10 @@ module walpolar_dfe_tb;
   bit          offered_known = 0;
   logic [7:0]  offered_symbol = 0;
   bit          valid_in_interval = 0;
+  int          hold_until_commit = -1;
+  int          hold_cycles = 0;
+  bit          hold_tag_seen = 0;
+  logic [23:0] hold_first_tag = 0;
 
   function automatic logic [7:0] expected_symbol_id(input int index);
     return {4'(symbol_slot[index] % 16), 4'(symbol_number[index])};
@@ -752,6 +756,16 @@ module walpolar_dfe_tb;
         stall_left--;
       end else begin
         take = stall_percent == 0 || random_below(100) >= stall_percent;
+      end
+
+      // hold the readout until a commit has been taken
+      if (hold_until_commit >= 0 && commits < hold_until_commit) begin
+        take = 0;
+        if (el_valid) begin
+          hold_cycles++;
+          if (!hold_tag_seen) hold_first_tag = el_tag;
+          hold_tag_seen = 1;
+        end
       end
       if (el_valid && !take) stall_total++;
       el_ready = take;
@@ -1203,6 +1217,7 @@ module walpolar_dfe_tb;
 
   int samples_driven = 0;
   int event_threads = 0;
+  int poll_threads = 0;
   bit stream_done = 0;
 
   task automatic commit_event(input AhbBatch batch, input int at_sample);
@@ -1243,6 +1258,44 @@ module walpolar_dfe_tb;
                      samples_driven));
   endtask
 
+  // Read a register back to back from the commits in flight until count more samples have been driven
+  task automatic poll_event(input logic [11:0] address, input int count, input logic [31:0] expected);
+    logic [31:0] data;
+    logic [31:0] mask = register_mask(address);
+    int          start = samples_driven;
+    int          reads = 0;
+    int          wrong = 0;
+    realtime     commit_time;
+    realtime     first_gap;
+    realtime     last_time;
+    realtime     longest = 0;
+
+    wait (event_threads == 0);
+    commit_time = $realtime;
+    last_time = commit_time;
+    while (samples_driven < start + count) begin
+      read_okay(address, data, $sformatf("poll after sample %0d", samples_driven));
+      if (reads == 0) first_gap = $realtime - commit_time;
+      if ($realtime - last_time > longest) longest = $realtime - last_time;
+      last_time = $realtime;
+      reads++;
+      if ((data & mask) !== (expected & mask)) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("poll after sample %0d: %h reads %h, the model gives %h", samples_driven, address,
+                         data & mask, expected & mask));
+      end
+    end
+
+    if (reads == 0) fail($sformatf("poll from sample %0d: no read done", start));
+    else if (wrong > 0) fail($sformatf("poll from sample %0d: %0d of %0d reads wrong", start, wrong, reads));
+    else
+      note($sformatf("stream: %h read %0d times from the commit to sample %0d, all %h as the model gives; first %0.1f ns after the commit, at most %0.1f ns (%0d core cycles) apart",
+                     address, reads, samples_driven, expected & mask, first_gap, longest,
+                     int'(longest / fast_period_ns)));
+    poll_threads--;
+  endtask
+
   task automatic run_event(input string_list words, input int line_number);
     AhbBatch batch;
     case (words[2])
@@ -1267,7 +1320,7 @@ module walpolar_dfe_tb;
       "drain": begin
         @(negedge rf_clk);
         rx_valid = 0;
-        wait (event_threads == 0);
+        wait (event_threads == 0 && poll_threads == 0);
         quiesce();
         check_committed_status($sformatf("drain after sample %0d", samples_driven));
         note($sformatf("stream: drained after sample %0d, %0d symbols compared, STATUS.ENABLED %0d",
@@ -1276,6 +1329,32 @@ module walpolar_dfe_tb;
       "read": begin
         if (words.size() != 5) fail($sformatf("rx.txt line %0d: read needs an address and a value", line_number));
         else stream_read(12'(words[3].atohex()), 32'(words[4].atohex()));
+      end
+      "poll": begin
+        if (words.size() != 6) begin
+          fail($sformatf("rx.txt line %0d: poll needs an address, a sample count and a value", line_number));
+        end else begin
+          poll_threads++;
+          fork
+            poll_event(12'(words[3].atohex()), words[4].atoi(), 32'(words[5].atohex()));
+          join_none
+        end
+      end
+      "hold": begin
+        hold_until_commit = commits + 1;
+        hold_cycles = 0;
+        hold_tag_seen = 0;
+        note($sformatf("stream: el_ready held low after sample %0d until the next commit", samples_driven));
+        fork
+          begin
+            wait (commits >= hold_until_commit);
+            if (!hold_tag_seen)
+              fail("hold: no word was offered while el_ready was held low");
+            else
+              note($sformatf("stream: el_ready released with the commit, slot %0d symbol %0d offered first, %0d cycles held",
+                             hold_first_tag[23:20], hold_first_tag[15:12], hold_cycles));
+          end
+        join_none
       end
       "gap": begin
         if (words.size() != 4) fail($sformatf("rx.txt line %0d: gap needs a length", line_number));
@@ -1325,7 +1404,7 @@ module walpolar_dfe_tb;
     $fclose(file);
     @(negedge rf_clk);
     rx_valid = 0;
-    wait (event_threads == 0);
+    wait (event_threads == 0 && poll_threads == 0);
     stream_done = 1;
   endtask
 
@@ -1837,6 +1916,7 @@ module walpolar_dfe_tb;
       end
       "tracking":   stall_percent = 5;
       "reenable":   stall_percent = 5;
+      "stop_pending": stall_percent = 5;
       "switch100": begin
         stall_cycles = 32;
         stall_percent = 10;
