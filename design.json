@@ -108,8 +108,7 @@
       "+test=rate100",
       "+test=overload",
       "+test=tracking",
-      "+test=reenable",
-      "+test=stop_pending",
+      "+test=reenable +next=stop_pending",
       "+test=passthru"
     ]
   },

@@ -80,8 +80,7 @@ plusargs = [
   "+test=rate100 +macro_clocks",
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
-  "+test=reenable +macro_clocks",
-  "+test=stop_pending +macro_clocks",
+  "+test=reenable +next=stop_pending +macro_clocks",
   "+test=passthru +macro_clocks",
 ]
 

@@ -1854,6 +1854,50 @@ module walpolar_dfe_tb;
     scan_on = 0;
   endtask
 
+  // A second case after a core reset, at the sample rate of the first
+  task automatic run_next_case(input string name);
+    real first_rate = rate_mhz;
+
+    note($sformatf("next case: %s after a core reset", name));
+    test_name = name;
+    case_dir = {"tests/cases/", name};
+    setup_address.delete();
+    setup_data.delete();
+    expect_tag.delete();
+    expect_data.delete();
+    symbol_first.delete();
+    symbol_words.delete();
+    symbol_slot.delete();
+    symbol_number.delete();
+    expect_names.delete();
+    expect_values.delete();
+    samples_total = 0;
+    gap_total = 0;
+    case_fast = -1;
+    case_points = 0;
+    case_symbols = -1;
+    case_words = -1;
+    case_samples = -1;
+    read_params();
+    read_setup();
+    read_expected();
+    count_stream();
+    check_case_sizes();
+    if (rate_mhz != first_rate)
+      fail($sformatf("case %s: %0.2f MS/s, the run started at %0.2f MS/s", name, rate_mhz, first_rate));
+    if (failures > 0) begin
+      note($sformatf("case %s cannot be run", case_dir));
+      finish_run();
+    end
+    watchdog_ns = $realtime + 400_000.0 + 1.5 * (samples_total + gap_total) * rf_period_ns;
+
+    core_reset_assert();
+    repeat (8) @(negedge hclk);
+    core_reset_release(name);
+    restart_link();
+    run_stream_case();
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
@@ -1878,10 +1922,13 @@ module walpolar_dfe_tb;
     int      seed;
     int      scan_depth;
     realtime stream_ns;
+    string   next_case;
 
     seed = 1;
     scan_depth = 4096;
+    next_case = "";
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("next=%s", next_case));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scan_depth=%d", scan_depth));
     macro_check = $test$plusargs("macro_clocks");
@@ -1954,6 +2001,7 @@ module walpolar_dfe_tb;
       "reset_core": run_reset_core();
       default:      run_stream_case();
     endcase
+    if (next_case != "") run_next_case(next_case);
     finish_run();
   end
 
