@@ -1857,6 +1857,7 @@ module walpolar_dfe_tb;
   // A second case after a core reset, at the sample rate of the first
   task automatic run_next_case(input string name);
     real first_rate = rate_mhz;
+    int  failures_before = failures;
 
     note($sformatf("next case: %s after a core reset", name));
     test_name = name;
@@ -1885,7 +1886,7 @@ module walpolar_dfe_tb;
     check_case_sizes();
     if (rate_mhz != first_rate)
       fail($sformatf("case %s: %0.2f MS/s, the run started at %0.2f MS/s", name, rate_mhz, first_rate));
-    if (failures > 0) begin
+    if (failures > failures_before) begin
       note($sformatf("case %s cannot be run", case_dir));
       finish_run();
     end
