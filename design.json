@@ -108,7 +108,7 @@
       "+test=rate100",
       "+test=overload",
       "+test=tracking",
-      "+test=reenable",
+      "+test=reenable +next=stop_pending",
       "+test=passthru"
     ]
   },
