@@ -657,7 +657,7 @@ STAGE_CHECKS := check check-selftest chain-check chain-order-selftest clock-repo
   macro-gate-report-selftest branch-estimate-selftest macro-tree-estimate-selftest
 ifneq ($(ECO_BASE),)
 OWN_CHECKS := $(filter-out $(STAGE_CHECKS),$(OWN_CHECKS)) eco-start-selftest mask-list mask-list-selftest
-SIGNOFF_STAGES := $(BUILD)/eco_start/$(DESIGN).gds
+SIGNOFF_STAGES := $(BUILD)/eco_start/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 else
 SIGNOFF_STAGES := $(BUILD)/cts_trial/$(DESIGN).odb
 endif

@@ -775,6 +775,33 @@ edge, below the AHB read-data pins. A metal-only revision moves a bit's join fro
 the other. ``make revision-check`` finds both cells of every bit on the final layout, one join each, the
 value that the RTL gives, and the pairs side by side.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A release made in metal alone starts from the final DEF of the release before it, kept compressed in
+``eco/`` with its sha256, and not from the flow. The Makefile's ``ECO_BASE`` names that folder and
+``ECO_CHANGES`` the change list; with ``ECO_BASE`` set, the final layout comes from the ECO stage in place
+of the flow's final stage, and ``make`` rebuilds it from the committed files:
+
+1. The start DEF is unpacked and compared with its recorded sha256, and the stage stops if they differ
+   (``flow/eco_start_check.sh``, with a self-test on a spoiled DEF and a spoiled hash).
+2. Each ``rejoin`` of the change list moves a routed net from one cell pin to the open pin beside it, by
+   moving the net's V1 cut and the M2 stub that meets it, and changes no other wire
+   (``flow/eco_rejoin.py``). This is how a metal revision bit moves its join.
+3. ``disconnect``, ``connect`` and ``spare`` lines change the netlist, with each new gate taken from the
+   nearest free spare of its kind, and the router then routes the changed nets again on M2 to M7. Timing
+   is repaired only by routing and by spare buffers and delay cells named in the list; the stage adds,
+   removes, resizes and moves no cell and stops on any router violation or timing miss.
+
+The layout's own checks then run on the changed layout. The checks of the placed and tree stages, which
+the start layout's release run passed, give way to the start's hash check and ``make mask-list``, which
+XORs every GDS layer of the start and final layouts and fails if any layer below V1 differs.
+``make rebuild-check`` rebuilds the start layout from its release commit and compares the DEF's sha256.
+
+Release 1.4.1 rejoins REVISION bit 0 from its tie-low to its tie-high. The RTL of release 1.4 already gives
+the two CTRL.ENABLE outcomes that the release states (see the interface, Where requests meet), so the
+change needs no spare gate.
+
 RTL freeze
 ----------
 
@@ -783,7 +810,10 @@ rtl check reported. Later RTL changes need a reason from a report, a review or a
 since are the macro clock gates of release 1.2 (commit c7821ee), whose reason is the power report of
 release 1.1, and the REVISION register of release 1.4 (commit 8e793af). A layout that is changed in metal
 after tape-out must tell software which revision it is, and the metal revision cell behind REVISION gives
-that value a place in the metal layers (Spare cells and metal revision).
+that value a place in the metal layers (Spare cells and metal revision). Release 1.4.1 sets
+METAL_REVISION to 1 (commit 6cb9678), the smallest RTL change that gives that release's outcomes, since
+the RTL of release 1.4 already reads FREQ_CORR as 0 from the cycle after a clearing commit and drops a
+pending or computing step or correction at the stop (``runs/eco_trial.rst``).
 
 Releases
 --------
