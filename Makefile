@@ -255,9 +255,12 @@ global-route-hold-report: $(BUILD)/global_route/$(DESIGN).odb
 	HOLD_LAYOUT_DIR=$(BUILD)/global_route HOLD_OUT=$(BUILD)/global_route/hold_classes $(PNR_RUN) flow/hold_classes.tcl \
 	  2>&1 | tee $(BUILD)/global_route/hold_classes/hold_classes.log
 
+# A layout without hold cells: the placed design, or in a metal-only release, which has no placed stage, the
+# final layout with every hold cell taken out
+HOLD_BARE := $(if $(ECO_BASE),HOLD_SPOIL=strip,HOLD_LAYOUT_DIR=$(BUILD)/place)
 hold-report-selftest: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(HOLD_DIR)
-	@if HOLD_LAYOUT_DIR=$(BUILD)/place HOLD_OUT=$(HOLD_DIR)/selftest_place $(PNR_RUN) flow/hold_classes.tcl \
+	@if $(HOLD_BARE) HOLD_OUT=$(HOLD_DIR)/selftest_place $(PNR_RUN) flow/hold_classes.tcl \
 	    > $(HOLD_DIR)/selftest_place.log 2>&1 || ! grep -q "no delay cell" $(HOLD_DIR)/selftest_place.log; then \
 	  echo "hold-report-selftest: a layout without hold cells was not caught"; exit 1; fi
 	@if HOLD_SPOIL=1 HOLD_OUT=$(HOLD_DIR)/selftest_spoil $(PNR_RUN) flow/hold_classes.tcl \
@@ -374,6 +377,7 @@ eco-start: $(BUILD)/final/$(DESIGN).def
 	@mkdir -p $(ECO_START_DIR)
 	gzip -n -9 -c $< > $(ECO_START_DIR)/$(DESIGN).def.gz
 	(cd $(<D) && sha256sum $(DESIGN).def) > $(ECO_START_DIR)/$(DESIGN).def.sha256
+	cp $(BUILD)/cts/chains.txt $(BUILD)/spare_cells/spare_groups.tsv $(ECO_START_DIR)/
 	@gzip -dc $(ECO_START_DIR)/$(DESIGN).def.gz | sha256sum | cut -d' ' -f1 | grep -qf <(cut -d' ' -f1 $(ECO_START_DIR)/$(DESIGN).def.sha256)
 	@cat $(ECO_START_DIR)/$(DESIGN).def.sha256
 
@@ -479,7 +483,7 @@ figures-selftest: $(BUILD)/final/$(DESIGN).odb
 NETSIM_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 
 # The chains are reordered by clock leaf at the clock tree stage, whose record replaces the stitch's
-SCAN_CHAINS ?= $(BUILD)/cts/chains.txt
+SCAN_CHAINS ?= $(if $(ECO_BASE),$(ECO_BASE)/chains.txt,$(BUILD)/cts/chains.txt)
 
 scan-shift:
 	python3 tb/scan_shift.py $(NETSIM_NETLIST) --chains $(SCAN_CHAINS)
@@ -624,6 +628,9 @@ revision-check-selftest: $(REVISION_LAYOUT_DIR)/$(DESIGN).odb
 # Spare coverage of the final layout and after global placement, and the report's own test on spoiled copies
 SPARE_RUN = $(PNR_RUN) flow/spare_report.tcl
 SPARE_SELFTEST_LAYOUT ?= $(BUILD)/final
+
+SPARE_GROUPS ?= $(if $(ECO_BASE),$(ECO_BASE)/spare_groups.tsv,$(BUILD)/spare_cells/spare_groups.tsv)
+export SPARE_GROUPS
 
 spare-report: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(BUILD)/final/spare_report

@@ -17,6 +17,19 @@ read_db $layout_dir/$design.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Take every hold cell out, for the self-test in a release without a placed stage
+if {[setting HOLD_SPOIL 0] eq "strip"} {
+  set stripped 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]
+        && ([string match HB*_ASAP7_75t_* [[$inst getMaster] getName]] || [regexp {^hold[0-9]+$} [$inst getName]])} {
+      odb::dbInst_destroy $inst
+      incr stripped
+    }
+  }
+  puts "hold classes: spoiled, $stripped hold cells taken out"
+}
+
 # Collect the delay cells and the hold buffers
 # Hold repair also resizes port buffers and rebuffers to delay cells, so a delay cell counts by its master
 # whatever its name, and a buffer by the name that hold repair gives it. Spare delay cells are not hold cells.
@@ -47,7 +60,7 @@ if {[dict size $cells] == 0} {
 puts "hold classes: [dict size $cells] cells, by master: $masters"
 
 # Cut one cell's output from its loads, to see that an unclassed cell fails the run
-if {[setting HOLD_SPOIL 0]} {
+if {[setting HOLD_SPOIL 0] eq "1"} {
   set spoiled [lindex [dict keys $cells] 0]
   [dict get $cells $spoiled output] disconnect
   puts "hold classes: spoiled, $spoiled drives nothing"

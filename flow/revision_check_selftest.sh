@@ -41,7 +41,7 @@ expect_failure() {
 spoil no_high && expect_failure no_high "no tie-high" REVISION_PAIRS_PLACED=
 
 # Join bit 0 to its tie-high, as a metal-only change would
-spoil swap_join && expect_failure swap_join "the joins read 0x1" REVISION_PAIRS_PLACED=
+spoil swap_join && expect_failure swap_join "value .*the joins read 0x" REVISION_PAIRS_PLACED=
 
 # Place every pair side by side, which must pass, then lift one tie-high a row
 if spoil paired; then

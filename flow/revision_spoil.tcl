@@ -51,7 +51,7 @@ switch -- $spoil {
     odb::dbInst_destroy $high
   }
   swap_join {
-    puts "revision spoil: joining bit 0 to its tie-high"
+    puts "revision spoil: joining bit 0 to its other tie"
     set high_pin [output_pin $high]
     set low_pin [output_pin $low]
     set loads [$low_pin getNet]
