@@ -343,8 +343,9 @@ of release 1.4 unless a row names another run.
        and marks them dont_touch, and the spare stage places each pair side by side.
      - ``make revision-check`` on the final layout, and its self-test on spoiled copies
      - Closed for release 1.4: the check passes on the release layout, 4 of 4 bits with both cells side by
-       side and the joins reading 0, and its self-test catches a removed tie-high and a swapped join. The
-       frozen check's cells_added belongs to release 1.4.1.
+       side and the joins reading 0, and its self-test catches a removed tie-high and a swapped join.
+       Closed for release 1.4.1: the change moves bit 0's join with no cell added (frozen figures
+       cells_added, removed, resized and moved all 0), and the check reads the joins as 0x1.
    * - E2
      - A spare flop is clocked through a gate whose enable is tied to 0; a new state bit needs that enable
        at 1 and a reset gate, and a group with only a tie-low offers no 1.
@@ -354,7 +355,7 @@ of release 1.4 unless a row names another run.
      - The trial's table (``runs/eco_trial.rst``); ``make spare-report`` (a group without its tie-high
        fails); gatesim of the release 1.4.1 change, in that release
      - Closed for release 1.4: every group holds a tie-high and a tie-low on the release layout, and the
-       trial needs no spare flop. The gatesim of the change belongs to release 1.4.1.
+       trial needs no spare flop. Release 1.4.1 uses no spare; its gatesim passes 24 of 24 on its netlists.
    * - E3
      - equiv and rtl compare the final netlist with the synthesized netlist and the RTL, and the spare flops
        and gates appear as registers that neither holds.
@@ -385,7 +386,9 @@ of release 1.4 unless a row names another run.
      - Closed for release 1.4: the final DEF of the release run of commit ea81e2a is kept in
        ``eco/release_1_4`` (sha256 prefix dec02f7d7c3fc906), written by ``make eco-start``. That run is
        SIGNOFF OPEN on the pending timer fault in shift, so the DEF is the release's, not a signed-off one.
-       Two builds from empty folders, at 8 and 6 threads, gave the same DEF.
+       Two builds from empty folders, at 8 and 6 threads, gave the same DEF. In release 1.4.1 the ECO stage
+       stops unless the unpacked DEF matches that hash (its self-test catches a spoiled DEF and a spoiled
+       hash), and ``make rebuild-check`` rebuilt the DEF from commit ea81e2a with the same hash.
    * - E6
      - The tracking unit clears FREQ_CORR one core cycle after the commit that clears CTRL.ENABLE, and the
        timing loop drops a pending step or correction on stop, so the release 1.4.1 change may already be
@@ -400,3 +403,14 @@ of release 1.4 unless a row names another run.
      - Closed: both outcomes hold in the release 1.4 RTL, and the change is METAL alone. North-band
        groups hold core_clk and hclk pairs, and the spare report matches every register's clock to a spare
        flop of its own clock.
+
+   * - E7
+     - The open tie of each metal revision bit has no V1 cut in the release 1.4 layout, so moving a join
+       adds a V1 cut on an M1 pin, and a frozen check that holds M1 with its cuts cannot pass a revision.
+     - Moderate
+     - Release 1.4.1 moves the bit's V1 cut and M2 stub alone (a rejoin), so only V1 and M2 differ. A later
+       layout on all layers should give both ties of every bit a V1 cut and an M2 stub, so that a revision
+       moves M2 alone.
+     - ``make mask-list`` in the release 1.4.1 run; sign-off frozen, item layer/M1
+     - Open: the frozen check counts the moved cut as an M1 change and is listed in ``signoff/pending``;
+       the mask list finds M1 unchanged (``runs/eco_1_4_1.rst``).

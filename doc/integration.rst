@@ -392,6 +392,20 @@ REVISION (offset 0x034) reads the layout's metal revision in METAL[3:0]: 0 on a 
 and tie-low pair that stands beside it, so the chip's software can tell a metal revision of the block from
 this register without a port. ID stays 0x57444645.
 
+Release 1.4.1 is a metal-only revision of the release 1.4 layout, and REVISION reads 0x00000001. Its cells,
+their places, the pins, the clock tree and M1 are those of release 1.4. Only two mask layers differ from
+release 1.4, V1 and M2, where REVISION bit 0 moves its join from its tie-low to its tie-high:
+
+=========== ========== ================== ========
+Layer       GDS        Area of change     Shapes
+=========== ========== ================== ========
+V1          21/0       0.000648 um2       2
+M2          20/0       0.003402 um2       2
+=========== ========== ================== ========
+
+Every other layer, M1 and the front-end layers included, is unchanged (``make mask-list``, release 1.4.1
+run). A chip that placed release 1.4 takes release 1.4.1 by a new V1 and M2 mask alone.
+
 Supplies
 --------
 

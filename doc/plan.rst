@@ -822,6 +822,11 @@ Each release is named by its design commit, the commit that its release run was 
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
 
+Release 1.4.1 is the design of commit 66d1508, and is not signed off: its run gave SIGNOFF OPEN on the
+frozen check's M1 item, which counts the moved V1 cut as an M1 change while the M1 mask is unchanged, and on
+the timer fault of release 1.4. It is the release 1.4 layout with REVISION bit 0 rejoined in V1 and M2
+(Metal-only change), with METAL_REVISION 1 and the CTRL.ENABLE outcomes defined in the interface.
+
 Release 1.4 is the design of commit ea81e2a, and is not signed off: its run gave SIGNOFF OPEN on the
 sign-off timer's fault in shift alone (Spare cells and metal revision), and one own check, the hand-off
 read-back, missed by 0.2 ps. It adds the spare groups and the metal revision register to release 1.3,

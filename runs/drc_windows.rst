@@ -227,3 +227,20 @@ passed:
    7 runs drew 204 of 320 grid cells; 116 not drawn, 60 of them more than half under macros
 
 The 116 cells not drawn were not checked.
+
+Release 1.4.1
+-------------
+
+On the release 1.4.1 layout (commit 66d1508, final DEF sha256 prefix c7d142e7f5dd76d5), the release
+run's default draw and seeds 2 to 7 passed again, each in its own folder, and drew the same 204 of the 320
+grid cells:
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed, 676 s
+   seed 3  PASS  drc  3 of 3 items passed, 656 s
+   seed 4  PASS  drc  3 of 3 items passed, 640 s
+   seed 5  PASS  drc  3 of 3 items passed, 598 s
+   seed 6  PASS  drc  3 of 3 items passed, 596 s
+   seed 7  PASS  drc  3 of 3 items passed, 652 s
+   7 runs drew 204 of 320 grid cells; 116 not drawn, 60 of them more than half under macros

@@ -122,3 +122,8 @@ trunk_trial,2026-12-23,,final,wide,19.23,0.00,9.21,,,,,"Trial, not committed: ma
 trunk,2026-12-23,de23d96,final,wide,37.68,0.00,9.59,,,,,"Macro trunk with pad pairs and a 16 ps routed margin: skew 65.3 ps, macros 30.2 to 43.4 ps ahead, 1,279 hold cells; the same final DEF (dec02f7d7c3fc906) at 8 threads by make and at 6 by the stage scripts"
 release_1.4_d,2026-12-23,ea81e2a,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 27 passed, constrained open on the pending shift timer fault alone; 36 of 37 own checks (handoff-check: el_ready's view 5.2 ps optimistic in shift SS against 5); 1,279 hold cells; skew 65.3 ps; 75.9 mW; IR 1.29%; final DEF dec02f7d7c3fc906, kept in eco/release_1_4"
 drc_windows_1.4_d,2026-12-23,ea81e2a,signoff,all,,,,,0,59287,9048.86,"Default draw and seeds 2 to 7 (own --out each) pass on the release layout; make drc-windows: 204 of 320 grid cells, 116 not, 60 of them mostly under macros"
+eco_router,2026-12-23,8a73a79,eco,all,37.68,0.00,9.59,,0,,,"ECO stage with the router: REVISION bit 0's load disconnected and connected to the tie-high, both nets routed again: 5 nets changed (3 neighbours moved by the router), V1-V6 and M2-M7 differ over 4.64 um2; frozen M1 item fails on two moved V1 cuts"
+eco_rejoin,2026-12-23,7f1f25c,eco,all,37.68,0.00,9.59,,0,,,"Rejoin in place of the router: one net changed, its V1 cut and M2 stub moved to the tie-high; only V1 (0.000648 um2) and M2 (0.003402 um2) differ; frozen figures 0 cells added, removed, resized, moved, 1 net rerouted; M1 item fails on the moved V1 cut"
+release_1.4.1_a,2026-12-23,fcf20d0,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone: SIGNOFF OPEN (frozen M1 item, shift timer fault, both pending); 24 of 31 own checks, six failing for want of the main flow's chain record, spare groups and placed stage and on METAL 1, and the hand-off read-back; final DEF c7d142e7f5dd76d5"
+release_1.4.1,2026-12-23,66d1508,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 27 passed, frozen (M1 item) and constrained (shift) open on pending rows; frozen figures 0/0/0/0, nets_rerouted 1; 30 of 31 own checks (hand-off read-back on el_ready); every release 1.4 figure held (75.9 mW, skew 65.3 ps, 1,279 hold cells); only V1 and M2 differ from release 1.4; final DEF c7d142e7f5dd76d5"
+drc_windows_1.4.1,2026-12-23,66d1508,signoff,all,,,,,0,59287,9048.86,"Release 1.4.1 layout: default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 204 of 320 grid cells, 116 not, 60 of them mostly under macros"

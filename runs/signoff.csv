@@ -11,6 +11,6 @@ walpolar_dfe,max_delays_ns,4.058
 walpolar_dfe,period_ns,0.904224
 walpolar_dfe,power_mw,75.9126
 walpolar_dfe,setup_slack_ns,0.042294
-walpolar_dfe,synth_cells,51279
+walpolar_dfe,synth_cells,50952
 walpolar_dfe,timed_endpoints,83075
 walpolar_dfe,wire_length_um,532499
