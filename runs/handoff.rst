@@ -145,5 +145,12 @@ to u_demapper/skid_count[1] and is captured 274 ps down the core tree. Its input
 reference register u_demapper/next_k[0], which sits behind a clock gate, so the launch takes that branch's
 late arrival and the capture the other branch's early one. The view's setup arc for el_ready comes out
 5.2 ps shorter. The gap was under 5 ps on the earlier spare layouts, and it is a modelling gap on a path
-with 6.3 ns of slack, but the check stands and the miss is listed in ``signoff/pending``. The cause in the
-view was not traced further in this run.
+with 6.3 ns of slack, but the check stands and the miss is listed in ``signoff/pending``.
+
+On the release 1.4.1 layout (the same path and figures), the flat path splits into 285.6 ps of data from
+the el_ready pin to the D pin, 31.6 ps of library setup and a capture clock that arrives early at 274.5 ps
+(271.7 ps after the scan_clk pin's own input buffer), so it asks 45.5 ps of setup against scan_clk. The
+view's arc, read at the top with the same drivers, asks 39.7 ps, as if the capture clock arrived 5.7 ps
+later than flat timing's early arrival (its late arrival is 322.0 ps). So the view takes the capture
+register's clock later than the early path that flat timing uses for setup. Why the timing model does so
+was not traced further, and no margin was added to the views.
