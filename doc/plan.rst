@@ -351,8 +351,14 @@ Loop updates, when ``LOOP.FREQ_EN`` is 1::
 
     FREQ_CORR = FREQ_CORR - ((theta_f x LOOP.KF) >>> 16)      (mod 2^32)
 
-and, when ``LOOP.TIME_EN`` is 1, a window step of +1 if ``theta_t < -(LOOP.THRESHOLD << 16)`` and of -1 if
-``theta_t > (LOOP.THRESHOLD << 16)``. KF is 2^16 times the loop gain divided by the distance of the two TRS
+and, when ``LOOP.TIME_EN`` is 1, a window step from the timing error ``e = theta_t + ((72 B) << (32 - log2
+N))`` taken as a signed 32-bit value, where N and B are the FFT size and window backoff of symbol L2: a step
+of +1 if ``e < -(LOOP.THRESHOLD << 16)`` and of -1 if ``e > (LOOP.THRESHOLD << 16)``. A window that starts B
+samples before the symbol body turns each group against the one below it by -72 B / N of a turn, so the
+added term leaves e at 0 on a stream that arrives where the backoff places it, and a stream that arrives d
+samples later gives -72 d / N of a turn. The loop therefore tells delays apart only within N / 144 samples of
+that place (3.5 samples at 512 points, 7.1 at 1,024 and 14.2 at 2,048); a larger delay wraps and steers the
+window the wrong way. KF is 2^16 times the loop gain divided by the distance of the two TRS
 symbols in samples, which software computes. Both updates are applied as the timing loop section says.
 ``FREQ_CORR`` is cleared by a core reset and while the committed ``CTRL.ENABLE`` is 0.
 

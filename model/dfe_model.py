@@ -448,8 +448,16 @@ class Tracking:
         """Drop the L1 sums, so that the next L2 gives no update until an L1 is taken."""
         self.first = [[(0, 0), (0, 0)] for _ in range(self.GROUPS)]
 
-    def measure(self, settings, symbol, elements):
-        """Take the TRS elements of a symbol; return (correction, step) after L2, else None."""
+    def measure(self, settings, symbol, elements, n=None, backoff=None):
+        """Take the TRS elements of a symbol; return (correction, step) after L2, else None.
+
+        n and backoff are the FFT size and window backoff of the symbol's descriptor, by default those
+        of settings.
+        """
+        if n is None:
+            n = settings.n
+        if backoff is None:
+            backoff = window_backoff(n, settings.backoff)
         if symbol == settings.trs_l1:
             sequence = gold_sequence(settings.trs_cinit[0], 2 * len(elements))
             sums = [group_sums([(e[2 * antenna], e[2 * antenna + 1]) for e in elements], sequence)
@@ -481,18 +489,21 @@ class Tracking:
         theta_f = vector_angle(freq_re, freq_im)
         theta_t = vector_angle(time_re, time_im)
 
+        # take out the turn that the backoff gives across groups 72 subcarriers apart
+        time_error = signed(theta_t + ((72 * backoff) << (32 - log2(n))), 32)
+
         # loop updates; a zero correlation gives none
         correction = None
         if settings.freq_en and (freq_re or freq_im):
             correction = (theta_f * settings.kf) >> 16
         step = 0
         if settings.time_en and (time_re or time_im):
-            if theta_t < -(settings.threshold << 16):
+            if time_error < -(settings.threshold << 16):
                 step = 1
-            elif theta_t > (settings.threshold << 16):
+            elif time_error > (settings.threshold << 16):
                 step = -1
         self.last_measurement = dict(freq=(freq_re, freq_im), time=(time_re, time_im),
-                                     theta_f=theta_f, theta_t=theta_t)
+                                     theta_f=theta_f, theta_t=theta_t, time_error=time_error)
         return correction, step
 
 
@@ -723,8 +734,9 @@ class Frontend:
         cp = cp_length(n, self.symbol)
         self.descriptor = dict(n=n, num_rb=settings.num_rb, fast=settings.fast, cp=cp,
                                phase=settings.phase[self.symbol], symbol=self.symbol,
-                               slot=self.slot, first_sample=None)
-        self.window_start = cp - window_backoff(n, settings.backoff)
+                               slot=self.slot, first_sample=None,
+                               backoff=window_backoff(n, settings.backoff))
+        self.window_start = cp - self.descriptor["backoff"]
         if start > self.window_start:
             raise ValueError("window step of -1 with the window at sample index 0")
         self.position = start
@@ -773,7 +785,7 @@ class Frontend:
         self.cleared_in_window = False
         load = len(stream) + len(trs)
         if trs:
-            update = self.tracking.measure(settings, symbol, trs)
+            update = self.tracking.measure(settings, symbol, trs, n, descriptor["backoff"])
             if update is not None and (update[0] is not None or update[1]):
                 self.pending_update = dict(symbol=(settings.trs_l2 + 2) % SLOT_SYMBOLS,
                                            correction=update[0], step=update[1])

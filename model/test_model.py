@@ -268,8 +268,8 @@ def trs_elements(c_init, count, rotation, slope):
 
 def check_tracking(settings, first_init, second_init):
     tracking = dfe.Tracking()
-    tracking.measure(settings, 4, trs_elements(first_init, 126, 0.05, -0.02))
-    correction, step = tracking.measure(settings, 8, trs_elements(second_init, 126, 0.15, -0.02))
+    tracking.measure(settings, 4, trs_elements(first_init, 126, 0.05, -0.02), 2048, 0)
+    correction, step = tracking.measure(settings, 8, trs_elements(second_init, 126, 0.15, -0.02), 2048, 0)
     theta_f = tracking.last_measurement["theta_f"] / 2**32
     theta_t = tracking.last_measurement["theta_t"] / 2**32
     assert abs(theta_f - 0.10) < 1e-3, f"frequency angle {theta_f:.4f} turn"
@@ -279,6 +279,25 @@ def check_tracking(settings, first_init, second_init):
 
 def test_tracking_measures_angles():
     check_tracking(trs_settings(), 0x2F0F0F1, 0x10A0B0C)
+
+
+def check_backoff_steps(n, backoff, delay, expected):
+    tracking = dfe.Tracking()
+    slope = -72 * (backoff + delay) / n
+    tracking.measure(trs_settings(), 4, trs_elements(0x2F0F0F1, 126, 0.05, slope), n, backoff)
+    _, step = tracking.measure(trs_settings(), 8, trs_elements(0x10A0B0C, 126, 0.15, slope), n, backoff)
+    assert step == expected, f"N {n}, backoff {backoff}, delay {delay}: step {step}, expected {expected}"
+
+
+def test_tracking_backoff_gives_no_step():
+    for n, backoff in ((512, 7), (512, 8), (512, 35), (1024, 71), (2048, 8), (2048, 143)):
+        check_backoff_steps(n, backoff, 0, 0)
+        check_backoff_steps(n, backoff, 1, 1)
+        check_backoff_steps(n, backoff, -1, -1)
+
+
+def test_tracking_backoff_check_rejects_wrong_step():
+    assert fails(check_backoff_steps, 512, 8, 0, 1)
 
 
 def test_tracking_check_rejects_wrong_sequence():
