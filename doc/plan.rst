@@ -120,7 +120,10 @@ A pending step or correction is applied at the start of symbol ``(L2 + 2) mod 14
 L2 is the second TRS symbol. The tracking unit computes both from the second TRS symbol of a pair, and
 ``TRS_CFG`` requires L1 < L2 <= 11, so no window step falls between the two TRS symbols of a pair. If a
 correction is not ready in time, it is applied at the next boundary and ``STATUS.LATE_UPDATE`` is set. Within
-the rate table below the correction is always ready in time.
+the rate table below the correction is always ready in time. A correction measured before an rf reset and
+computed after the loop has started again is applied at the first boundary after it is computed, without
+``STATUS.LATE_UPDATE``, because its symbol counts from the slot numbering before the reset. One that is
+ready by the restart takes effect from its first sample.
 
 NCO and rotator
 ---------------
@@ -479,8 +482,10 @@ rf_rst_n     Clears the rf side. Samples are dropped until the synchronizer rele
              the FIFO is held in reset until the rf side leaves reset. The timing loop then treats the
              next sample as sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops the
              symbol that was arriving, as an overflow does, but without counting it. Pending window
-             steps and corrections are discarded, and the L1 group sums, FREQ_CORR and TIME_OFFSET are
-             kept. Symbols already complete in the capture buffer are transformed and read out.
+             steps are discarded. A correction that is pending, or still being computed, is applied from
+             the restart or from its computation, whichever is later. The L1 group sums, FREQ_CORR and
+             TIME_OFFSET are kept. Symbols already complete in the capture buffer are transformed and
+             read out.
 hresetn      Clears the AHB slave and the setting registers, and the core's ends of the commit and
              access crossings through a synchronizer. The committed settings in the core are kept.
 dfab_rst_n   Clears both pass-through stages.
