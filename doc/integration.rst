@@ -92,8 +92,9 @@ Reset       What the chip provides
 core_rst_n  The main reset. Assert it asynchronously, for at least one pll_slow_clk cycle, with
             pll_fast_clk and pll_slow_clk running. It is released inside the block through a two-stage
             synchronizer on core_clk.
-rf_rst_n    Reset of the rf side. Assert it asynchronously. It is released inside the block through a
-            two-stage synchronizer on rf_clk.
+rf_rst_n    Reset of the rf side. Assert it asynchronously and hold it low for at least four rising
+            edges of rf_clk. It is released inside the block through a two-stage synchronizer on
+            rf_clk.
 hresetn     AHB-Lite reset, synchronous to hclk, from the chip's reset controller. The block leaves
             reset on the same hclk edge as the bus master.
 dfab_rst_n  Pass-through reset, synchronous to dfab_clk, from the chip's reset controller.
@@ -124,9 +125,10 @@ core_rst_n  Clears every core_clk register: the committed settings (to the regis
             table need not be loaded again, but the settings must be committed again.
 rf_rst_n    Clears the rf side, which drops samples until its synchronizer releases. The timing loop
             then starts again at sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops
-            the symbol that was arriving without counting it. Pending window steps and corrections are
-            discarded. The group sums, FREQ_CORR and TIME_OFFSET are kept, and symbols already complete
-            in the capture buffer are transformed and read out.
+            the symbol that was arriving without counting it. Pending window steps are discarded. A
+            correction that is pending, or still being computed, is applied from the restart or from
+            its computation, whichever is later. The group sums, FREQ_CORR and TIME_OFFSET are kept,
+            and symbols already complete in the capture buffer are transformed and read out.
 hresetn     Clears the AHB slave, the setting registers and the core's ends of the commit and access
             crossings. The core goes on with the settings that it has committed.
 dfab_rst_n  Clears both pass-through stages. dfab_out is 0 from the first dfab_clk edge at which

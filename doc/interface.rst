@@ -101,7 +101,7 @@ Setting registers
 ~~~~~~~~~~~~~~~~~
 
 The setting registers are written by software and take effect only through ``COMMIT``. They are cleared by
-hresetn.
+hresetn. Bits outside the fields read 0, and writes to them have no effect.
 
 ========= ============= ==== ==================================================================== ============
 Offset    Name          Acc  Fields                                                               Reset
@@ -149,13 +149,14 @@ Offset    Name          Acc   Fields                                            
 0x090     DROP_COUNT    RO    [15:0] symbols dropped by a full buffer or queue                    0x00000000
 0x094     PEAK_FILL     RO    [10:0] highest capture fill in sample times                        0x00000000
 0x098     FREQ_CORR     RO    [31:0] frequency correction of the tracking loop                   0x00000000
-0x09C     TIME_OFFSET   RO    [15:0] sum of the window steps, two's complement                   0x00000000
+0x09C     TIME_OFFSET   RO    [15:0] sum of the window steps applied, two's complement           0x00000000
 0x0A0     SYMBOL_COUNT  RO    [31:0] symbols whose readout pass has ended                        0x00000000
 0x400 +4r TWIDDLE       RW    [31:16] sin, [15:0] cos of row r (0 to 255)                        kept
 ========= ============= ===== ================================================================== ==========
 
 A read of COMMIT or STATUS_CLEAR returns 0. The status registers are cleared by core_rst_n. FREQ_CORR is
-also cleared while the committed CTRL.ENABLE is 0. A TWIDDLE write goes to both table copies, and a read
+also cleared while the committed CTRL.ENABLE is 0. A window step that is dropped at a stop or an rf reset is
+not counted in TIME_OFFSET. A TWIDDLE write goes to both table copies, and a read
 returns copy 0.
 
 Where requests meet
@@ -172,6 +173,10 @@ Setting write or COMMIT while a commit is        Wait states until the core has 
 pending                                          done as usual.
 Core reset while a commit is pending             The commit ends with ERROR, and the core keeps its reset
                                                  values.
+Core reset against a core-served read            A read in flight when core_rst_n falls ends with ERROR or
+                                                 with the value from before the reset. Which one is free.
+hresetn against a pending COMMIT                 The core keeps the settings that it had or takes those of
+                                                 the COMMIT. Which one is free. Nothing else is committed.
 Commit against an arrival symbol boundary        Settings that the timing loop uses (PART, WINDOW, PHASE,
                                                  FREQ, CTRL) take effect at the first arrival boundary after
                                                  the core has taken the commit. If it takes it in the cycle of

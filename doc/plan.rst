@@ -117,7 +117,8 @@ the next boundary, and later samples are read from the FIFO and dropped. Symbols
 buffer are transformed and read out.
 
 A pending step or correction is applied at the start of symbol ``(L2 + 2) mod 14`` after it is computed, where
-L2 is the second TRS symbol. The tracking unit computes both from the second TRS symbol of a pair, and
+L2 is the second TRS symbol as committed when the update is computed. A newer update replaces a pending one.
+The tracking unit computes both from the second TRS symbol of a pair, and
 ``TRS_CFG`` requires L1 < L2 <= 11, so no window step falls between the two TRS symbols of a pair. If a
 correction is not ready in time, it is applied at the next boundary and ``STATUS.LATE_UPDATE`` is set. Within
 the rate table below the correction is always ready in time. A correction measured before an rf reset and
@@ -417,7 +418,8 @@ A switch is requested by a commit whose ``PART.FAST`` differs from the current s
 
 A switch up to pll_fast starts at the commit. A switch down to pll_slow starts only when the engine has
 finished the last symbol of the fast part and fewer than N + CP samples of the new part wait in the capture
-buffer. Each switch ends within 16 pll_slow cycles (28.9 ns) of the select change. The rf FIFO absorbs the
+buffer. With no symbol of the fast part arriving, queued or in the engine (for example with the loop
+stopped), it starts at the commit. Each switch ends within 16 pll_slow cycles (28.9 ns) of the select change. The rf FIFO absorbs the
 samples that arrive meanwhile. The new part itself is taken at the first arrival symbol boundary after the
 commit, and each descriptor carries its own N and NUM_RB, so the engine and the readout use the part of
 each symbol, whichever clock runs.
