@@ -8,10 +8,10 @@ SHELL := /bin/bash
 DESIGN := walpolar_dfe
 BUILD := build/flow
 # A release made in metal alone takes its final layout from the committed final DEF of the release before
-# it, changed by its change list, in place of the main flow's final stage. Leave ECO_BASE empty for a
-# release on all layers.
-ECO_BASE := eco/release_1_4
-ECO_CHANGES := eco/release_1_4_1/changes.txt
+# it, changed by its change list, in place of the main flow's final stage: set ECO_BASE to that DEF's folder
+# and ECO_CHANGES to the list. Both stay empty for a release on all layers.
+ECO_BASE :=
+ECO_CHANGES :=
 DESIGN_JSON ?= design.json
 THREADS ?= 8
 PYTHON_EXE ?= python3

@@ -123,14 +123,14 @@ Offset    Name          Acc  Fields                                             
                              [24] ENABLE
 0x02C     TRS_CINIT0    RW   [30:0] c_init of the Gold sequence for symbol L1                      0x00000000
 0x030     TRS_CINIT1    RW   [30:0] c_init for symbol L2                                           0x00000000
-0x034     REVISION      RO   [3:0] METAL: metal revision of the layout                             0x00000001
+0x034     REVISION      RO   [3:0] METAL: metal revision of the layout                             0x00000000
 0x040 +4l PHASE0..13    RW   [15:0] phase term of symbol l, 2^16 a turn                            0x00000000
 ========= ============= ==== ==================================================================== ============
 
 ID and REVISION are read-only. A write to either is answered OKAY and has no effect. METAL counts the
 metal-only revisions of the layout. It reads 0 on a layout made on all layers, and every later revision that
-changes only the metal layers adds 1. Release 1.4 reads 0 and release 1.4.1, a metal-only revision of its
-layout, reads 1.
+changes only the metal layers adds 1. Release 1.4 reads 0, release 1.4.1, a metal-only revision of its
+layout, reads 1, and release 1.5, a new layout on all layers, reads 0.
 
 Commit, status and twiddle table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

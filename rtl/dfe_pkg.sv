@@ -3,7 +3,7 @@
 package dfe_pkg;
 
   // Metal revision, moved by a metal-only change of the layout
-  localparam logic [3:0] METAL_REVISION = 4'h1;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
 
   // committed settings, as held in the core
   typedef struct packed {
