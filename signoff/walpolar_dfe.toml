@@ -177,10 +177,3 @@ name = ["core_clk_out"]
 modes = ["narrow"]
 period_ns = 1.80845
 uncertainty_ns = [0.008, 0.054253]
-
-# metal-only change of the release 1.4 layout
-[frozen]
-start = "build/flow/eco_start/walpolar_dfe.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1"]
-reason = "release 1.4.1 changes function in the metal layers alone, on the final layout of release 1.4 as committed: every cell, fill cell, port, pin and clock tree cell stays in place, and M1, which the router does not use for signals, stays as it was"
