@@ -39,7 +39,7 @@ package walpolar_dfe_tb_pkg;
   localparam logic [11:0] REG_UNMAPPED      = 12'h038;
 
   // Metal revision of the layout, as REVISION.METAL reads it
-  localparam logic [3:0]  METAL_REVISION = 4'd1;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   localparam logic [31:0] ID_VALUE       = 32'h5744_4645;
   localparam logic [31:0] REVISION_VALUE = {28'h0, METAL_REVISION};
