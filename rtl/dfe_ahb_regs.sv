@@ -61,7 +61,8 @@ module dfe_ahb_regs (
     CORE_WAIT,
     CORE_DONE,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    LOCAL_WAIT
   } bus_state_t;
 
   bus_state_t  state;
@@ -75,6 +76,11 @@ module dfe_ahb_regs (
   logic        core_ready;
   logic        response_seen;
   logic        settled;
+  logic        words_free;
+  logic        issue;
+  logic [1:0]  bus_reset_edges;
+  logic        crossing_restart;
+  logic        clear_pending;
   logic [31:0] core_rdata;
   logic [31:0] local_rdata;
   logic [3:0]  metal_revision;
@@ -100,17 +106,17 @@ module dfe_ahb_regs (
     .q(response_seen)
   );
 
-  // After a bus reset the core may still answer an older toggle, so a new request waits until both ends agree
+  // The core reads the request words and the written settings until its answer is seen here, also across
+  // a bus reset. While the core is seen in reset it serves nothing, so they need not wait then, which also
+  // keeps the bus side from waiting on a core whose clocks are stopped in reset.
   assign settled = response_seen == request_toggle;
+  assign words_free = settled || !core_ready;
 
   // Run the bus transfers
-  // request_write is reset so that a request that the core sees across a bus reset is only a read
   always_ff @(posedge hclk_int) begin
     if (!hresetn) begin
       state <= IDLE;
       setting_write <= 1'b0;
-      request_toggle <= 1'b0;
-      request_write <= 1'b0;
     end else begin
       if (phase_end) begin
         setting_write <= take && word_access && !core_address && ahb_hwrite;
@@ -119,7 +125,7 @@ module dfe_ahb_regs (
         else if (!word_access)
           state <= ERROR_FIRST;
         else if (!core_address)
-          state <= IDLE;
+          state <= words_free ? IDLE : LOCAL_WAIT;
         else if (!core_ready)
           state <= ERROR_FIRST;
         else
@@ -127,17 +133,18 @@ module dfe_ahb_regs (
       end else begin
         case (state)
           CORE_ISSUE: begin
-            if (!core_ready) begin
+            if (!core_ready)
               state <= ERROR_FIRST;
-            end else if (settled) begin
+            else if (settled)
               state <= CORE_WAIT;
-              request_toggle <= !request_toggle;
-              request_write <= data_write;
-            end
           end
           CORE_WAIT: begin
             if (settled)
               state <= response_error ? ERROR_FIRST : CORE_DONE;
+          end
+          LOCAL_WAIT: begin
+            if (words_free)
+              state <= IDLE;
           end
           ERROR_FIRST: begin
             state <= ERROR_SECOND;
@@ -149,14 +156,39 @@ module dfe_ahb_regs (
     end
   end
 
+  // Issue a core request once the core has answered the one before
+  assign issue = hresetn && state == CORE_ISSUE && core_ready && settled;
+
+  // Count the edges of a bus reset
+  always_ff @(posedge hclk_int)
+    bus_reset_edges <= {bus_reset_edges[0], !hresetn};
+
+  // Restart the handshake from 0 only with both ends in reset. A request in flight is carried across a bus
+  // reset alone, and after three edges of it any earlier request has been answered in time for its answer
+  // to arrive before the next request. The write flag restarts with the toggle, so that the core can see
+  // no more than a read.
+  assign crossing_restart = !hresetn && &bus_reset_edges && !core_ready;
+
+  always_ff @(posedge hclk_int) begin
+    if (crossing_restart) begin
+      request_toggle <= 1'b0;
+      request_write <= 1'b0;
+    end else if (issue) begin
+      request_toggle <= !request_toggle;
+      request_write <= data_write;
+    end
+  end
+
   // Hold the data phase and the core request
   always_ff @(posedge hclk_int) begin
     if (take) begin
       data_write <= ahb_hwrite;
       data_address <= ahb_haddr[11:2];
     end
-    if (state == CORE_ISSUE && settled)
+    if (issue) begin
+      request_address <= data_address;
       request_wdata <= ahb_hwdata;
+    end
     if (state == CORE_WAIT && settled)
       core_rdata <= response_rdata;
   end
@@ -169,11 +201,20 @@ module dfe_ahb_regs (
     .value(metal_revision)
   );
 
+  // Clear the setting registers after a bus reset only once the core has answered, since a commit in
+  // flight may still take them
+  always_ff @(posedge hclk_int) begin
+    if (!hresetn)
+      clear_pending <= 1'b1;
+    else if (words_free)
+      clear_pending <= 1'b0;
+  end
+
   // Write the setting registers
   always_ff @(posedge hclk_int) begin
-    if (!hresetn) begin
+    if (clear_pending && words_free) begin
       settings_written <= RESET_SETTINGS;
-    end else if (setting_write) begin
+    end else if (setting_write && state == IDLE) begin
       case (data_address)
         ADDRESS_CTRL: begin
           settings_written.enable <= ahb_hwdata[0];
@@ -296,11 +337,9 @@ module dfe_ahb_regs (
     endcase
   end
 
-  // The address stays put until the transfer ends, so it serves as held data directly
-  assign request_address = data_address;
-
   // Drive the data phase
-  assign ahb_hreadyout = !(state == CORE_ISSUE || state == CORE_WAIT || state == ERROR_FIRST);
+  assign ahb_hreadyout = !(state == CORE_ISSUE || state == CORE_WAIT || state == LOCAL_WAIT ||
+                           state == ERROR_FIRST);
   assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
   assign ahb_hrdata = state == CORE_DONE ? core_rdata : local_rdata;
 

@@ -64,6 +64,7 @@ module dfe_core_regs (
   access_state_t state;
   logic          request_seen;
   logic          bus_running;
+  logic          core_running;
   logic          crossing_clear;
   logic          request_new;
   logic          access_write;
@@ -93,8 +94,13 @@ module dfe_core_regs (
     .q(bus_running)
   );
 
+  // Stay clear for one edge after the core reset, so that a request sent before the reset and seen only
+  // after it is answered with ERROR rather than served
+  always_ff @(posedge core_clk)
+    core_running <= core_rst_sync_n;
+
   // While either end is in reset, follow the request toggle with an ERROR answer and serve nothing
-  assign crossing_clear = !core_rst_sync_n || !bus_running;
+  assign crossing_clear = !core_rst_sync_n || !core_running || !bus_running;
 
   // Capture the held request
   assign request_new = state == IDLE && request_seen != response_toggle;
@@ -119,7 +125,10 @@ module dfe_core_regs (
       if (core_rst_sync_n && (state == TWIDDLE_WAIT || state == TWIDDLE_DRAIN) && !tw_done)
         state <= TWIDDLE_DRAIN;
       response_toggle <= request_seen;
-      response_error <= 1'b1;
+      // Change the error word only with the toggle, or while the bus side is in reset and takes no answer,
+      // since the bus side may be sampling it until it has seen the toggle
+      if (request_seen != response_toggle || !bus_running)
+        response_error <= 1'b1;
       tw_req <= 1'b0;
     end else begin
       tw_req <= 1'b0;
