@@ -46,7 +46,8 @@ if {$timing_mode ne "shift"} {
     -to [get_cells {u_core_regs/u_sync_bus_reset/stage[0]*}]
   set_false_path -hold -from [get_clocks hclk] -to [get_cells {u_core_regs/u_sync_bus_reset/stage[0]*}]
 
-  # The request words and the written settings are held until the core has answered the toggle.
+  # The request words and the written settings change only once the bus side has seen the core's answer,
+  # across a bus reset too, or while it sees the core in reset and no request is served.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] \
     -to [get_cells {u_core_regs/access_* u_core_regs/settings*}]
   set_false_path -hold -from [get_clocks hclk] -to [get_cells {u_core_regs/access_* u_core_regs/settings*}]
@@ -57,7 +58,8 @@ if {$timing_mode ne "shift"} {
   set_false_path -hold -from [get_clocks core_clk] \
     -to [get_cells {u_ahb_regs/u_sync_response/stage[0]* u_ahb_regs/u_sync_core_ready/stage[0]*}]
 
-  # The response data and error are held until the bus side has seen the response toggle.
+  # The response data and error stay put from the response toggle until the bus side takes them on
+  # seeing it, unless a bus reset has cancelled the access.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] \
     -to [get_cells {u_ahb_regs/core_rdata* u_ahb_regs/state*}]
   set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ahb_regs/core_rdata* u_ahb_regs/state*}]

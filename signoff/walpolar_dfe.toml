@@ -127,9 +127,9 @@ reason = "the request and response toggles of the commit and access handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs/request_write", "u_ahb_regs/data_address", "u_ahb_regs/request_wdata",
+from = ["u_ahb_regs/request_write", "u_ahb_regs/request_address", "u_ahb_regs/request_wdata",
         "u_ahb_regs/settings_written", "u_core_regs/response_error", "u_core_regs/response_rdata"]
-reason = "request words, written settings and responses are held until the other side has seen the toggle"
+reason = "request words and written settings change only once the bus side has seen the core's answer, across a bus reset too, or while it sees the core in reset and no request is served. Responses stay put from their toggle until the bus side takes them on seeing it, unless a bus reset has cancelled the access"
 
 # resets between domains
 [[crossing]]
