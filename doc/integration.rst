@@ -130,7 +130,9 @@ rf_rst_n    Clears the rf side, which drops samples until its synchronizer relea
             its computation, whichever is later. The group sums, FREQ_CORR and TIME_OFFSET are kept,
             and symbols already complete in the capture buffer are transformed and read out.
 hresetn     Clears the AHB slave, the setting registers and the core's ends of the commit and access
-            crossings. The core goes on with the settings that it has committed.
+            crossings. The core goes on with the settings that it has committed. A COMMIT cut by
+            hresetn is taken or not, and the setting registers read their reset values once the core
+            has answered it.
 dfab_rst_n  Clears both pass-through stages. dfab_out is 0 from the first dfab_clk edge at which
             dfab_rst_n is sampled low until two edges after it is sampled high.
 =========== ========================================================================================
@@ -290,7 +292,8 @@ synchronizer) or a register that is held while it is read, so no other path is c
      - ``u_core_regs/access_*``, ``u_core_regs/settings*``
      - 904
      - wide, narrow
-     - Request words and written settings, held until the core answers the toggle
+     - Request words and written settings, held until the bus side has seen the core's answer, across
+       a bus reset too
    * - core_clk
      - ``u_ahb_regs/u_sync_response``, ``u_ahb_regs/u_sync_core_ready``
      - 904

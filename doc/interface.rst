@@ -84,7 +84,8 @@ ahb_hreadyout 0. Addresses that are not in the table read as 0, and writes to th
 Registers listed as core-served are answered by the core through a handshake, with wait states of about
 three hclk cycles and three core_clk cycles. While the core is in reset, as seen in the hclk domain, they
 are answered ERROR at once and have no effect. The setting registers are answered by the slave itself with
-no wait state.
+no wait state, except in the first cycles after hresetn has cut a core-served access, when they wait until
+the core has answered it.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -101,7 +102,7 @@ Setting registers
 ~~~~~~~~~~~~~~~~~
 
 The setting registers are written by software and take effect only through ``COMMIT``. They are cleared by
-hresetn. Bits outside the fields read 0, and writes to them have no effect.
+hresetn, once the core has answered any access that hresetn cut. Bits outside the fields read 0, and writes to them have no effect.
 
 ========= ============= ==== ==================================================================== ============
 Offset    Name          Acc  Fields                                                               Reset
@@ -171,8 +172,10 @@ TWIDDLE access while the core is in reset        ERROR; the table is unchanged.
 COMMIT while the core is in reset                ERROR; nothing is handed over.
 Setting write or COMMIT while a commit is        Wait states until the core has taken the earlier commit, then
 pending                                          done as usual.
-Core reset while a commit is pending             The commit ends with ERROR, and the core keeps its reset
-                                                 values.
+Core reset while a commit is pending             If the core has not taken the commit, it ends with ERROR,
+                                                 and the core keeps its reset values. A commit that the core
+                                                 took before the reset can end without ERROR, and the reset
+                                                 clears its settings as it clears every other.
 Core reset against a core-served read            A read in flight when core_rst_n falls ends with ERROR or
                                                  with the value from before the reset. Which one is free.
 hresetn against a pending COMMIT                 The core keeps the settings that it had or takes those of
@@ -211,7 +214,8 @@ el_ready low against a filling capture buffer    The readout waits with its word
                                                  Earlier and later symbols are not affected.
 Clock switch against the element link            A word already offered stays valid until it is taken. Then
                                                  el_valid stays 0 until the switch has ended.
-AHB access in the first cycle after hresetn      Taken and answered as usual.
+AHB access in the first cycle after hresetn      Taken and answered as usual, after wait states while the core
+                                                 still answers an access that hresetn cut.
 rises
 Core-served access in the first cycles after     ERROR until the hclk domain sees the core out of reset (up to
 core_rst_n rises                                 four hclk cycles after the core leaves reset), and answered as

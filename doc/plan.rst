@@ -488,8 +488,10 @@ rf_rst_n     Clears the rf side. Samples are dropped until the synchronizer rele
              the restart or from its computation, whichever is later. The L1 group sums, FREQ_CORR and
              TIME_OFFSET are kept. Symbols already complete in the capture buffer are transformed and
              read out.
-hresetn      Clears the AHB slave and the setting registers, and the core's ends of the commit and
-             access crossings through a synchronizer. The committed settings in the core are kept.
+hresetn      Clears the AHB slave and the core's ends of the commit and access crossings through a
+             synchronizer. A commit or core-served access in flight is carried to its end, and the
+             setting registers are cleared once the core has answered it, or at once while the core is
+             in reset. The committed settings in the core are kept.
 dfab_rst_n   Clears both pass-through stages.
 ============ =====================================================================================
 
