@@ -103,8 +103,8 @@ dfab_rst_n  Pass-through reset, synchronous to dfab_clk, from the chip's reset c
 At power-up, follow this sequence:
 
 1. Start every clock that runs in the application, with all four resets low.
-2. Hold every reset low for at least three rising edges of every running clock, so that the synchronous
-   resets and the reset synchronizers take effect in every domain.
+2. Hold every reset low for at least three rising edges of every running clock, and rf_rst_n for at least
+   four of rf_clk, so that the synchronous resets and the reset synchronizers take effect in every domain.
 3. Release hresetn on an hclk edge and dfab_rst_n on a dfab_clk edge, and release core_rst_n and rf_rst_n
    at any time.
 4. Core-served registers answer ERROR until the bus side sees the core out of reset, up to four hclk
