@@ -90,7 +90,6 @@ module dfe_timing_loop
   logic        apply;
   logic        step_later;
   logic        step_earlier;
-  logic        keep_window;
   logic [11:0] next_fft_size;
 
   // Pace the FIFO reads
@@ -153,7 +152,10 @@ module dfe_timing_loop
   end
 
   assign cp_next = (symbol_next == 4'd0 || symbol_next == 4'd7) ? cp_long : cp_short;
-  assign backoff = settings.window_backoff < cp_short ? settings.window_backoff : cp_short;
+
+  // Clamp the backoff to one sample less than the short prefix, so that no window starts at
+  // sample index 0 and a step of -1 always finds a sample to start one earlier.
+  assign backoff = settings.window_backoff < cp_short ? settings.window_backoff : cp_short - 8'd1;
 
   // Pick the phase term of the next symbol
   always_comb begin
@@ -234,11 +236,8 @@ module dfe_timing_loop
   end
 
   // Set the window of the next symbol
-  // A step of -1 cannot move a window that starts at sample index 0, so that window stays
-  // where it is and only the symbol gets one sample shorter.
   assign step_later   = apply && pending_step == 2'b01;
   assign step_earlier = apply && pending_step == 2'b11;
-  assign keep_window  = step_earlier && next_window_start == 8'd0;
 
   always_comb begin
     case (next_size)
@@ -250,14 +249,9 @@ module dfe_timing_loop
 
   always_ff @(posedge clk) begin
     if (start || boundary) begin
-      symbol_last <= next_fft_size + 12'(next_cp) - 12'd1 + 12'(step_later) - 12'(step_earlier);
-      if (keep_window) begin
-        window_first <= 12'd0;
-        window_last  <= next_fft_size - 12'd1;
-      end else begin
-        window_first <= 12'(next_window_start) + 12'(step_later) - 12'(step_earlier);
-        window_last  <= 12'(next_window_start) + next_fft_size - 12'd1 + 12'(step_later) - 12'(step_earlier);
-      end
+      symbol_last  <= next_fft_size + 12'(next_cp) - 12'd1 + 12'(step_later) - 12'(step_earlier);
+      window_first <= 12'(next_window_start) + 12'(step_later) - 12'(step_earlier);
+      window_last  <= 12'(next_window_start) + next_fft_size - 12'd1 + 12'(step_later) - 12'(step_earlier);
     end
   end
 
