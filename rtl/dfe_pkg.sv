@@ -40,11 +40,14 @@ package dfe_pkg;
   } settings_t;
 
   // symbol descriptor, written by the timing loop at the first window sample
+  // backoff is the clamped window backoff B of the symbol, which the time loop takes out of
+  // its timing error.
   typedef struct packed {
     logic [1:0]  size;
     logic [6:0]  num_rb;
     logic        fast;
     logic [7:0]  cp;
+    logic [7:0]  backoff;
     logic [15:0] phase;
     logic [3:0]  symbol;
     logic [3:0]  slot;

@@ -73,6 +73,7 @@ module dfe_timing_loop
   logic        next_fast;
   logic [7:0]  next_cp;
   logic [7:0]  next_window_start;
+  logic [7:0]  next_backoff;
   logic [15:0] next_phase;
   logic [31:0] next_freq;
 
@@ -183,6 +184,7 @@ module dfe_timing_loop
     next_fast         <= settings.part_fast;
     next_cp           <= cp_next;
     next_window_start <= cp_next - backoff;
+    next_backoff      <= backoff;
     next_phase        <= phase_next;
     next_freq         <= settings.freq + (due_now ? pending_corr : corr_applied);
   end
@@ -313,13 +315,14 @@ module dfe_timing_loop
   // Describe the arriving symbol
   always_ff @(posedge clk) begin
     if (start || boundary) begin
-      arrival_desc.size   <= next_size;
-      arrival_desc.num_rb <= next_num_rb;
-      arrival_desc.fast   <= next_fast;
-      arrival_desc.cp     <= next_cp;
-      arrival_desc.phase  <= next_phase;
-      arrival_desc.symbol <= symbol_next;
-      arrival_desc.slot   <= slot_next;
+      arrival_desc.size    <= next_size;
+      arrival_desc.num_rb  <= next_num_rb;
+      arrival_desc.fast    <= next_fast;
+      arrival_desc.cp      <= next_cp;
+      arrival_desc.backoff <= next_backoff;
+      arrival_desc.phase   <= next_phase;
+      arrival_desc.symbol  <= symbol_next;
+      arrival_desc.slot    <= slot_next;
     end
   end
 

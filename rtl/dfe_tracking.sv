@@ -8,6 +8,12 @@ module dfe_tracking
   // verilator lint_off UNUSEDSIGNAL
   input  settings_t   settings,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        desc_take,
+  // verilator lint_off UNUSEDSIGNAL
+  input  descriptor_t desc,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        transform_start,
+  input  logic [1:0]  symbol_size,
   input  logic        trs_valid,
   input  logic [63:0] trs_data,
   input  logic        trs_first,
@@ -35,6 +41,18 @@ module dfe_tracking
       return rounded[15:0];
     end
     return rounded[19] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  // turn of the window backoff across groups, bits 31 to 21 of (72 B) << (32 - log2 N)
+  // Its bits 20 to 0 are 0, so only these bits of the timing error take the sum.
+  function automatic logic [10:0] backoff_turn(input logic [7:0] backoff, input logic [1:0] size);
+    logic [10:0] product;
+    product = 11'({backoff, 6'b000000}) + 11'({backoff, 3'b000});
+    case (size)
+      2'd0:    return {product[8:0], 2'b00};
+      2'd1:    return {product[9:0], 1'b0};
+      default: return product;
+    endcase
   endfunction
 
   logic enable;
@@ -108,6 +126,27 @@ module dfe_tracking
     end
   end
 
+  // take the window backoff of a symbol from its descriptor
+  // The engine takes the next descriptor soon after a readout pass ends, while the last TRS
+  // elements may still be on their way here, so the backoff waits for the transform start.
+  logic [7:0] taken_backoff;
+
+  always_ff @(posedge core_clk) begin
+    if (desc_take) begin
+      taken_backoff <= desc.backoff;
+    end
+  end
+
+  // turn of the backoff of the symbol whose transform starts, with its FFT size
+  // Its TRS elements all arrive before the next transform starts.
+  logic [10:0] symbol_turn;
+
+  always_ff @(posedge core_clk) begin
+    if (transform_start) begin
+      symbol_turn <= backoff_turn(taken_backoff, symbol_size);
+    end
+  end
+
   // take the slot and loop settings with the second symbol
   // The update of a pair uses one set of settings, even if a commit lands while it is
   // computed.
@@ -116,9 +155,11 @@ module dfe_tracking
   logic [7:0]  threshold;
   logic        freq_enable;
   logic        time_enable;
+  logic [10:0] turn;
 
   always_ff @(posedge core_clk) begin
     if (take && in_first && in_second) begin
+      turn <= symbol_turn;
       update_slot <= in_slot;
       gain <= settings.loop_kf;
       threshold <= settings.loop_threshold;
@@ -291,16 +332,20 @@ module dfe_tracking
   end
 
   // decide the window step
+  // The timing error is theta_t + ((72 B) << (32 - log2 N)) modulo 2^32, with N and B of the
+  // second symbol, so that a stream where the backoff places it gives no step.
   logic [31:0] limit;
+  logic [31:0] time_error;
   logic [1:0]  step;
 
   assign limit = {8'd0, threshold, 16'd0};
+  assign time_error = {theta[31:21] + turn, theta[20:0]};
 
   always_ff @(posedge core_clk) begin
     if (state == TIME_ANGLE && angle_done) begin
-      if ($signed(theta) < -$signed(limit)) begin
+      if ($signed(time_error) < -$signed(limit)) begin
         step <= 2'b01;
-      end else if ($signed(theta) > $signed(limit)) begin
+      end else if ($signed(time_error) > $signed(limit)) begin
         step <= 2'b11;
       end else begin
         step <= 2'b00;
