@@ -16,6 +16,7 @@ module dfe_timing_loop
   input  logic [31:0]   trk_freq_corr,
   input  logic [1:0]    trk_step,
   input  logic [3:0]    trk_slot,
+  input  logic [3:0]    trk_symbol,
 
   output logic          nco_advance,
   output logic          nco_clear,
@@ -190,7 +191,9 @@ module dfe_timing_loop
   end
 
   // Hold the correction until its symbol
-  assign target_raw = {1'b0, settings.trs_l2} + 5'd2;
+  // The target counts from the update's own second TRS symbol, whose index is the L2 that
+  // held as its transform started.
+  assign target_raw = {1'b0, trk_symbol} + 5'd2;
 
   assign before_target = (slot == target_slot && symbol < target_symbol) || (slot + 4'd1 == target_slot);
   assign due_now       = pending && (!before_target || (slot_next == target_slot && symbol_next == target_symbol));

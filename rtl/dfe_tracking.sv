@@ -14,6 +14,7 @@ module dfe_tracking
   // verilator lint_on UNUSEDSIGNAL
   input  logic        transform_start,
   input  logic [1:0]  symbol_size,
+  input  logic [3:0]  symbol_index,
   input  logic        trs_valid,
   input  logic [63:0] trs_data,
   input  logic        trs_first,
@@ -24,6 +25,7 @@ module dfe_tracking
   output logic [31:0] trk_freq_corr,
   output logic [1:0]  trk_step,
   output logic [3:0]  trk_slot,
+  output logic [3:0]  trk_symbol,
   output logic [31:0] freq_corr
 );
 
@@ -137,20 +139,36 @@ module dfe_tracking
     end
   end
 
-  // turn of the backoff of the symbol whose transform starts, with its FFT size
-  // Its TRS elements all arrive before the next transform starts.
+  // latch the tracking settings of a symbol as its transform starts
+  // Tracking settings apply from the first symbol whose transform starts after a commit, as
+  // the readout's do, so a commit taken while a symbol waits for its readout does not reach
+  // that symbol. The symbol's c_init is chosen as the demapper tells L1 from L2. Its TRS
+  // elements all arrive before the next transform starts.
+  logic [30:0] symbol_cinit;
+  logic [3:0]  symbol_number;
+  logic [15:0] symbol_gain;
+  logic [7:0]  symbol_threshold;
+  logic        symbol_freq_enable;
+  logic        symbol_time_enable;
   logic [10:0] symbol_turn;
 
   always_ff @(posedge core_clk) begin
     if (transform_start) begin
       symbol_turn <= backoff_turn(taken_backoff, symbol_size);
+      symbol_cinit <= symbol_index != settings.trs_l1 ? settings.trs_cinit1 : settings.trs_cinit0;
+      symbol_number <= symbol_index;
+      symbol_gain <= settings.loop_kf;
+      symbol_threshold <= settings.loop_threshold;
+      symbol_freq_enable <= settings.loop_freq_en;
+      symbol_time_enable <= settings.loop_time_en;
     end
   end
 
-  // take the slot and loop settings with the second symbol
-  // The update of a pair uses one set of settings, even if a commit lands while it is
-  // computed.
+  // take the slot and loop settings of the second symbol with its first element
+  // The update of a pair uses the settings of its second symbol, even if another transform
+  // starts while it is computed.
   logic [3:0]  update_slot;
+  logic [3:0]  update_symbol;
   logic [15:0] gain;
   logic [7:0]  threshold;
   logic        freq_enable;
@@ -161,10 +179,11 @@ module dfe_tracking
     if (take && in_first && in_second) begin
       turn <= symbol_turn;
       update_slot <= in_slot;
-      gain <= settings.loop_kf;
-      threshold <= settings.loop_threshold;
-      freq_enable <= settings.loop_freq_en;
-      time_enable <= settings.loop_time_en;
+      update_symbol <= symbol_number;
+      gain <= symbol_gain;
+      threshold <= symbol_threshold;
+      freq_enable <= symbol_freq_enable;
+      time_enable <= symbol_time_enable;
     end
   end
 
@@ -175,7 +194,7 @@ module dfe_tracking
     .core_clk (core_clk),
     .first    (in_first),
     .advance  (take),
-    .cinit    (trs_second ? settings.trs_cinit1 : settings.trs_cinit0),
+    .cinit    (symbol_cinit),
     .chips    (chips)
   );
 
@@ -388,6 +407,7 @@ module dfe_tracking
     if (state == UPDATE) begin
       trk_step <= time_enable && !time_zero ? step : 2'b00;
       trk_slot <= update_slot;
+      trk_symbol <= update_symbol;
     end
   end
 

@@ -133,6 +133,7 @@ module walpolar_dfe #(
   logic [31:0] trk_freq_corr;
   logic [1:0]  trk_step;
   logic [3:0]  trk_slot;
+  logic [3:0]  trk_symbol;
   logic [31:0] freq_corr;
 
   // Twiddle access
@@ -218,6 +219,7 @@ module walpolar_dfe #(
     .trk_freq_corr(trk_freq_corr),
     .trk_step(trk_step),
     .trk_slot(trk_slot),
+    .trk_symbol(trk_symbol),
     .nco_advance(nco_advance),
     .nco_clear(nco_clear),
     .nco_load(nco_load),
@@ -364,6 +366,7 @@ module walpolar_dfe #(
     .desc(desc),
     .transform_start(transform_start),
     .symbol_size(symbol_size),
+    .symbol_index(symbol_index),
     .trs_valid(trs_valid),
     .trs_data(trs_data),
     .trs_first(trs_first),
@@ -374,6 +377,7 @@ module walpolar_dfe #(
     .trk_freq_corr(trk_freq_corr),
     .trk_step(trk_step),
     .trk_slot(trk_slot),
+    .trk_symbol(trk_symbol),
     .freq_corr(freq_corr)
   );
 
