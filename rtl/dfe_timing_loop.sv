@@ -46,6 +46,8 @@ module dfe_timing_loop
   logic        boundary;
   logic        stop;
   logic        abort;
+  logic        cleared;
+  logic        rearm;
 
   logic [11:0] count;
   logic        in_window;
@@ -95,7 +97,8 @@ module dfe_timing_loop
   logic [11:0] next_fft_size;
 
   // Pace the FIFO reads
-  assign pop      = fifo_valid && !pop_wait;
+  // Samples wait in the FIFO while a symbol is dropped for a restart of the enable.
+  assign pop      = fifo_valid && !pop_wait && !rearm;
   assign fifo_pop = pop;
 
   always_ff @(posedge clk) begin
@@ -112,12 +115,16 @@ module dfe_timing_loop
   assign symbol_end   = count == symbol_last;
   assign windowed     = window_begin || in_window;
 
+  // A commit that clears CTRL.ENABLE stops the loop at the next boundary. If one that sets it
+  // again comes first, the loop drops the symbol that it has left part-way, as at an rf restart,
+  // and starts again from symbol 0 of slot 0.
+  assign rearm       = running && cleared && next_enable;
   assign step_sample = pop && running;
   assign boundary    = step_sample && symbol_end;
   assign stop        = boundary && !next_enable;
   assign start       = !running && idle && next_enable && !fifo_restart;
   assign apply       = boundary && next_enable && due;
-  assign abort       = running && fifo_restart && !rot_valid;
+  assign abort       = running && (fifo_restart || rearm) && !rot_valid;
 
   // Choose the next symbol
   always_comb begin
@@ -190,6 +197,15 @@ module dfe_timing_loop
     next_freq         <= settings.freq + (due_now ? pending_corr : corr_applied);
   end
 
+  // Note a clearing commit while the loop runs
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      cleared <= 1'b0;
+    end else if (!next_enable) begin
+      cleared <= 1'b1;
+    end
+  end
+
   // Hold the correction until its symbol
   // The target counts from the update's own second TRS symbol, whose index is the L2 that
   // held as its transform started.
@@ -232,8 +248,9 @@ module dfe_timing_loop
 
   // Track the applied correction
   // An rf restart keeps it and takes a pending one at once, because FREQ_CORR already holds that.
+  // A restart of the enable drops both, as a stop does.
   always_ff @(posedge clk) begin
-    if (!rst_n || stop || (!running && !next_enable)) begin
+    if (!rst_n || stop || (abort && rearm) || (!running && !next_enable)) begin
       corr_applied <= '0;
     end else if (apply || (abort && pending)) begin
       corr_applied <= pending_corr;
