@@ -41,7 +41,7 @@ package dfe_pkg;
 
   // symbol descriptor, written by the timing loop at the first window sample
   // backoff is the clamped window backoff B of the symbol, which the time loop takes out of
-  // its timing error.
+  // its timing error. epoch changes at each stop and restart of the timing loop.
   typedef struct packed {
     logic [1:0]  size;
     logic [6:0]  num_rb;
@@ -51,6 +51,7 @@ package dfe_pkg;
     logic [15:0] phase;
     logic [3:0]  symbol;
     logic [3:0]  slot;
+    logic        epoch;
   } descriptor_t;
 
 endpackage

@@ -17,6 +17,7 @@ module dfe_timing_loop
   input  logic [1:0]    trk_step,
   input  logic [3:0]    trk_slot,
   input  logic [3:0]    trk_symbol,
+  input  logic          trk_epoch,
 
   output logic          nco_advance,
   output logic          nco_clear,
@@ -48,6 +49,8 @@ module dfe_timing_loop
   logic        abort;
   logic        cleared;
   logic        rearm;
+  logic        epoch;
+  logic        update_seen;
 
   logic [11:0] count;
   logic        in_window;
@@ -81,6 +84,8 @@ module dfe_timing_loop
   logic [31:0] next_freq;
 
   logic        pending;
+  logic        pending_stale;
+  logic        stale;
   logic [31:0] pending_corr;
   logic [1:0]  pending_step;
   logic [3:0]  target_symbol;
@@ -117,12 +122,13 @@ module dfe_timing_loop
 
   // A commit that clears CTRL.ENABLE stops the loop at the next boundary. If one that sets it
   // again comes first, the loop drops the symbol that it has left part-way, as at an rf restart,
-  // and starts again from symbol 0 of slot 0.
+  // and starts again from symbol 0 of slot 0. A start waits two cycles after an update, until
+  // the frequency word for the NCO holds its correction.
   assign rearm       = running && cleared && next_enable;
   assign step_sample = pop && running;
   assign boundary    = step_sample && symbol_end;
   assign stop        = boundary && !next_enable;
-  assign start       = !running && idle && next_enable && !fifo_restart;
+  assign start       = !running && idle && next_enable && !fifo_restart && !trk_update && !update_seen;
   assign apply       = boundary && next_enable && due;
   assign abort       = running && (fifo_restart || rearm) && !rot_valid;
 
@@ -206,9 +212,30 @@ module dfe_timing_loop
     end
   end
 
+  // Note each stop and restart
+  // Every descriptor carries the epoch of its arrival, and an update carries that of its second
+  // TRS symbol, so an update measured before the last stop or restart is told apart from one
+  // measured after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch       <= 1'b0;
+      update_seen <= 1'b0;
+    end else begin
+      update_seen <= trk_update;
+      if (stop || abort) begin
+        epoch <= !epoch;
+      end
+    end
+  end
+
+  assign stale = trk_epoch != epoch;
+
   // Hold the correction until its symbol
   // The target counts from the update's own second TRS symbol, whose index is the L2 that
-  // held as its transform started.
+  // held as its transform started. An update measured before an rf restart and computed after
+  // the loop has started again counts its symbol in the slots before the restart, so it takes
+  // symbol 0 of the current slot as its target, is applied at the next boundary without
+  // counting as late, and its step is dropped.
   assign target_raw = {1'b0, trk_symbol} + 5'd2;
 
   assign before_target = (slot == target_slot && symbol < target_symbol) || (slot + 4'd1 == target_slot);
@@ -221,8 +248,8 @@ module dfe_timing_loop
       due_late <= 1'b0;
     end else begin
       due      <= due_now && running;
-      due_late <= pending && !before_target;
-      if (!running || stop) begin
+      due_late <= pending && !pending_stale && !before_target;
+      if (!running || stop || abort) begin
         pending <= 1'b0;
       end else if (trk_update) begin
         pending <= 1'b1;
@@ -234,9 +261,13 @@ module dfe_timing_loop
 
   always_ff @(posedge clk) begin
     if (trk_update) begin
-      pending_corr <= trk_freq_corr;
-      pending_step <= trk_step;
-      if (target_raw >= 5'd14) begin
+      pending_corr  <= trk_freq_corr;
+      pending_step  <= stale ? 2'b00 : trk_step;
+      pending_stale <= stale;
+      if (stale) begin
+        target_symbol <= 4'd0;
+        target_slot   <= slot;
+      end else if (target_raw >= 5'd14) begin
         target_symbol <= 4'(target_raw - 5'd14);
         target_slot   <= trk_slot + 4'd1;
       end else begin
@@ -247,12 +278,16 @@ module dfe_timing_loop
   end
 
   // Track the applied correction
-  // An rf restart keeps it and takes a pending one at once, because FREQ_CORR already holds that.
-  // A restart of the enable drops both, as a stop does.
+  // A restart keeps FREQ_CORR, which holds every correction computed so far: one that was
+  // pending at the restart or that is computed before the loop starts again reaches the NCO
+  // from the first sample, and its step is dropped. A restart of the enable finds FREQ_CORR
+  // at 0, since it is cleared while the enable is.
   always_ff @(posedge clk) begin
-    if (!rst_n || stop || (abort && rearm) || (!running && !next_enable)) begin
+    if (!rst_n || stop || (!running && !next_enable)) begin
       corr_applied <= '0;
-    end else if (apply || (abort && pending)) begin
+    end else if (abort || !running) begin
+      corr_applied <= trk_freq_corr;
+    end else if (apply) begin
       corr_applied <= pending_corr;
     end
   end
@@ -343,6 +378,7 @@ module dfe_timing_loop
       arrival_desc.phase   <= next_phase;
       arrival_desc.symbol  <= symbol_next;
       arrival_desc.slot    <= slot_next;
+      arrival_desc.epoch   <= epoch;
     end
   end
 

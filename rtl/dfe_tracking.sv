@@ -26,6 +26,7 @@ module dfe_tracking
   output logic [1:0]  trk_step,
   output logic [3:0]  trk_slot,
   output logic [3:0]  trk_symbol,
+  output logic        trk_epoch,
   output logic [31:0] freq_corr
 );
 
@@ -128,14 +129,16 @@ module dfe_tracking
     end
   end
 
-  // take the window backoff of a symbol from its descriptor
+  // take the window backoff and the epoch of a symbol from its descriptor
   // The engine takes the next descriptor soon after a readout pass ends, while the last TRS
-  // elements may still be on their way here, so the backoff waits for the transform start.
+  // elements may still be on their way here, so both wait for the transform start.
   logic [7:0] taken_backoff;
+  logic       taken_epoch;
 
   always_ff @(posedge core_clk) begin
     if (desc_take) begin
       taken_backoff <= desc.backoff;
+      taken_epoch <= desc.epoch;
     end
   end
 
@@ -151,10 +154,12 @@ module dfe_tracking
   logic        symbol_freq_enable;
   logic        symbol_time_enable;
   logic [10:0] symbol_turn;
+  logic        symbol_epoch;
 
   always_ff @(posedge core_clk) begin
     if (transform_start) begin
       symbol_turn <= backoff_turn(taken_backoff, symbol_size);
+      symbol_epoch <= taken_epoch;
       symbol_cinit <= symbol_index != settings.trs_l1 ? settings.trs_cinit1 : settings.trs_cinit0;
       symbol_number <= symbol_index;
       symbol_gain <= settings.loop_kf;
@@ -174,10 +179,12 @@ module dfe_tracking
   logic        freq_enable;
   logic        time_enable;
   logic [10:0] turn;
+  logic        update_epoch;
 
   always_ff @(posedge core_clk) begin
     if (take && in_first && in_second) begin
       turn <= symbol_turn;
+      update_epoch <= symbol_epoch;
       update_slot <= in_slot;
       update_symbol <= symbol_number;
       gain <= symbol_gain;
@@ -408,6 +415,7 @@ module dfe_tracking
       trk_step <= time_enable && !time_zero ? step : 2'b00;
       trk_slot <= update_slot;
       trk_symbol <= update_symbol;
+      trk_epoch <= update_epoch;
     end
   end
 

@@ -134,6 +134,7 @@ module walpolar_dfe #(
   logic [1:0]  trk_step;
   logic [3:0]  trk_slot;
   logic [3:0]  trk_symbol;
+  logic        trk_epoch;
   logic [31:0] freq_corr;
 
   // Twiddle access
@@ -220,6 +221,7 @@ module walpolar_dfe #(
     .trk_step(trk_step),
     .trk_slot(trk_slot),
     .trk_symbol(trk_symbol),
+    .trk_epoch(trk_epoch),
     .nco_advance(nco_advance),
     .nco_clear(nco_clear),
     .nco_load(nco_load),
@@ -378,6 +380,7 @@ module walpolar_dfe #(
     .trk_step(trk_step),
     .trk_slot(trk_slot),
     .trk_symbol(trk_symbol),
+    .trk_epoch(trk_epoch),
     .freq_corr(freq_corr)
   );
 
