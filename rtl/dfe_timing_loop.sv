@@ -16,6 +16,8 @@ module dfe_timing_loop
   input  logic [31:0]   trk_freq_corr,
   input  logic [1:0]    trk_step,
   input  logic [3:0]    trk_slot,
+  input  logic [3:0]    trk_symbol,
+  input  logic          trk_epoch,
 
   output logic          nco_advance,
   output logic          nco_clear,
@@ -45,6 +47,10 @@ module dfe_timing_loop
   logic        boundary;
   logic        stop;
   logic        abort;
+  logic        cleared;
+  logic        rearm;
+  logic        epoch;
+  logic        update_seen;
 
   logic [11:0] count;
   logic        in_window;
@@ -73,10 +79,13 @@ module dfe_timing_loop
   logic        next_fast;
   logic [7:0]  next_cp;
   logic [7:0]  next_window_start;
+  logic [7:0]  next_backoff;
   logic [15:0] next_phase;
   logic [31:0] next_freq;
 
   logic        pending;
+  logic        pending_stale;
+  logic        stale;
   logic [31:0] pending_corr;
   logic [1:0]  pending_step;
   logic [3:0]  target_symbol;
@@ -90,11 +99,11 @@ module dfe_timing_loop
   logic        apply;
   logic        step_later;
   logic        step_earlier;
-  logic        keep_window;
   logic [11:0] next_fft_size;
 
   // Pace the FIFO reads
-  assign pop      = fifo_valid && !pop_wait;
+  // Samples wait in the FIFO while a symbol is dropped for a restart of the enable.
+  assign pop      = fifo_valid && !pop_wait && !rearm;
   assign fifo_pop = pop;
 
   always_ff @(posedge clk) begin
@@ -111,12 +120,17 @@ module dfe_timing_loop
   assign symbol_end   = count == symbol_last;
   assign windowed     = window_begin || in_window;
 
+  // A commit that clears CTRL.ENABLE stops the loop at the next boundary. If one that sets it
+  // again comes first, the loop drops the symbol that it has left part-way, as at an rf restart,
+  // and starts again from symbol 0 of slot 0. A start waits two cycles after an update, until
+  // the frequency word for the NCO holds its correction.
+  assign rearm       = running && cleared && next_enable;
   assign step_sample = pop && running;
   assign boundary    = step_sample && symbol_end;
   assign stop        = boundary && !next_enable;
-  assign start       = !running && idle && next_enable && !fifo_restart;
+  assign start       = !running && idle && next_enable && !fifo_restart && !trk_update && !update_seen;
   assign apply       = boundary && next_enable && due;
-  assign abort       = running && fifo_restart && !rot_valid;
+  assign abort       = running && (fifo_restart || rearm) && !rot_valid;
 
   // Choose the next symbol
   always_comb begin
@@ -153,7 +167,10 @@ module dfe_timing_loop
   end
 
   assign cp_next = (symbol_next == 4'd0 || symbol_next == 4'd7) ? cp_long : cp_short;
-  assign backoff = settings.window_backoff < cp_short ? settings.window_backoff : cp_short;
+
+  // Clamp the backoff to one sample less than the short prefix, so that no window starts at
+  // sample index 0 and a step of -1 always finds a sample to start one earlier.
+  assign backoff = settings.window_backoff < cp_short ? settings.window_backoff : cp_short - 8'd1;
 
   // Pick the phase term of the next symbol
   always_comb begin
@@ -181,12 +198,45 @@ module dfe_timing_loop
     next_fast         <= settings.part_fast;
     next_cp           <= cp_next;
     next_window_start <= cp_next - backoff;
+    next_backoff      <= backoff;
     next_phase        <= phase_next;
     next_freq         <= settings.freq + (due_now ? pending_corr : corr_applied);
   end
 
+  // Note a clearing commit while the loop runs
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      cleared <= 1'b0;
+    end else if (!next_enable) begin
+      cleared <= 1'b1;
+    end
+  end
+
+  // Note each stop and restart
+  // Every descriptor carries the epoch of its arrival, and an update carries that of its second
+  // TRS symbol, so an update measured before the last stop or restart is told apart from one
+  // measured after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch       <= 1'b0;
+      update_seen <= 1'b0;
+    end else begin
+      update_seen <= trk_update;
+      if (stop || abort) begin
+        epoch <= !epoch;
+      end
+    end
+  end
+
+  assign stale = trk_epoch != epoch;
+
   // Hold the correction until its symbol
-  assign target_raw = {1'b0, settings.trs_l2} + 5'd2;
+  // The target counts from the update's own second TRS symbol, whose index is the L2 that
+  // held as its transform started. An update measured before an rf restart and computed after
+  // the loop has started again counts its symbol in the slots before the restart, so it takes
+  // symbol 0 of the current slot as its target, is applied at the next boundary without
+  // counting as late, and its step is dropped.
+  assign target_raw = {1'b0, trk_symbol} + 5'd2;
 
   assign before_target = (slot == target_slot && symbol < target_symbol) || (slot + 4'd1 == target_slot);
   assign due_now       = pending && (!before_target || (slot_next == target_slot && symbol_next == target_symbol));
@@ -198,8 +248,8 @@ module dfe_timing_loop
       due_late <= 1'b0;
     end else begin
       due      <= due_now && running;
-      due_late <= pending && !before_target;
-      if (!running || stop) begin
+      due_late <= pending && !pending_stale && !before_target;
+      if (!running || stop || abort) begin
         pending <= 1'b0;
       end else if (trk_update) begin
         pending <= 1'b1;
@@ -211,9 +261,13 @@ module dfe_timing_loop
 
   always_ff @(posedge clk) begin
     if (trk_update) begin
-      pending_corr <= trk_freq_corr;
-      pending_step <= trk_step;
-      if (target_raw >= 5'd14) begin
+      pending_corr  <= trk_freq_corr;
+      pending_step  <= stale ? 2'b00 : trk_step;
+      pending_stale <= stale;
+      if (stale) begin
+        target_symbol <= 4'd0;
+        target_slot   <= slot;
+      end else if (target_raw >= 5'd14) begin
         target_symbol <= 4'(target_raw - 5'd14);
         target_slot   <= trk_slot + 4'd1;
       end else begin
@@ -224,21 +278,23 @@ module dfe_timing_loop
   end
 
   // Track the applied correction
-  // An rf restart keeps it and takes a pending one at once, because FREQ_CORR already holds that.
+  // A restart keeps FREQ_CORR, which holds every correction computed so far: one that was
+  // pending at the restart or that is computed before the loop starts again reaches the NCO
+  // from the first sample, and its step is dropped. A restart of the enable finds FREQ_CORR
+  // at 0, since it is cleared while the enable is.
   always_ff @(posedge clk) begin
     if (!rst_n || stop || (!running && !next_enable)) begin
       corr_applied <= '0;
-    end else if (apply || (abort && pending)) begin
+    end else if (abort || !running) begin
+      corr_applied <= trk_freq_corr;
+    end else if (apply) begin
       corr_applied <= pending_corr;
     end
   end
 
   // Set the window of the next symbol
-  // A step of -1 cannot move a window that starts at sample index 0, so that window stays
-  // where it is and only the symbol gets one sample shorter.
   assign step_later   = apply && pending_step == 2'b01;
   assign step_earlier = apply && pending_step == 2'b11;
-  assign keep_window  = step_earlier && next_window_start == 8'd0;
 
   always_comb begin
     case (next_size)
@@ -250,14 +306,9 @@ module dfe_timing_loop
 
   always_ff @(posedge clk) begin
     if (start || boundary) begin
-      symbol_last <= next_fft_size + 12'(next_cp) - 12'd1 + 12'(step_later) - 12'(step_earlier);
-      if (keep_window) begin
-        window_first <= 12'd0;
-        window_last  <= next_fft_size - 12'd1;
-      end else begin
-        window_first <= 12'(next_window_start) + 12'(step_later) - 12'(step_earlier);
-        window_last  <= 12'(next_window_start) + next_fft_size - 12'd1 + 12'(step_later) - 12'(step_earlier);
-      end
+      symbol_last  <= next_fft_size + 12'(next_cp) - 12'd1 + 12'(step_later) - 12'(step_earlier);
+      window_first <= 12'(next_window_start) + 12'(step_later) - 12'(step_earlier);
+      window_last  <= 12'(next_window_start) + next_fft_size - 12'd1 + 12'(step_later) - 12'(step_earlier);
     end
   end
 
@@ -319,13 +370,15 @@ module dfe_timing_loop
   // Describe the arriving symbol
   always_ff @(posedge clk) begin
     if (start || boundary) begin
-      arrival_desc.size   <= next_size;
-      arrival_desc.num_rb <= next_num_rb;
-      arrival_desc.fast   <= next_fast;
-      arrival_desc.cp     <= next_cp;
-      arrival_desc.phase  <= next_phase;
-      arrival_desc.symbol <= symbol_next;
-      arrival_desc.slot   <= slot_next;
+      arrival_desc.size    <= next_size;
+      arrival_desc.num_rb  <= next_num_rb;
+      arrival_desc.fast    <= next_fast;
+      arrival_desc.cp      <= next_cp;
+      arrival_desc.backoff <= next_backoff;
+      arrival_desc.phase   <= next_phase;
+      arrival_desc.symbol  <= symbol_next;
+      arrival_desc.slot    <= slot_next;
+      arrival_desc.epoch   <= epoch;
     end
   end
 

@@ -8,6 +8,13 @@ module dfe_tracking
   // verilator lint_off UNUSEDSIGNAL
   input  settings_t   settings,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        desc_take,
+  // verilator lint_off UNUSEDSIGNAL
+  input  descriptor_t desc,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        transform_start,
+  input  logic [1:0]  symbol_size,
+  input  logic [3:0]  symbol_index,
   input  logic        trs_valid,
   input  logic [63:0] trs_data,
   input  logic        trs_first,
@@ -18,6 +25,8 @@ module dfe_tracking
   output logic [31:0] trk_freq_corr,
   output logic [1:0]  trk_step,
   output logic [3:0]  trk_slot,
+  output logic [3:0]  trk_symbol,
+  output logic        trk_epoch,
   output logic [31:0] freq_corr
 );
 
@@ -35,6 +44,18 @@ module dfe_tracking
       return rounded[15:0];
     end
     return rounded[19] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  // turn of the window backoff across groups, bits 31 to 21 of (72 B) << (32 - log2 N)
+  // Its bits 20 to 0 are 0, so only these bits of the timing error take the sum.
+  function automatic logic [10:0] backoff_turn(input logic [7:0] backoff, input logic [1:0] size);
+    logic [10:0] product;
+    product = 11'({backoff, 6'b000000}) + 11'({backoff, 3'b000});
+    case (size)
+      2'd0:    return {product[8:0], 2'b00};
+      2'd1:    return {product[9:0], 1'b0};
+      default: return product;
+    endcase
   endfunction
 
   logic enable;
@@ -108,22 +129,68 @@ module dfe_tracking
     end
   end
 
-  // take the slot and loop settings with the second symbol
-  // The update of a pair uses one set of settings, even if a commit lands while it is
-  // computed.
+  // take the window backoff and the epoch of a symbol from its descriptor
+  // The engine takes the next descriptor soon after a readout pass ends, while the last TRS
+  // elements may still be on their way here, so both wait for the transform start.
+  logic [7:0] taken_backoff;
+  logic       taken_epoch;
+
+  always_ff @(posedge core_clk) begin
+    if (desc_take) begin
+      taken_backoff <= desc.backoff;
+      taken_epoch <= desc.epoch;
+    end
+  end
+
+  // latch the tracking settings of a symbol as its transform starts
+  // Tracking settings apply from the first symbol whose transform starts after a commit, as
+  // the readout's do, so a commit taken while a symbol waits for its readout does not reach
+  // that symbol. The symbol's c_init is chosen as the demapper tells L1 from L2. Its TRS
+  // elements all arrive before the next transform starts.
+  logic [30:0] symbol_cinit;
+  logic [3:0]  symbol_number;
+  logic [15:0] symbol_gain;
+  logic [7:0]  symbol_threshold;
+  logic        symbol_freq_enable;
+  logic        symbol_time_enable;
+  logic [10:0] symbol_turn;
+  logic        symbol_epoch;
+
+  always_ff @(posedge core_clk) begin
+    if (transform_start) begin
+      symbol_turn <= backoff_turn(taken_backoff, symbol_size);
+      symbol_epoch <= taken_epoch;
+      symbol_cinit <= symbol_index != settings.trs_l1 ? settings.trs_cinit1 : settings.trs_cinit0;
+      symbol_number <= symbol_index;
+      symbol_gain <= settings.loop_kf;
+      symbol_threshold <= settings.loop_threshold;
+      symbol_freq_enable <= settings.loop_freq_en;
+      symbol_time_enable <= settings.loop_time_en;
+    end
+  end
+
+  // take the slot and loop settings of the second symbol with its first element
+  // The update of a pair uses the settings of its second symbol, even if another transform
+  // starts while it is computed.
   logic [3:0]  update_slot;
+  logic [3:0]  update_symbol;
   logic [15:0] gain;
   logic [7:0]  threshold;
   logic        freq_enable;
   logic        time_enable;
+  logic [10:0] turn;
+  logic        update_epoch;
 
   always_ff @(posedge core_clk) begin
     if (take && in_first && in_second) begin
+      turn <= symbol_turn;
+      update_epoch <= symbol_epoch;
       update_slot <= in_slot;
-      gain <= settings.loop_kf;
-      threshold <= settings.loop_threshold;
-      freq_enable <= settings.loop_freq_en;
-      time_enable <= settings.loop_time_en;
+      update_symbol <= symbol_number;
+      gain <= symbol_gain;
+      threshold <= symbol_threshold;
+      freq_enable <= symbol_freq_enable;
+      time_enable <= symbol_time_enable;
     end
   end
 
@@ -134,7 +201,7 @@ module dfe_tracking
     .core_clk (core_clk),
     .first    (in_first),
     .advance  (take),
-    .cinit    (trs_second ? settings.trs_cinit1 : settings.trs_cinit0),
+    .cinit    (symbol_cinit),
     .chips    (chips)
   );
 
@@ -291,16 +358,20 @@ module dfe_tracking
   end
 
   // decide the window step
+  // The timing error is theta_t + ((72 B) << (32 - log2 N)) modulo 2^32, with N and B of the
+  // second symbol, so that a stream where the backoff places it gives no step.
   logic [31:0] limit;
+  logic [31:0] time_error;
   logic [1:0]  step;
 
   assign limit = {8'd0, threshold, 16'd0};
+  assign time_error = {theta[31:21] + turn, theta[20:0]};
 
   always_ff @(posedge core_clk) begin
     if (state == TIME_ANGLE && angle_done) begin
-      if ($signed(theta) < -$signed(limit)) begin
+      if ($signed(time_error) < -$signed(limit)) begin
         step <= 2'b01;
-      end else if ($signed(theta) > $signed(limit)) begin
+      end else if ($signed(time_error) > $signed(limit)) begin
         step <= 2'b11;
       end else begin
         step <= 2'b00;
@@ -343,6 +414,8 @@ module dfe_tracking
     if (state == UPDATE) begin
       trk_step <= time_enable && !time_zero ? step : 2'b00;
       trk_slot <= update_slot;
+      trk_symbol <= update_symbol;
+      trk_epoch <= update_epoch;
     end
   end
 

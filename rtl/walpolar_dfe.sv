@@ -133,6 +133,8 @@ module walpolar_dfe #(
   logic [31:0] trk_freq_corr;
   logic [1:0]  trk_step;
   logic [3:0]  trk_slot;
+  logic [3:0]  trk_symbol;
+  logic        trk_epoch;
   logic [31:0] freq_corr;
 
   // Twiddle access
@@ -218,6 +220,8 @@ module walpolar_dfe #(
     .trk_freq_corr(trk_freq_corr),
     .trk_step(trk_step),
     .trk_slot(trk_slot),
+    .trk_symbol(trk_symbol),
+    .trk_epoch(trk_epoch),
     .nco_advance(nco_advance),
     .nco_clear(nco_clear),
     .nco_load(nco_load),
@@ -360,6 +364,11 @@ module walpolar_dfe #(
     .core_clk(core_clk),
     .core_rst_sync_n(core_rst_sync_n),
     .settings(settings),
+    .desc_take(desc_take),
+    .desc(desc),
+    .transform_start(transform_start),
+    .symbol_size(symbol_size),
+    .symbol_index(symbol_index),
     .trs_valid(trs_valid),
     .trs_data(trs_data),
     .trs_first(trs_first),
@@ -370,6 +379,8 @@ module walpolar_dfe #(
     .trk_freq_corr(trk_freq_corr),
     .trk_step(trk_step),
     .trk_slot(trk_slot),
+    .trk_symbol(trk_symbol),
+    .trk_epoch(trk_epoch),
     .freq_corr(freq_corr)
   );
 
