@@ -1216,6 +1216,7 @@ module walpolar_dfe_tb;
   //--------------------------------------------------------------------------
 
   int samples_driven = 0;
+  bit rf_reset_in_stream = 0;
   int event_threads = 0;
   int poll_threads = 0;
   bit stream_done = 0;
@@ -1235,6 +1236,30 @@ module walpolar_dfe_tb;
     rx_valid = 0;
     rf_rst_n = 0;
     repeat (3) @(negedge rf_clk);
+
+    // this sample falls in the synchronizer's release and must be dropped
+    rf_rst_n = 1;
+    {rx_ant1_q, rx_ant1_i, rx_ant0_q, rx_ant0_i} = {random_word(), random_word()};
+    rx_valid = 1;
+    @(negedge rf_clk);
+    rx_valid = 0;
+    repeat (4) @(negedge rf_clk);
+  endtask
+
+  // Hold rf_rst_n low for hold_ns and at least four rf_clk edges, while the core goes on
+  task automatic rf_reset_hold(input int hold_ns);
+    realtime start;
+    int      edges = 0;
+    @(negedge rf_clk);
+    rx_valid = 0;
+    rf_rst_n = 0;
+    start = $realtime;
+    while (edges < 4 || $realtime - start < real'(hold_ns)) begin
+      @(negedge rf_clk);
+      edges++;
+    end
+    note($sformatf("stream: rf_rst_n released after %0.1f us and %0d rf_clk edges", ($realtime - start) / 1000.0,
+                   edges));
 
     // this sample falls in the synchronizer's release and must be dropped
     rf_rst_n = 1;
@@ -1314,8 +1339,14 @@ module walpolar_dfe_tb;
         join_none
       end
       "rf_reset": begin
-        note($sformatf("stream: rf_rst_n pulse after sample %0d", samples_driven));
-        rf_reset_event();
+        rf_reset_in_stream = 1;
+        if (words.size() > 3) begin
+          note($sformatf("stream: rf_rst_n low for %0s ns after sample %0d", words[3], samples_driven));
+          rf_reset_hold(words[3].atoi());
+        end else begin
+          note($sformatf("stream: rf_rst_n pulse after sample %0d", samples_driven));
+          rf_reset_event();
+        end
       end
       "drain": begin
         @(negedge rf_clk);
@@ -1379,6 +1410,7 @@ module walpolar_dfe_tb;
     open_case_file("rx.txt", file);
     if (file == 0) return;
     samples_driven = 0;
+    rf_reset_in_stream = 0;
     stream_done = 0;
     note($sformatf("stream: %0d sample times at %0.2f MS/s", limit > 0 ? limit : samples_total, rate_mhz));
     while ($fgets(line, file) > 0) begin
@@ -1467,7 +1499,7 @@ module walpolar_dfe_tb;
     check_committed_status("end");
     read_okay(REG_STATUS, status, "end");
     if (status[STATUS_LATE_UPDATE] !== 1'b0) fail("STATUS.LATE_UPDATE is set");
-    if (!drops_allowed && test_name != "reset_rf" && status[STATUS_OVERFLOW] !== 1'b0) fail("STATUS.OVERFLOW is set");
+    if (!drops_allowed && !rf_reset_in_stream && status[STATUS_OVERFLOW] !== 1'b0) fail("STATUS.OVERFLOW is set");
 
     // transform cycles against the schedule
     read_okay(REG_FFT_CYCLES, data, "end");
@@ -1899,6 +1931,40 @@ module walpolar_dfe_tb;
     run_stream_case();
   endtask
 
+  // What each chained case drives and checks
+  function automatic void case_intro(input string name);
+    case (name)
+      "backoff_clamp":
+        note({"backoff_clamp: WINDOW.BACKOFF 36, 255 and 144 at 512, 1,024 and 2,048 points, limited to CP short - 1, ",
+              "so every window must start at index 5 after a long prefix and at index 1 after a short one"});
+      "window_hold":
+        note({"window_hold: time loop alone, THRESHOLD 16, TRS over the part in symbols 4 and 8; no delay in ",
+              "slot 0 gives no step, one sample of delay in slot 1 a step of +1 and one of advance in slot 2 a ",
+              "step of -1, each at symbol 10; TIME_OFFSET is read in slots 0 and 1"});
+      "reenable_partway":
+        note({"reenable_partway: samples stop 300 into symbol 1, CTRL.ENABLE is cleared and set again with none ",
+              "arriving, and the new samples must be symbol 0 of slot 0 with the part-way symbol dropped uncounted"});
+      "reset_correction":
+        note({"reset_correction: frequency loop, TRS in symbols 2 and 6; rf_rst_n falls after the last window ",
+              "sample of symbol 6 and is held 41 us, and the pair's correction must reach the NCO from the ",
+              "first sample after the restart, as FREQ_CORR reads"});
+      default: ;
+    endcase
+  endfunction
+
+  // Run the comma-separated cases of +next in order, each after a core reset
+  task automatic run_next_cases(input string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.getc(i) != ",") continue;
+      if (i > start) begin
+        case_intro(names.substr(start, i - 1));
+        run_next_case(names.substr(start, i - 1));
+      end
+      start = i + 1;
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
@@ -2002,7 +2068,7 @@ module walpolar_dfe_tb;
       "reset_core": run_reset_core();
       default:      run_stream_case();
     endcase
-    if (next_case != "") run_next_case(next_case);
+    if (next_case != "") run_next_cases(next_case);
     finish_run();
   end
 
