@@ -1358,8 +1358,14 @@ module walpolar_dfe_tb;
                        samples_driven, symbols_exact + symbols_wrong, committed_ctrl[0]));
       end
       "read": begin
-        if (words.size() != 5) fail($sformatf("rx.txt line %0d: read needs an address and a value", line_number));
-        else stream_read(12'(words[3].atohex()), 32'(words[4].atohex()));
+        if (words.size() != 5) begin
+          fail($sformatf("rx.txt line %0d: read needs an address and a value", line_number));
+        end else begin
+          // Pause the samples during the read, since rx_valid left high would take the last one again
+          @(negedge rf_clk);
+          rx_valid = 0;
+          stream_read(12'(words[3].atohex()), 32'(words[4].atohex()));
+        end
       end
       "poll": begin
         if (words.size() != 6) begin
