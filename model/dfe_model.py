@@ -556,6 +556,7 @@ class Frontend:
         self.pending_update = None
         self.dropped_updates = []
         self.sample_count = 0
+        self.clear_sample = None
 
         # status
         self.saturated = False
@@ -591,11 +592,17 @@ class Frontend:
                 if self.boundary_due:
                     raise ValueError("clearing CTRL.ENABLE at a symbol boundary depends on timing")
                 self.stop_pending = True
+                self.clear_sample = self.sample_count
                 self.cleared_in_window = (self.descriptor is not None
                                           and self.position < self.window_start + self.descriptor["n"])
             return
         if self.stop_pending:
-            raise ValueError("setting CTRL.ENABLE before the loop has stopped is not defined")
+            if not self.paused or self.sample_count != self.clear_sample:
+                raise ValueError("setting CTRL.ENABLE before the loop has stopped is not defined")
+
+            # no sample since the clear, so the symbol left part-way is dropped uncounted
+            self._stop()
+            self.cleared_in_window = False
         if not self.enabled:
             if self.stopped and not self.paused:
                 raise ValueError("setting CTRL.ENABLE while samples arrive depends on timing")
@@ -645,11 +652,17 @@ class Frontend:
         self.window = []
         self.descriptor = None
         self.extra_drop = False
-        self.pending_update = None
         self.accumulator = 0
         self.symbol = 0
         self.slot = 0
         self.boundary_due = True
+
+        # drop the window step and apply the correction from the first sample after the restart
+        # The design may still be computing it; a case holds rf_rst_n until it has been computed.
+        update = self.pending_update
+        self.pending_update = None
+        if update is not None and update["correction"] is not None:
+            self.pending_update = dict(symbol=None, correction=update["correction"], step=0)
 
     def pause(self):
         """No sample arrives until the design has drained."""
@@ -717,7 +730,7 @@ class Frontend:
 
         # apply tracking updates due at this symbol
         start = 0
-        if self.pending_update is not None and self.pending_update["symbol"] == self.symbol:
+        if self.pending_update is not None and self.pending_update["symbol"] in (None, self.symbol):
             step = self.pending_update["step"]
             if step == 1:
                 self.extra_drop = True

@@ -647,6 +647,95 @@ def test_poll_rejects_a_change():
     assert raises(dfe.run_case, *poll_items(dfe.SYMBOL_COUNT, False))
 
 
+def part_way_restart(samples_after_clear=0):
+    """A clear and a set with the samples stopped 300 into symbol 1, then three symbols from symbol 0."""
+    rng = np.random.default_rng(5)
+    model = enable_model(RESTART_SETTINGS)
+    _, length = send_symbol(model, 0, rng, OFFSET)
+    send_symbol(model, 1, rng, OFFSET, length, stop=300)
+    model.pause()
+    clear_enable(model)
+    for _ in range(samples_after_clear):
+        model.sample(0)
+    model.pause()
+    set_enable(model)
+    restart = model.sample_count
+    grids = []
+    time = 0
+    for symbol in range(3):
+        grid, length = send_symbol(model, symbol, rng, OFFSET, time)
+        grids.append(grid)
+        time += length
+    return model, restart, grids
+
+
+def check_part_way_restart(model, restart, grids):
+    assert [(r.slot, r.symbol) for r in model.symbols] == [(0, 0), (0, 0), (0, 1), (0, 2)]
+    assert model.read(dfe.SYMBOL_COUNT) == 4, "the part-way symbol was counted"
+    view = dfe.Frontend()
+    view.symbols = model.symbols[1:]
+    check_windows_from(view, 0)
+    assert view.symbols[0].first_sample == restart + dfe.cp_length(512, 0)
+    view.symbols = [result for result in view.symbols if result.words]
+    check_elements(view, [grids[0], grids[2]], 0)
+
+
+def test_set_drops_part_way_symbol():
+    check_part_way_restart(*part_way_restart())
+
+
+def test_part_way_check_rejects_continued_symbol():
+    model, restart, grids = part_way_restart()
+    model.symbols.insert(1, model.symbols[0]._replace(symbol=1))
+    assert fails(check_part_way_restart, model, restart, grids)
+
+
+def test_set_after_samples_since_the_clear_raises():
+    assert raises(part_way_restart, 10)
+
+
+CORRECTION = 0x30000
+
+
+def correction_over_rf_reset(keep=True):
+    """A correction and a step pending at an rf reset, then four symbols with the offset that
+    FREQ and the correction remove together."""
+    rng = np.random.default_rng(6)
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng, OFFSET)
+    model.pending_update = dict(symbol=3, correction=CORRECTION, step=1)
+    send_symbol(model, 1, rng, OFFSET, stop=300)
+    model.rf_reset()
+    if not keep:
+        model.pending_update = None
+    grids = []
+    time = 0
+    offset = OFFSET + CORRECTION / 2**32
+    for symbol in range(4):
+        grid, length = send_symbol(model, symbol, rng, offset, time)
+        grids.append(grid)
+        time += length
+    return model, grids
+
+
+def check_correction_over_rf_reset(model, grids):
+    assert model.read(dfe.FREQ_CORR) == (-CORRECTION) & dfe.MASK32
+    assert model.read(dfe.TIME_OFFSET) == 0, "the window step was applied"
+    view = dfe.Frontend()
+    view.symbols = model.symbols[1:]
+    check_windows_from(view, 0)
+    view.symbols = [result for result in view.symbols if result.words]
+    check_elements(view, [grids[0], grids[2], grids[3]], 0)
+
+
+def test_rf_reset_applies_correction_from_restart():
+    check_correction_over_rf_reset(*correction_over_rf_reset())
+
+
+def test_correction_check_rejects_dropped_correction():
+    assert fails(check_correction_over_rf_reset, *correction_over_rf_reset(keep=False))
+
+
 def test_tags():
     element = dfe.Element(sc=1271, kind=1, dmrs=1, last=1)
     assert dfe.pack_tag(17, 13, element) == 0x1DD4F7
