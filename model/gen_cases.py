@@ -558,6 +558,40 @@ def stop_pending():
     return case
 
 
+def backoff_clamp():
+    # A backoff of the short prefix or more is limited to one less, so every window starts at
+    # sample index 5 of a long-prefix symbol at 512 points and at index 1 of a short-prefix symbol.
+    rng = np.random.default_rng(25)
+    offset = rng.uniform(-0.1, 0.1) / 512
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 25, True),
+        dfe.WINDOW: 36,
+        dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(6)),
+    }
+    settings.update(phase_table(25))
+    case = Case("backoff_clamp", 25, 100, settings)
+    case.offset = offset
+
+    # two symbols at each size, with the part and backoff committed a symbol ahead
+    case.add_symbol()
+    case.add_symbol(events=[(300, case.commit_event([(dfe.PART, dfe.encode_part(1024, 52, True)),
+                                                     (dfe.WINDOW, 255)]))])
+    case.add_symbol()
+    case.add_symbol(events=[(600, case.commit_event([(dfe.PART, dfe.encode_part(2048, 106, True)),
+                                                     (dfe.WINDOW, 144)]))])
+    case.add_symbol()
+    case.add_symbol()
+    return case
+
+
+
+
+
+
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -573,7 +607,7 @@ CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
-    "stop_pending": stop_pending, "passthru": passthru,
+    "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
 }
 
 
