@@ -108,7 +108,7 @@
       "+test=rate100 +next=backoff_clamp",
       "+test=overload",
       "+test=tracking",
-      "+test=reenable +next=stop_pending",
+      "+test=reenable +next=stop_pending,reenable_partway",
       "+test=passthru"
     ]
   },

@@ -586,6 +586,32 @@ def backoff_clamp():
     return case
 
 
+def reenable_partway():
+    rng = np.random.default_rng(26)
+    offset = rng.uniform(-0.1, 0.1) / 512
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 25, True),
+        dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(dfe.SLOT_SYMBOLS)),
+    }
+    settings.update(phase_table(26))
+    case = Case("reenable_partway", 26, 100, settings)
+    case.offset = offset
+
+    # stop the samples 300 into symbol 1, then clear and set CTRL.ENABLE with none arriving
+    case.add_symbol()
+    restart = [case.drain_event(), case.read_event(dfe.SYMBOL_COUNT), case.commit_event([(dfe.CTRL, 0)]),
+               case.drain_event(), case.read_event(dfe.STATUS), case.commit_event([(dfe.CTRL, 1)]),
+               case.drain_event(), case.read_event(dfe.STATUS), case.read_event(dfe.FREQ_CORR)]
+    case.add_symbol(events=[(300, line) for line in restart], stop=300)
+
+    # a new stream from symbol 0, which the accumulator meets from 0
+    case.symbol = 0
+    case.carrier = 0.0
+    for _ in range(3):
+        case.add_symbol()
+    return case
 
 
 
@@ -608,6 +634,7 @@ CASES = {
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
     "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
+    "reenable_partway": reenable_partway,
 }
 
 
