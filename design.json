@@ -105,7 +105,7 @@
       "+test=reset_rf",
       "+test=reset_core",
       "+test=twiddle",
-      "+test=rate100 +next=backoff_clamp",
+      "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",
       "+test=tracking",
       "+test=reenable +next=stop_pending,reenable_partway",

@@ -152,6 +152,15 @@ class Case:
         self.restart = True
         return "# EVENT rf_reset"
 
+    def delay_stream(self, samples):
+        """Delay the stream from here by repeating its last samples, or advance it by dropping them."""
+        words = [index for index, line in enumerate(self.rx) if not line.startswith("#")]
+        if samples > 0:
+            self.rx += [self.rx[index] for index in words[-samples:]]
+        else:
+            for index in reversed(words[samples:]):
+                del self.rx[index]
+
     def drain_event(self):
         return "# EVENT drain"
 
@@ -614,6 +623,39 @@ def reenable_partway():
     return case
 
 
+def window_hold():
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.LOOP: dfe.encode_loop(0, 16, False, True),
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(4, 8, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x1B2C3D4,
+        dfe.TRS_CINIT1: 0x0F1E2D3,
+    }
+    # The group sums of a 512-point window backed off by 8 keep about a tenth of their elements'
+    # magnitude, since the backoff turns a group by 1.125 turns. The timing error of a stream with
+    # no delay is then noisy against THRESHOLD 16, and this seed keeps it at 1 % of the threshold.
+    case = Case("window_hold", 29, 100, settings)
+
+    # no delay in the first slot, so the window stays where the backoff places it
+    for _ in range(12):
+        case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.TIME_OFFSET))])
+    case.add_symbol()
+
+    # one sample of delay, which the second slot's pair takes out with a step of +1 at symbol 10
+    case.delay_stream(1)
+    for _ in range(12):
+        case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.TIME_OFFSET))])
+    case.add_symbol()
+
+    # one sample of advance, which the third slot's pair takes out with a step of -1
+    case.delay_stream(-1)
+    for _ in range(12):
+        case.add_symbol()
+    return case
 
 
 
@@ -634,7 +676,7 @@ CASES = {
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
     "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
-    "reenable_partway": reenable_partway,
+    "reenable_partway": reenable_partway, "window_hold": window_hold,
 }
 
 

@@ -77,7 +77,7 @@ plusargs = [
   "+test=reset_rf +macro_clocks",
   "+test=reset_core +macro_clocks",
   "+test=twiddle +macro_clocks",
-  "+test=rate100 +next=backoff_clamp +macro_clocks",
+  "+test=rate100 +next=backoff_clamp,window_hold +macro_clocks",
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
   "+test=reenable +next=stop_pending,reenable_partway +macro_clocks",
