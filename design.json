@@ -108,7 +108,7 @@
       "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",
       "+test=tracking",
-      "+test=reenable +next=stop_pending,reenable_partway",
+      "+test=reenable +next=stop_pending,reenable_partway,reset_correction",
       "+test=passthru"
     ]
   },

@@ -148,9 +148,10 @@ class Case:
         pairs = [f"{address:03x} {data:08x}" for address, data in list(writes) + [COMMIT_WRITE]]
         return "# EVENT commit " + " ".join(pairs)
 
-    def rf_reset_event(self):
+    def rf_reset_event(self, hold_ns=None):
+        """Pulse rf_rst_n, or hold it low for hold_ns; the next sample is sample 0 of symbol 0."""
         self.restart = True
-        return "# EVENT rf_reset"
+        return "# EVENT rf_reset" if hold_ns is None else f"# EVENT rf_reset {hold_ns}"
 
     def delay_stream(self, samples):
         """Delay the stream from here by repeating its last samples, or advance it by dropping them."""
@@ -658,6 +659,37 @@ def window_hold():
     return case
 
 
+def reset_correction():
+    # TRS in symbols 2 and 6, so that the pair's correction is pending for symbol 8 when the
+    # samples stop at the end of the window of symbol 6
+    distance = 4 * (512 + 36)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.LOOP: dfe.encode_loop(60000, 0, True, False),
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(2, 6, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x2F0F0F1,
+        dfe.TRS_CINIT1: 0x10A0B0C,
+    }
+    case = Case("reset_correction", 28, 100, settings)
+    case.offset = 0.002 / distance
+    for _ in range(6):
+        case.add_symbol()
+
+    # The reset follows the last window sample of symbol 6, 8 samples before its boundary. No
+    # sample arrives until the restart, so its latency does not matter. rf_rst_n is held for
+    # 41 us, which covers the transform, the readout and the update of symbol 6.
+    window_end = dfe.cp_length(512, 6) - 8 + 512
+    case.add_symbol(events=[(300, case.read_event(dfe.FREQ_CORR)), (window_end, "# EVENT gap 10"),
+                            (window_end, case.rf_reset_event(41000))], stop=window_end)
+
+    # the correction takes effect from the first sample after the restart
+    case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.FREQ_CORR))])
+    case.add_symbol()
+    case.add_symbol()
+    return case
 
 
 def passthru():
@@ -676,7 +708,7 @@ CASES = {
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
     "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
-    "reenable_partway": reenable_partway, "window_hold": window_hold,
+    "reenable_partway": reenable_partway, "window_hold": window_hold, "reset_correction": reset_correction,
 }
 
 

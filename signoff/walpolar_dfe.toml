@@ -80,7 +80,7 @@ plusargs = [
   "+test=rate100 +next=backoff_clamp,window_hold +macro_clocks",
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
-  "+test=reenable +next=stop_pending,reenable_partway +macro_clocks",
+  "+test=reenable +next=stop_pending,reenable_partway,reset_correction +macro_clocks",
   "+test=passthru +macro_clocks",
 ]
 
