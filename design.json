@@ -105,10 +105,10 @@
       "+test=reset_rf",
       "+test=reset_core",
       "+test=twiddle",
-      "+test=rate100",
+      "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",
       "+test=tracking",
-      "+test=reenable +next=stop_pending",
+      "+test=reenable +next=stop_pending,reenable_partway,reset_correction",
       "+test=passthru"
     ]
   },

@@ -148,9 +148,19 @@ class Case:
         pairs = [f"{address:03x} {data:08x}" for address, data in list(writes) + [COMMIT_WRITE]]
         return "# EVENT commit " + " ".join(pairs)
 
-    def rf_reset_event(self):
+    def rf_reset_event(self, hold_ns=None):
+        """Pulse rf_rst_n, or hold it low for hold_ns; the next sample is sample 0 of symbol 0."""
         self.restart = True
-        return "# EVENT rf_reset"
+        return "# EVENT rf_reset" if hold_ns is None else f"# EVENT rf_reset {hold_ns}"
+
+    def delay_stream(self, samples):
+        """Delay the stream from here by repeating its last samples, or advance it by dropping them."""
+        words = [index for index, line in enumerate(self.rx) if not line.startswith("#")]
+        if samples > 0:
+            self.rx += [self.rx[index] for index in words[-samples:]]
+        else:
+            for index in reversed(words[samples:]):
+                del self.rx[index]
 
     def drain_event(self):
         return "# EVENT drain"
@@ -558,6 +568,130 @@ def stop_pending():
     return case
 
 
+def backoff_clamp():
+    # A backoff of the short prefix or more is limited to one less, so every window starts at
+    # sample index 5 of a long-prefix symbol at 512 points and at index 1 of a short-prefix symbol.
+    rng = np.random.default_rng(25)
+    offset = rng.uniform(-0.1, 0.1) / 512
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 25, True),
+        dfe.WINDOW: 36,
+        dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(6)),
+    }
+    settings.update(phase_table(25))
+    case = Case("backoff_clamp", 25, 100, settings)
+    case.offset = offset
+
+    # two symbols at each size, with the part and backoff committed a symbol ahead
+    case.add_symbol()
+    case.add_symbol(events=[(300, case.commit_event([(dfe.PART, dfe.encode_part(1024, 52, True)),
+                                                     (dfe.WINDOW, 255)]))])
+    case.add_symbol()
+    case.add_symbol(events=[(600, case.commit_event([(dfe.PART, dfe.encode_part(2048, 106, True)),
+                                                     (dfe.WINDOW, 144)]))])
+    case.add_symbol()
+    case.add_symbol()
+    return case
+
+
+def reenable_partway():
+    rng = np.random.default_rng(26)
+    offset = rng.uniform(-0.1, 0.1) / 512
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 25, True),
+        dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(dfe.SLOT_SYMBOLS)),
+    }
+    settings.update(phase_table(26))
+    case = Case("reenable_partway", 26, 100, settings)
+    case.offset = offset
+
+    # stop the samples 300 into symbol 1, then clear and set CTRL.ENABLE with none arriving
+    case.add_symbol()
+    restart = [case.drain_event(), case.read_event(dfe.SYMBOL_COUNT), case.commit_event([(dfe.CTRL, 0)]),
+               case.drain_event(), case.read_event(dfe.STATUS), case.commit_event([(dfe.CTRL, 1)]),
+               case.drain_event(), case.read_event(dfe.STATUS), case.read_event(dfe.FREQ_CORR)]
+    case.add_symbol(events=[(300, line) for line in restart], stop=300)
+
+    # a new stream from symbol 0, which the accumulator meets from 0
+    case.symbol = 0
+    case.carrier = 0.0
+    for _ in range(3):
+        case.add_symbol()
+    return case
+
+
+def window_hold():
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.LOOP: dfe.encode_loop(0, 16, False, True),
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(4, 8, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x1B2C3D4,
+        dfe.TRS_CINIT1: 0x0F1E2D3,
+    }
+    # The group sums of a 512-point window backed off by 8 keep about a tenth of their elements'
+    # magnitude, since the backoff turns a group by 1.125 turns. The timing error of a stream with
+    # no delay is then noisy against THRESHOLD 16, and this seed keeps it at 1 % of the threshold.
+    case = Case("window_hold", 29, 100, settings)
+
+    # no delay in the first slot, so the window stays where the backoff places it
+    for _ in range(12):
+        case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.TIME_OFFSET))])
+    case.add_symbol()
+
+    # one sample of delay, which the second slot's pair takes out with a step of +1 at symbol 10
+    case.delay_stream(1)
+    for _ in range(12):
+        case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.TIME_OFFSET))])
+    case.add_symbol()
+
+    # one sample of advance, which the third slot's pair takes out with a step of -1
+    case.delay_stream(-1)
+    for _ in range(12):
+        case.add_symbol()
+    return case
+
+
+def reset_correction():
+    # TRS in symbols 2 and 6, so that the pair's correction is pending for symbol 8 when the
+    # samples stop at the end of the window of symbol 6
+    distance = 4 * (512 + 36)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.LOOP: dfe.encode_loop(60000, 0, True, False),
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(2, 6, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x2F0F0F1,
+        dfe.TRS_CINIT1: 0x10A0B0C,
+    }
+    case = Case("reset_correction", 28, 100, settings)
+    case.offset = 0.002 / distance
+    for _ in range(6):
+        case.add_symbol()
+
+    # The reset follows the last window sample of symbol 6, 8 samples before its boundary. No
+    # sample arrives until the restart, so its latency does not matter. rf_rst_n is held for
+    # 41 us, which covers the transform, the readout and the update of symbol 6.
+    window_end = dfe.cp_length(512, 6) - 8 + 512
+    case.add_symbol(events=[(300, case.read_event(dfe.FREQ_CORR)), (window_end, "# EVENT gap 10"),
+                            (window_end, case.rf_reset_event(41000))], stop=window_end)
+
+    # the correction takes effect from the first sample after the restart
+    case.add_symbol()
+    case.add_symbol(events=[(300, case.read_event(dfe.FREQ_CORR))])
+    case.add_symbol()
+    case.add_symbol()
+    return case
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -573,7 +707,8 @@ CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
-    "stop_pending": stop_pending, "passthru": passthru,
+    "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
+    "reenable_partway": reenable_partway, "window_hold": window_hold, "reset_correction": reset_correction,
 }
 
 

@@ -77,10 +77,10 @@ plusargs = [
   "+test=reset_rf +macro_clocks",
   "+test=reset_core +macro_clocks",
   "+test=twiddle +macro_clocks",
-  "+test=rate100 +macro_clocks",
+  "+test=rate100 +next=backoff_clamp,window_hold +macro_clocks",
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
-  "+test=reenable +next=stop_pending +macro_clocks",
+  "+test=reenable +next=stop_pending,reenable_partway,reset_correction +macro_clocks",
   "+test=passthru +macro_clocks",
 ]
 
