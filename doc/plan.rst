@@ -108,8 +108,9 @@ At each arrival symbol boundary, in this order, the loop:
 2. applies a pending window step: a step of +1 drops one extra sample before the next symbol starts, and a
    step of -1 starts the next symbol at its sample index 1,
 3. applies a pending frequency correction to the NCO,
-4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the phase term, the symbol index and
-   the slot number.
+4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the window backoff B, the phase term,
+   the symbol index, the slot number and an epoch bit that changes at every stop and restart of the loop,
+   so that an update measured before a restart is told apart from one measured after it.
 
 All four take effect from the first sample of the new symbol, so the extra sample of a +1 step already
 advances the NCO with the new frequency word. When the committed ``CTRL.ENABLE`` becomes 0, the loop stops at
