@@ -101,7 +101,7 @@
       "+test=workload",
       "+test=size512",
       "+test=size1024",
-      "+test=switch",
+      "+test=switch +next=loop_commit",
       "+test=reset_rf",
       "+test=reset_core",
       "+test=twiddle",

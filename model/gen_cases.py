@@ -558,6 +558,47 @@ def stop_pending():
     return case
 
 
+def loop_commit():
+    # KF is 0.75 of a turn of correction a turn of error, over the TRS distance in samples
+    distance = 4 * (512 + 36)
+    loop = dfe.encode_loop(round(0.75 * 65536 / distance), 0, True, False)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 42, True),
+        dfe.WINDOW: 2,
+        dfe.LOOP: loop,
+        dfe.SSB_CFG: dfe.encode_ssb(120, range(14)),
+        dfe.TRS_CFG: dfe.encode_trs(2, 6, 1, 0, 42),
+        dfe.TRS_CINIT0: 0x1B2C3D4,
+        dfe.TRS_CINIT1: 0x6E5F4A3,
+    }
+    case = Case("loop_commit", 25, 30.72, settings)
+    case.offset = 0.2 / distance
+
+    # Hold el_ready from symbol 6, so that the readout of L2 waits at its first element while the
+    # commit is taken in symbol 7, about 8 us after the window of L2 has closed. The SSB moves with
+    # each commit, so the stream shows that L2 still has the old readout settings and symbol 7 the new.
+    commits = {
+        0: [(dfe.SSB_CFG, dfe.encode_ssb(132, range(14))), (dfe.TRS_CINIT1, 0x2D0E1F0)],
+        1: [(dfe.SSB_CFG, dfe.encode_ssb(108, range(14))), (dfe.LOOP, loop & ~(1 << 24))],
+    }
+    for slot, symbols in ((0, 14), (1, 10)):
+        for symbol in range(symbols):
+            events = []
+            if symbol == 6:
+                events = [(300, case.hold_event())]
+            elif symbol == 7:
+                events = [(246, case.commit_event(commits[slot]))]
+            elif symbol == 9:
+                events = [(274, case.read_event(dfe.FREQ_CORR))]
+
+            # step the offset after the first update, so that the second pair measures a large error
+            if slot == 0 and symbol == 10:
+                case.offset = 0.35 / distance
+            case.add_symbol(events=events)
+    return case
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -573,7 +614,7 @@ CASES = {
     "workload": workload, "size512": size512, "size1024": size1024, "switch": switch,
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
-    "stop_pending": stop_pending, "passthru": passthru,
+    "stop_pending": stop_pending, "passthru": passthru, "loop_commit": loop_commit,
 }
 
 

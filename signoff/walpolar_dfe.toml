@@ -73,7 +73,7 @@ plusargs = [
   "+test=workload +macro_clocks",
   "+test=size512 +macro_clocks",
   "+test=size1024 +macro_clocks",
-  "+test=switch +macro_clocks",
+  "+test=switch +next=loop_commit +macro_clocks",
   "+test=reset_rf +macro_clocks",
   "+test=reset_core +macro_clocks",
   "+test=twiddle +macro_clocks",
