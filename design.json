@@ -103,7 +103,7 @@
       "+test=size1024",
       "+test=switch +next=loop_commit",
       "+test=reset_rf",
-      "+test=reset_core",
+      "+test=reset_core +next=bus_reset_commit",
       "+test=twiddle",
       "+test=rate100",
       "+test=overload",

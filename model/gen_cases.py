@@ -599,6 +599,21 @@ def loop_commit():
     return case
 
 
+def bus_reset_commit():
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 25, False),
+        dfe.FREQ: (-round(0.04 / 512 * 2**32)) & dfe.MASK32,
+        dfe.SSB_CFG: dfe.encode_ssb(30, range(14)),
+    }
+    case = Case("bus_reset_commit", 26, 100, settings)
+    case.offset = 0.04 / 512
+
+    # The testbench cuts commits of these same settings by hresetn from the second symbol on
+    qpsk_symbols(case, 8)
+    return case
+
+
 def passthru():
     case = Case("passthru", 21, 30.72, {})
     case.setup = [(dfe.CTRL, 0), COMMIT_WRITE]
@@ -615,6 +630,7 @@ CASES = {
     "switch100": switch100, "reset_rf": reset_rf, "reset_core": reset_core, "twiddle": twiddle,
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
     "stop_pending": stop_pending, "passthru": passthru, "loop_commit": loop_commit,
+    "bus_reset_commit": bus_reset_commit,
 }
 
 

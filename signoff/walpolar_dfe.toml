@@ -75,7 +75,7 @@ plusargs = [
   "+test=size1024 +macro_clocks",
   "+test=switch +next=loop_commit +macro_clocks",
   "+test=reset_rf +macro_clocks",
-  "+test=reset_core +macro_clocks",
+  "+test=reset_core +next=bus_reset_commit +macro_clocks",
   "+test=twiddle +macro_clocks",
   "+test=rate100 +macro_clocks",
   "+test=overload +macro_clocks",

@@ -1650,6 +1650,180 @@ module walpolar_dfe_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // hresetn against a commit in flight
+  //--------------------------------------------------------------------------
+
+  // hresetn falls within its 2.25 ns input budget after the edge that raises the commit request,
+  // over this range of delays and over core_clk phases against that edge
+  localparam int  CUT_DELAYS = 8;
+  localparam int  CUT_PHASES = 12;
+  localparam real CUT_EARLIEST_NS = 1.85;
+  localparam real CUT_LATEST_NS = 2.25;
+
+  int  cut_rounds = 0;
+  int  cut_wrong = 0;
+  real cut_lowest_phase = 1.0e6;
+  real cut_highest_phase = 0.0;
+
+  // Write the settings of the case that differ from reset, FREQ last
+  function automatic void add_case_settings(AhbBatch batch);
+    logic [31:0] freq = 0;
+    foreach (setup_address[i]) begin
+      if (setup_address[i] == REG_FREQ) freq = setup_data[i];
+      else if (is_setting(setup_address[i]) && setup_data[i] != register_reset(setup_address[i]))
+        batch.add(1, setup_address[i], setup_data[i]);
+    end
+    batch.add(1, REG_FREQ, freq);
+  endfunction
+
+  // Time from an instant to the next rising edge of core_clk_out, which runs from pll_slow
+  function automatic real core_phase(input realtime instant);
+    real since = instant - last_rise;
+    return slow_period_ns - (since - slow_period_ns * $floor(since / slow_period_ns));
+  endfunction
+
+  task automatic wait_slow_clock(input string what);
+    for (int tries = 0; tries < 200 && (clock_class != 2 || switching); tries++) #100;
+    if (clock_class != 2 || switching) fail($sformatf("%s: core_clk_out does not run from pll_slow", what));
+  endtask
+
+  // Commit the case settings again, after a round that left others committed
+  task automatic restore_settings(input int round);
+    AhbBatch     batch = new;
+    logic [31:0] status;
+    bit          error = 1;
+    add_case_settings(batch);
+    batch.add(1, REG_COMMIT, 32'h1);
+    ahb_run(batch);
+    foreach (batch.error[i])
+      if (batch.error[i]) fail($sformatf("hresetn round %0d: restoring write to %h answered ERROR", round, batch.address[i]));
+    for (int tries = 0; tries < 100; tries++) begin
+      ahb_run_status(status, error);
+      if (!error && status[STATUS_ENABLED] && !status[STATUS_FAST]) break;
+      #200;
+    end
+    wait_slow_clock($sformatf("hresetn round %0d, restored", round));
+  endtask
+
+  task automatic ahb_run_status(output logic [31:0] status, output bit error);
+    AhbBatch batch = new;
+    batch.add(0, REG_STATUS);
+    ahb_run(batch);
+    status = batch.rdata[0];
+    error = batch.error[0];
+  endtask
+
+  // One round: write the settings, COMMIT at E0, hresetn low at E2, STATUS in the first cycle after it
+  task automatic hresetn_commit_round(input real target, input real tolerance, input real delay);
+    AhbBatch     batch = new;
+    logic [31:0] status;
+    bit          error;
+    real         phase = 0.0;
+    realtime     request_edge;
+    int          round;
+
+    cut_rounds++;
+    round = cut_rounds;
+
+    // write the settings again, FREQ last
+    add_case_settings(batch);
+    ahb_run(batch);
+    foreach (batch.error[i])
+      if (batch.error[i]) fail($sformatf("hresetn round %0d: write to %h answered ERROR", round, batch.address[i]));
+
+    // find the cycle whose request edge E1 leads core_clk by the phase wanted
+    for (int tries = 0; tries < 200; tries++) begin
+      @(negedge hclk);
+      phase = core_phase($realtime + 1.5 * hclk_period_ns);
+      if (phase > target - tolerance && phase <= target + tolerance) break;
+    end
+
+    // drive the COMMIT address phase for E0 and its data phase for E1
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_COMMIT;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h1;
+    if (ahb_hreadyout !== 1'b0) fail($sformatf("hresetn round %0d: COMMIT answered without wait states", round));
+
+    // cut it with hresetn late in E1's cycle, sampled low at E2 and high at E3
+    @(posedge hclk);
+    request_edge = $realtime;
+    #(delay);
+    hresetn = 1'b0;
+
+    // take the phase of the first core_clk_out edge after E1
+    phase = last_rise - request_edge;
+    while (phase > slow_period_ns + 0.001) phase -= slow_period_ns;
+    if (phase < cut_lowest_phase) cut_lowest_phase = phase;
+    if (phase > cut_highest_phase) cut_highest_phase = phase;
+
+    @(posedge hclk);
+    #(delay);
+    hresetn = 1'b1;
+    settings_cleared();
+
+    // the core must hold the old or the new settings, both with ENABLED 1 and FAST 0
+    ahb_run_status(status, error);
+    if (error) begin
+      fail($sformatf("hresetn round %0d: STATUS in the first cycle after hresetn answered ERROR", round));
+    end else if (!status[STATUS_ENABLED] || status[STATUS_FAST]) begin
+      cut_wrong++;
+      if (cut_wrong <= 3)
+        fail($sformatf("hresetn round %0d, %0.3f ns after E1, core_clk edge %0.3f ns after E1: STATUS reads %h, ENABLED %b FAST %b, old and new settings have ENABLED 1 FAST 0",
+                       round, delay, phase, status & register_mask(REG_STATUS), status[STATUS_ENABLED],
+                       status[STATUS_FAST]));
+      else
+        note($sformatf("hresetn round %0d, %0.3f ns after E1, core_clk edge %0.3f ns after E1: STATUS reads %h",
+                       round, delay, phase, status & register_mask(REG_STATUS)));
+      restore_settings(round);
+    end
+  endtask
+
+  // Sweep the hresetn delay over its budget and core_clk's phase over a period
+  task automatic hresetn_commit_sweep();
+    real tolerance = slow_period_ns / (2.0 * CUT_PHASES);
+    real delay;
+    int  wrong_before;
+
+    note($sformatf("hresetn sweep: %0d COMMITs cut by hresetn %0.2f to %0.2f ns after E1, %0d core_clk phases each",
+                   CUT_DELAYS * CUT_PHASES, CUT_EARLIEST_NS, CUT_LATEST_NS, CUT_PHASES));
+    wait_slow_clock("hresetn sweep");
+    for (int step = 0; step < CUT_DELAYS; step++) begin
+      delay = CUT_EARLIEST_NS + step * (CUT_LATEST_NS - CUT_EARLIEST_NS) / (CUT_DELAYS - 1);
+      wrong_before = cut_wrong;
+      for (int slice = 0; slice < CUT_PHASES; slice++) begin
+        ahb_lock();
+        hresetn_commit_round((2 * slice + 1) * tolerance, tolerance, delay);
+        ahb_locked = 0;
+      end
+      note($sformatf("hresetn sweep: %0.3f ns after E1, %0d rounds, %0d with other settings committed",
+                     delay, CUT_PHASES, cut_wrong - wrong_before));
+    end
+
+    if (cut_wrong > 0)
+      fail($sformatf("hresetn sweep: %0d of %0d rounds committed settings other than the old or new ones",
+                     cut_wrong, cut_rounds));
+    else
+      note($sformatf("hresetn sweep: %0d rounds with core_clk edges %0.3f to %0.3f ns after E1, STATUS.ENABLED 1 and FAST 0 after each; the stream checks FREQ",
+                     cut_rounds, cut_lowest_phase, cut_highest_phase));
+  endtask
+
+  // Run the sweep in case bus_reset_commit while its stream arrives, from its second symbol
+  initial begin : hresetn_commit_launch
+    wait (clocks_set);
+    while (!(test_name == "bus_reset_commit" && !stream_done && samples_driven >= 700)) #500;
+    event_threads++;
+    hresetn_commit_sweep();
+    event_threads--;
+  end
+
+  //--------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------
 
