@@ -590,7 +590,8 @@ def loop_commit():
             elif symbol == 7:
                 events = [(246, case.commit_event(commits[slot]))]
             elif symbol == 9:
-                events = [(274, case.read_event(dfe.FREQ_CORR))]
+                # A read blocks the stream, so rx_valid is dropped first to keep the last sample from repeating
+                events = [(274, "# EVENT gap 1"), (274, case.read_event(dfe.FREQ_CORR))]
 
             # step the offset after the first update, so that the second pair measures a large error
             if slot == 0 and symbol == 10:
