@@ -101,10 +101,10 @@
       "+test=workload",
       "+test=size512",
       "+test=size1024",
-      "+test=switch +next=loop_commit",
+      "+test=switch",
       "+test=reset_rf",
       "+test=reset_core +next=bus_reset_commit",
-      "+test=twiddle",
+      "+test=twiddle +next=loop_commit",
       "+test=rate100",
       "+test=overload",
       "+test=tracking",

@@ -572,12 +572,13 @@ def loop_commit():
         dfe.TRS_CINIT0: 0x1B2C3D4,
         dfe.TRS_CINIT1: 0x6E5F4A3,
     }
-    case = Case("loop_commit", 25, 30.72, settings)
+    case = Case("loop_commit", 25, 100, settings)
     case.offset = 0.2 / distance
 
     # Hold el_ready from symbol 6, so that the readout of L2 waits at its first element while the
-    # commit is taken in symbol 7, about 8 us after the window of L2 has closed. The SSB moves with
-    # each commit, so the stream shows that L2 still has the old readout settings and symbol 7 the new.
+    # commit is taken in symbol 7, 2.5 us after the window of L2 has closed and 3 us before that of
+    # symbol 7 closes. The SSB moves with each commit, so the stream shows that L2 still has the old
+    # readout settings and symbol 7 the new.
     commits = {
         0: [(dfe.SSB_CFG, dfe.encode_ssb(132, range(14))), (dfe.TRS_CINIT1, 0x2D0E1F0)],
         1: [(dfe.SSB_CFG, dfe.encode_ssb(108, range(14))), (dfe.LOOP, loop & ~(1 << 24))],

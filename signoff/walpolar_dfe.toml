@@ -73,10 +73,10 @@ plusargs = [
   "+test=workload +macro_clocks",
   "+test=size512 +macro_clocks",
   "+test=size1024 +macro_clocks",
-  "+test=switch +next=loop_commit +macro_clocks",
+  "+test=switch +macro_clocks",
   "+test=reset_rf +macro_clocks",
   "+test=reset_core +next=bus_reset_commit +macro_clocks",
-  "+test=twiddle +macro_clocks",
+  "+test=twiddle +next=loop_commit +macro_clocks",
   "+test=rate100 +macro_clocks",
   "+test=overload +macro_clocks",
   "+test=tracking +macro_clocks",
