@@ -103,8 +103,8 @@
       "+test=size1024",
       "+test=switch",
       "+test=reset_rf",
-      "+test=reset_core",
-      "+test=twiddle",
+      "+test=reset_core +next=bus_reset_commit",
+      "+test=twiddle +next=loop_commit",
       "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",
       "+test=tracking",
