@@ -59,9 +59,19 @@ proc figure {pin property} {
 proc source_of {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set steps 0
-  while {[regexp {^(BUF|HB)} [get_property [get_property $driver instance] ref_name]] && $steps < 40} {
+  while {$steps < 40} {
+    set master [get_property [get_property $driver instance] ref_name]
     set input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
-    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set before [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set driver $before
+    } elseif {[regexp {^INV} $master] && [regexp {^INV} [get_property [get_property $before instance] ref_name]]} {
+      # Step over an inverter pair, which timing repair puts in as a buffer
+      set input [get_pins -of_objects [get_property $before instance] -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    } else {
+      break
+    }
     incr steps
   }
   return [get_full_name $driver]

@@ -274,6 +274,12 @@ proc macro_tree_build {} {
   }
   set lead [expr {$register_mean - $macro_mean}]
   for {set step 0} {$step < 12} {incr step} {
+    # Stop once the lead is within tolerance, since every later pair of pads adds its delay to every sink
+    # for a fraction of a picosecond of lead: eight such pairs put 100 ps on the insertion of the release
+    # 1.5 layout
+    if {abs($lead - $macro_clock_offset) <= $::macro_lead_tolerance} {
+      break
+    }
     set best ""
     set best_lead $lead
     foreach candidate $candidates {
