@@ -831,6 +831,25 @@ METAL_REVISION to 1 (commit 6cb9678), the smallest RTL change that gives that re
 the RTL of release 1.4 already reads FREQ_CORR as 0 from the cycle after a clearing commit and drops a
 pending or computing step or correction at the stop (``runs/eco_trial.rst``).
 
+Release 1.5 mends six faults at the ports, each shown by a bench case that fails on the RTL of release
+1.4.1 and passes on the mended RTL (``runs/release_1_5.rst``):
+
+=================================================== ================================== ================
+Fault                                               Bench case                         Commit
+=================================================== ================================== ================
+Window backoff limited to CP short, not one less    backoff_clamp                      0e1923a
+Timing error compared with 0, not with the turn     tracking, stop_pending,            2156885
+that the backoff gives                              window_hold
+LOOP and TRS_CINIT taken at readout, not at the     loop_commit                        45e11fc
+transform start
+CTRL.ENABLE cleared and set between two boundaries  reenable_partway                   11f67e6
+Correction computed during an rf restart kept from  reset_correction                   d312c9f
+the NCO
+hresetn against a commit in flight                  bus_reset_commit                   c8fff89
+=================================================== ================================== ================
+
+The new layout is made on all layers, so METAL_REVISION returns to 0 (commit c57eaee).
+
 Releases
 --------
 

@@ -127,3 +127,5 @@ eco_rejoin,2026-12-23,7f1f25c,eco,all,37.68,0.00,9.59,,0,,,"Rejoin in place of t
 release_1.4.1_a,2026-12-23,fcf20d0,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone: SIGNOFF OPEN (frozen M1 item, shift timer fault, both pending); 24 of 31 own checks, six failing for want of the main flow's chain record, spare groups and placed stage and on METAL 1, and the hand-off read-back; final DEF c7d142e7f5dd76d5"
 release_1.4.1,2026-12-23,66d1508,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 27 passed, frozen (M1 item) and constrained (shift) open on pending rows; frozen figures 0/0/0/0, nets_rerouted 1; 30 of 31 own checks (hand-off read-back on el_ready); every release 1.4 figure held (75.9 mW, skew 65.3 ps, 1,279 hold cells); only V1 and M2 differ from release 1.4; final DEF c7d142e7f5dd76d5"
 drc_windows_1.4.1,2026-12-23,66d1508,signoff,all,,,,,0,59287,9048.86,"Release 1.4.1 layout: default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 204 of 320 grid cells, 116 not, 60 of them mostly under macros"
+rebuild_1.4.1_all_layers,2026-12-23,722ad1e,final,wide,26.75,0.00,8.90,127,0,,,"Release 1.4.1 RTL through the main flow on all layers (ECO_BASE empty), 8 threads, on a new machine: the flow's own slack at SS and FF, as the reference for the release 1.5 RTL; 19 minutes to GDS"
+trial_1.5,2026-12-23,02c90dd,final,wide,12.66,0.00,11.82,285,0,,,"Release 1.5 RTL (timing loop, tracking and commit crossing mends) through the main flow, 8 threads: flow's own slack at SS and FF; signoff --only slack,electrical on it: setup +25.6 ps, hold +10.5 ps, 63 of 63 and 19 of 19 items"
