@@ -689,6 +689,7 @@ def reset_correction():
     case.add_symbol(events=[(300, case.read_event(dfe.FREQ_CORR))])
     case.add_symbol()
     case.add_symbol()
+    return case
 
 
 def loop_commit():
