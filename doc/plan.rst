@@ -857,6 +857,12 @@ Each release is named by its design commit, the commit that its release run was 
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
 
+Release 1.5 is the design of commit 6d738a1, and is not signed off: its run gave SIGNOFF OPEN on the
+sign-off timer's fault in shift alone, with every own check passed. It mends six faults at the ports of
+release 1.4.1 (RTL freeze) on a new layout on all layers, with the spare groups and metal revision cell of
+release 1.4 and METAL_REVISION 0. The metal-only stage of release 1.4.1 stays in the tree and runs at
+commit 66d1508.
+
 Release 1.4.1 is the design of commit 66d1508, and is not signed off: its run gave SIGNOFF OPEN on the
 frozen check's M1 item, which counts the moved V1 cut as an M1 change while the M1 mask is unchanged, and on
 the timer fault of release 1.4. It is the release 1.4 layout with REVISION bit 0 rejoined in V1 and M2

@@ -129,3 +129,5 @@ release_1.4.1,2026-12-23,66d1508,signoff,all,42.29,0.00,7.04,,0,59287,9048.86,"m
 drc_windows_1.4.1,2026-12-23,66d1508,signoff,all,,,,,0,59287,9048.86,"Release 1.4.1 layout: default draw and seeds 2 to 7 (own --out each) pass; make drc-windows: 204 of 320 grid cells, 116 not, 60 of them mostly under macros"
 rebuild_1.4.1_all_layers,2026-12-23,722ad1e,final,wide,26.75,0.00,8.90,127,0,,,"Release 1.4.1 RTL through the main flow on all layers (ECO_BASE empty), 8 threads, on a new machine: the flow's own slack at SS and FF, as the reference for the release 1.5 RTL; 19 minutes to GDS"
 trial_1.5,2026-12-23,02c90dd,final,wide,12.66,0.00,11.82,285,0,,,"Release 1.5 RTL (timing loop, tracking and commit crossing mends) through the main flow, 8 threads: flow's own slack at SS and FF; signoff --only slack,electrical on it: setup +25.6 ps, hold +10.5 ps, 63 of 63 and 19 of 19 items"
+release_1.5_a,2026-12-23,06d3034,signoff,all,25.62,0.00,10.48,285,0,60191,9292.80,"make signoff on a fresh clone: SIGNOFF FAIL on gatesim, whose last run was ended by a kill signal, constrained open on the shift timer fault; own checks 35 of 37: insertion 416.4 ps and tree 339.4 ps over their limits after fifteen root pads of the macro tree, and the macro gate report stopped on an inverter pair on one gate's enable; 4,127 hold cells"
+release_1.5,2026-12-23,6d738a1,signoff,all,48.25,0.00,10.95,,0,60169,9141.51,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 286.6 ps, skew 60.8 ps, match 0.9 ps; 1,781 hold cells; 75.8 mW; mutants 29 of 30 and 19 of 20"
