@@ -125,10 +125,11 @@ core_rst_n  Clears every core_clk register: the committed settings (to the regis
             table need not be loaded again, but the settings must be committed again.
 rf_rst_n    Clears the rf side, which drops samples until its synchronizer releases. The timing loop
             then starts again at sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops
-            the symbol that was arriving without counting it. Pending window steps are discarded. A
-            correction that is pending, or still being computed, is applied from the restart or from
-            its computation, whichever is later. The group sums, FREQ_CORR and TIME_OFFSET are kept,
-            and symbols already complete in the capture buffer are transformed and read out.
+            the symbol that was arriving without counting it. Window steps pending or still being
+            computed are discarded. A correction that is pending or still being computed is applied
+            from the restart or, if it is computed later, from the first arrival boundary after that.
+            The group sums, FREQ_CORR and TIME_OFFSET are kept, and symbols already complete in the
+            capture buffer are transformed and read out.
 hresetn     Clears the AHB slave, the setting registers and the core's ends of the commit and access
             crossings. The core goes on with the settings that it has committed. A COMMIT cut by
             hresetn is taken or not, and the setting registers read their reset values once the core
@@ -397,19 +398,7 @@ REVISION (offset 0x034) reads the layout's metal revision in METAL[3:0]: 0 on a 
 and tie-low pair that stands beside it, so the chip's software can tell a metal revision of the block from
 this register without a port. ID stays 0x57444645.
 
-Release 1.4.1 is a metal-only revision of the release 1.4 layout, and REVISION reads 0x00000001. Its cells,
-their places, the pins, the clock tree and M1 are those of release 1.4. Only two mask layers differ from
-release 1.4, V1 and M2, where REVISION bit 0 moves its join from its tie-low to its tie-high:
-
-=========== ========== ================== ========
-Layer       GDS        Area of change     Shapes
-=========== ========== ================== ========
-V1          21/0       0.000648 um2       2
-M2          20/0       0.003402 um2       2
-=========== ========== ================== ========
-
-Every other layer, M1 and the front-end layers included, is unchanged (``make mask-list``, release 1.4.1
-run). A chip that placed release 1.4 takes release 1.4.1 by a new V1 and M2 mask alone.
+The block handed over is a layout made on all layers, so REVISION reads 0x00000000.
 
 Supplies
 --------

@@ -193,9 +193,9 @@ Commit that clears CTRL.ENABLE, until the        FREQ_CORR reads 0 from the firs
 loop stops                                       has taken the commit, and the loop stops at the first arrival
                                                  boundary after that. Which frequency word rotates the rest of
                                                  the arriving symbol is free. Clear the enable in a symbol that
-                                                 carries no elements that you need. (From release 1.4.1, so
-                                                 that software that reads FREQ_CORR after clearing the enable
-                                                 never sees a stale correction.)
+                                                 carries no elements that you need. Software that reads
+                                                 FREQ_CORR after clearing the enable therefore never sees a
+                                                 stale correction.
 Commit that sets CTRL.ENABLE again               Defined when no samples arrive from the commit until
                                                  STATUS.ENABLED reads 1. The next sample is then sample 0 of
                                                  symbol 0 of slot 0, the NCO accumulator and FREQ_CORR start
@@ -205,9 +205,8 @@ Commit that sets CTRL.ENABLE again               Defined when no samples arrive 
                                                  sample 0 is free.
 Window step or correction pending when the       Dropped, as is one whose tracking update is still being
 loop stops                                       computed. The loop starts again from no correction and no
-                                                 step when the enable is set again. (From release 1.4.1, so
-                                                 that a restart does not apply a correction measured before
-                                                 the stop.)
+                                                 step when the enable is set again, so that a restart does
+                                                 not apply a correction measured before the stop.
 el_ready low against a filling capture buffer    The readout waits with its word held. The next load waits for
                                                  the readout, and arriving symbols fill the buffer. A symbol that
                                                  finds it full is dropped whole and counted in DROP_COUNT.

@@ -118,7 +118,7 @@ the next boundary, and later samples are read from the FIFO and dropped. Symbols
 buffer are transformed and read out.
 
 A pending step or correction is applied at the start of symbol ``(L2 + 2) mod 14`` after it is computed, where
-L2 is the second TRS symbol as committed when the update is computed. A newer update replaces a pending one.
+L2 is the pair's second TRS symbol. A newer update replaces a pending one.
 The tracking unit computes both from the second TRS symbol of a pair, and
 ``TRS_CFG`` requires L1 < L2 <= 11, so no window step falls between the two TRS symbols of a pair. If a
 correction is not ready in time, it is applied at the next boundary and ``STATUS.LATE_UPDATE`` is set. Within
@@ -484,11 +484,11 @@ core_rst_n   Clears every core_clk register: committed settings (to the reset va
 rf_rst_n     Clears the rf side. Samples are dropped until the synchronizer releases. The core side of
              the FIFO is held in reset until the rf side leaves reset. The timing loop then treats the
              next sample as sample 0 of symbol 0 of slot 0, clears the NCO accumulator and drops the
-             symbol that was arriving, as an overflow does, but without counting it. Pending window
-             steps are discarded. A correction that is pending, or still being computed, is applied from
-             the restart or from its computation, whichever is later. The L1 group sums, FREQ_CORR and
-             TIME_OFFSET are kept. Symbols already complete in the capture buffer are transformed and
-             read out.
+             symbol that was arriving, as an overflow does, but without counting it. Window steps
+             pending or still being computed are discarded. A correction that is pending or still being
+             computed is applied from the restart or, if it is computed later, from the first arrival
+             boundary after that. The L1 group sums, FREQ_CORR and TIME_OFFSET are kept. Symbols
+             already complete in the capture buffer are transformed and read out.
 hresetn      Clears the AHB slave and the core's ends of the commit and access crossings through a
              synchronizer. A commit or core-served access in flight is carried to its end, and the
              setting registers are cleared once the core has answered it, or at once while the core is
