@@ -109,8 +109,10 @@ At each arrival symbol boundary, in this order, the loop:
    step of -1 starts the next symbol at its sample index 1,
 3. applies a pending frequency correction to the NCO,
 4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the window backoff B, the phase term,
-   the symbol index, the slot number and an epoch bit that changes at every stop and restart of the loop,
-   so that an update measured before a restart is told apart from one measured after it.
+   the symbol index, the slot number and two marks, stopped and restarted. Every descriptor held in the
+   core takes the stopped mark when the loop stops or its enable is set again part-way, and the restarted
+   mark when an rf reset restarts the loop, so an update tells which of the two its symbols have crossed,
+   however many there were.
 
 All four take effect from the first sample of the new symbol, so the extra sample of a +1 step already
 advances the NCO with the new frequency word. When the committed ``CTRL.ENABLE`` becomes 0, the loop stops at
@@ -338,7 +340,9 @@ in 18 bits, which is x times the conjugate of the QPSK symbol, without the 1/sqr
 Group sums: element e falls in group ``g = (e / 3) / 6``, that is six resource blocks a group, up to 18
 groups. For each group and antenna, the 22-bit sum of its descrambled elements is kept as
 ``G = sat16((sum + 4) >>> 3)``, the saturation flag aside. The sums of L1, G1[g][a], are held in registers
-until the next L1. The sums of L2 give G2[g][a].
+until the next L1. The sums of L2 give G2[g][a]. The unit takes no TRS elements of a symbol with the stopped
+mark, and it clears its L1 sums and drops an update being computed when the loop stops or its enable is set
+again part-way.
 
 Frequency error: ``Cf = sum over g, a of G2[g][a] x conj(G1[g][a])``, in 40 bits. Timing error:
 ``Ct = sum over g < NG - 1, a of G2[g+1][a] x conj(G2[g][a])``, where NG is the number of groups.

@@ -13,6 +13,8 @@ module dfe_capture
   input  logic          in_abort,
   input  descriptor_t   arrival_desc,
   input  logic          arrival_active,
+  input  logic          loop_stop,
+  input  logic          loop_restart,
 
   output logic          desc_valid,
   output descriptor_t   desc,
@@ -224,9 +226,23 @@ module dfe_capture
     end
   end
 
+  // Every queued descriptor takes the marks of a stop or restart of the timing loop
+  descriptor_t pushed;
+
+  always_comb begin
+    pushed           = arrival_desc;
+    pushed.stopped   = arrival_desc.stopped || loop_stop;
+    pushed.restarted = arrival_desc.restarted || loop_restart;
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[tail] <= arrival_desc;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (push && tail == 2'(i)) begin
+        entry[i] <= pushed;
+      end else begin
+        entry[i].stopped   <= entry[i].stopped || loop_stop;
+        entry[i].restarted <= entry[i].restarted || loop_restart;
+      end
     end
   end
 

@@ -17,7 +17,7 @@ module dfe_timing_loop
   input  logic [1:0]    trk_step,
   input  logic [3:0]    trk_slot,
   input  logic [3:0]    trk_symbol,
-  input  logic          trk_epoch,
+  input  logic          trk_restarted,
 
   output logic          nco_advance,
   output logic          nco_clear,
@@ -33,6 +33,8 @@ module dfe_timing_loop
 
   output descriptor_t   arrival_desc,
   output logic          arrival_active,
+  output logic          loop_stop,
+  output logic          loop_restart,
 
   output logic          late_update,
   output logic [15:0]   time_offset
@@ -49,7 +51,6 @@ module dfe_timing_loop
   logic        abort;
   logic        cleared;
   logic        rearm;
-  logic        epoch;
   logic        update_seen;
 
   logic [11:0] count;
@@ -212,23 +213,23 @@ module dfe_timing_loop
     end
   end
 
-  // Note each stop and restart
-  // Every descriptor carries the epoch of its arrival, and an update carries that of its second
-  // TRS symbol, so an update measured before the last stop or restart is told apart from one
-  // measured after it.
+  // Mark the symbols held in the core at each stop and restart
+  // A stop, or a restart of the enable, marks every symbol that has arrived as stopped: the
+  // tracking unit takes none of its TRS elements and clears its L1 sums. An rf restart marks
+  // them as restarted: their updates apply the correction at the next boundary and drop the
+  // step. The marks are sticky, so they hold across any number of stops and restarts.
+  assign loop_stop    = stop || (abort && rearm);
+  assign loop_restart = abort && fifo_restart;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      epoch       <= 1'b0;
       update_seen <= 1'b0;
     end else begin
       update_seen <= trk_update;
-      if (stop || abort) begin
-        epoch <= !epoch;
-      end
     end
   end
 
-  assign stale = trk_epoch != epoch;
+  assign stale = trk_restarted;
 
   // Hold the correction until its symbol
   // The target counts from the update's own second TRS symbol, whose index is the L2 that
@@ -378,7 +379,8 @@ module dfe_timing_loop
       arrival_desc.phase   <= next_phase;
       arrival_desc.symbol  <= symbol_next;
       arrival_desc.slot    <= slot_next;
-      arrival_desc.epoch   <= epoch;
+      arrival_desc.stopped   <= 1'b0;
+      arrival_desc.restarted <= 1'b0;
     end
   end
 

@@ -12,6 +12,8 @@ module dfe_tracking
   // verilator lint_off UNUSEDSIGNAL
   input  descriptor_t desc,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        loop_stop,
+  input  logic        loop_restart,
   input  logic        transform_start,
   input  logic [1:0]  symbol_size,
   input  logic [3:0]  symbol_index,
@@ -26,7 +28,7 @@ module dfe_tracking
   output logic [1:0]  trk_step,
   output logic [3:0]  trk_slot,
   output logic [3:0]  trk_symbol,
-  output logic        trk_epoch,
+  output logic        trk_restarted,
   output logic [31:0] freq_corr
 );
 
@@ -58,9 +60,11 @@ module dfe_tracking
     endcase
   endfunction
 
+  // The unit is cleared while the committed enable is 0 and when the timing loop stops or
+  // its enable is set again part-way, so that no L1 sums or update outlive a stop.
   logic enable;
 
-  assign enable = settings.enable;
+  assign enable = settings.enable && !loop_stop;
 
   // register the stream
   logic        in_valid;
@@ -100,7 +104,9 @@ module dfe_tracking
   logic       group_end;
   logic       group_last;
 
-  assign in_symbol = in_valid && enable && (in_first || active);
+  logic       symbol_stopped;
+
+  assign in_symbol = in_valid && enable && !symbol_stopped && (in_first || active);
   assign element_group = in_first ? 5'd0 : group_count;
   assign element_place = in_first ? 5'd0 : place_count;
   assign element_second = in_first ? in_second : symbol_second;
@@ -129,16 +135,30 @@ module dfe_tracking
     end
   end
 
-  // take the window backoff and the epoch of a symbol from its descriptor
+  // take the window backoff and the marks of a symbol from its descriptor
   // The engine takes the next descriptor soon after a readout pass ends, while the last TRS
-  // elements may still be on their way here, so both wait for the transform start.
+  // elements may still be on their way here, so they wait for the transform start. Each copy
+  // of the marks takes a stop or restart of the timing loop as it happens.
   logic [7:0] taken_backoff;
-  logic       taken_epoch;
+  logic       taken_stopped;
+  logic       taken_restarted;
 
   always_ff @(posedge core_clk) begin
     if (desc_take) begin
       taken_backoff <= desc.backoff;
-      taken_epoch <= desc.epoch;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      taken_stopped <= 1'b0;
+      taken_restarted <= 1'b0;
+    end else if (desc_take) begin
+      taken_stopped <= desc.stopped || loop_stop;
+      taken_restarted <= desc.restarted || loop_restart;
+    end else begin
+      taken_stopped <= taken_stopped || loop_stop;
+      taken_restarted <= taken_restarted || loop_restart;
     end
   end
 
@@ -154,12 +174,25 @@ module dfe_tracking
   logic        symbol_freq_enable;
   logic        symbol_time_enable;
   logic [10:0] symbol_turn;
-  logic        symbol_epoch;
+  logic        symbol_restarted;
+
+  // A stopped symbol gives no L1 sums and no update: its TRS elements are not taken.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      symbol_stopped <= 1'b0;
+      symbol_restarted <= 1'b0;
+    end else if (transform_start) begin
+      symbol_stopped <= taken_stopped || loop_stop;
+      symbol_restarted <= taken_restarted || loop_restart;
+    end else begin
+      symbol_stopped <= symbol_stopped || loop_stop;
+      symbol_restarted <= symbol_restarted || loop_restart;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (transform_start) begin
       symbol_turn <= backoff_turn(taken_backoff, symbol_size);
-      symbol_epoch <= taken_epoch;
       symbol_cinit <= symbol_index != settings.trs_l1 ? settings.trs_cinit1 : settings.trs_cinit0;
       symbol_number <= symbol_index;
       symbol_gain <= settings.loop_kf;
@@ -179,12 +212,23 @@ module dfe_tracking
   logic        freq_enable;
   logic        time_enable;
   logic [10:0] turn;
-  logic        update_epoch;
+  logic        update_restarted;
+
+  // An update whose second symbol arrived before an rf restart is marked as restarted, and so
+  // is one whose second symbol meets a restart while the update is computed.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      update_restarted <= 1'b0;
+    end else if (take && in_first && in_second) begin
+      update_restarted <= symbol_restarted || loop_restart;
+    end else begin
+      update_restarted <= update_restarted || loop_restart;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (take && in_first && in_second) begin
       turn <= symbol_turn;
-      update_epoch <= symbol_epoch;
       update_slot <= in_slot;
       update_symbol <= symbol_number;
       gain <= symbol_gain;
@@ -415,7 +459,7 @@ module dfe_tracking
       trk_step <= time_enable && !time_zero ? step : 2'b00;
       trk_slot <= update_slot;
       trk_symbol <= update_symbol;
-      trk_epoch <= update_epoch;
+      trk_restarted <= update_restarted || loop_restart;
     end
   end
 

@@ -134,7 +134,9 @@ module walpolar_dfe #(
   logic [1:0]  trk_step;
   logic [3:0]  trk_slot;
   logic [3:0]  trk_symbol;
-  logic        trk_epoch;
+  logic        trk_restarted;
+  logic        loop_stop;
+  logic        loop_restart;
   logic [31:0] freq_corr;
 
   // Twiddle access
@@ -221,7 +223,7 @@ module walpolar_dfe #(
     .trk_step(trk_step),
     .trk_slot(trk_slot),
     .trk_symbol(trk_symbol),
-    .trk_epoch(trk_epoch),
+    .trk_restarted(trk_restarted),
     .nco_advance(nco_advance),
     .nco_clear(nco_clear),
     .nco_load(nco_load),
@@ -234,6 +236,8 @@ module walpolar_dfe #(
     .rot_abort(rotation_abort),
     .arrival_desc(arrival_desc),
     .arrival_active(arrival_active),
+    .loop_stop(loop_stop),
+    .loop_restart(loop_restart),
     .late_update(late_update),
     .time_offset(time_offset)
   );
@@ -275,6 +279,8 @@ module walpolar_dfe #(
     .in_abort(rotated_abort),
     .arrival_desc(arrival_desc),
     .arrival_active(arrival_active),
+    .loop_stop(loop_stop),
+    .loop_restart(loop_restart),
     .desc_valid(desc_valid),
     .desc(desc),
     .desc_take(desc_take),
@@ -366,6 +372,8 @@ module walpolar_dfe #(
     .settings(settings),
     .desc_take(desc_take),
     .desc(desc),
+    .loop_stop(loop_stop),
+    .loop_restart(loop_restart),
     .transform_start(transform_start),
     .symbol_size(symbol_size),
     .symbol_index(symbol_index),
@@ -380,7 +388,7 @@ module walpolar_dfe #(
     .trk_step(trk_step),
     .trk_slot(trk_slot),
     .trk_symbol(trk_symbol),
-    .trk_epoch(trk_epoch),
+    .trk_restarted(trk_restarted),
     .freq_corr(freq_corr)
   );
 
