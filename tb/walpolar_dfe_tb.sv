@@ -661,6 +661,7 @@ module walpolar_dfe_tb;
   logic [7:0]  offered_symbol = 0;
   bit          valid_in_interval = 0;
   int          hold_until_commit = -1;
+  bit          hold_until_release = 0;
   int          hold_cycles = 0;
   bit          hold_tag_seen = 0;
   logic [23:0] hold_first_tag = 0;
@@ -680,6 +681,7 @@ module walpolar_dfe_tb;
     held = 0;
     offered_known = 0;
     stall_left = 0;
+    hold_until_release = 0;
   endfunction
 
   task automatic check_word(input logic [23:0] tag, input logic [63:0] data);
@@ -758,8 +760,8 @@ module walpolar_dfe_tb;
         take = stall_percent == 0 || random_below(100) >= stall_percent;
       end
 
-      // hold the readout until a commit has been taken
-      if (hold_until_commit >= 0 && commits < hold_until_commit) begin
+      // hold the readout until a commit has been taken or the stall is released
+      if ((hold_until_commit >= 0 && commits < hold_until_commit) || hold_until_release) begin
         take = 0;
         if (el_valid) begin
           hold_cycles++;
@@ -1270,6 +1272,27 @@ module walpolar_dfe_tb;
     repeat (4) @(negedge rf_clk);
   endtask
 
+  // Wait until the core has taken every commit and STATUS.ENABLED gives the committed CTRL.ENABLE
+  // The readout may be held, so the design is not waited for as in a drain.
+  task automatic settle_event();
+    logic [31:0] status;
+    int          reads = 0;
+    @(negedge rf_clk);
+    rx_valid = 0;
+    wait (event_threads == 0 && poll_threads == 0);
+    do begin
+      if (reads > 0) repeat (4) @(negedge hclk);
+      read_okay(REG_STATUS, status, $sformatf("settle after sample %0d", samples_driven));
+      reads++;
+    end while (status[STATUS_ENABLED] !== committed_ctrl[0] && reads < 50);
+    if (status[STATUS_ENABLED] !== committed_ctrl[0])
+      fail($sformatf("settle after sample %0d: STATUS.ENABLED still %b after %0d reads, the committed CTRL.ENABLE is %b",
+                     samples_driven, status[STATUS_ENABLED], reads, committed_ctrl[0]));
+    else
+      note($sformatf("stream: STATUS.ENABLED reads %0d after sample %0d, read %0d times", committed_ctrl[0],
+                     samples_driven, reads));
+  endtask
+
   // Compare a register with the model's value at this point of the stream
   task automatic stream_read(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] data;
@@ -1393,6 +1416,26 @@ module walpolar_dfe_tb;
           end
         join_none
       end
+      "stall": begin
+        hold_until_release = 1;
+        hold_cycles = 0;
+        hold_tag_seen = 0;
+        note($sformatf("stream: el_ready held low after sample %0d until the release", samples_driven));
+      end
+      "release": begin
+        if (!hold_until_release) begin
+          fail($sformatf("rx.txt line %0d: release without a stall", line_number));
+        end else begin
+          hold_until_release = 0;
+          if (!hold_tag_seen)
+            fail($sformatf("release after sample %0d: no word was offered while el_ready was held low",
+                           samples_driven));
+          else
+            note($sformatf("stream: el_ready released after sample %0d, slot %0d symbol %0d offered first, %0d cycles held",
+                           samples_driven, hold_first_tag[23:20], hold_first_tag[15:12], hold_cycles));
+        end
+      end
+      "settle": settle_event();
       "gap": begin
         if (words.size() != 4) fail($sformatf("rx.txt line %0d: gap needs a length", line_number));
         else repeat (words[3].atoi()) begin
@@ -2128,6 +2171,17 @@ module walpolar_dfe_tb;
         note({"reset_correction: frequency loop, TRS in symbols 2 and 6; rf_rst_n falls after the last window ",
               "sample of symbol 6 and is held 41 us, and the pair's correction must reach the NCO from the ",
               "first sample after the restart, as FREQ_CORR reads"});
+      "reenable_readout":
+        note({"reenable_readout: el_ready falls as the window of L1 ends in slot 1 and the samples stop with ",
+              "the window of L2; CTRL.ENABLE is cleared and set again with none arriving, and the held L1 and ",
+              "L2 must give no L1 sums and no update, so FREQ_CORR stays 0 until the new run's own pair"});
+      "reenable_readout_run":
+        note({"reenable_readout_run: as reenable_readout, but the samples run on after the clear until the ",
+              "loop has stopped, and el_ready rises 15 us before the new run's samples"});
+      "double_restart":
+        note({"double_restart: el_ready falls and the samples stop as the window of L2 ends in slot 3, and ",
+              "rf_rst_n is pulsed twice; the pair's update, computed after both restarts, must apply its ",
+              "correction at the next boundary without its window step or STATUS.LATE_UPDATE"});
       default: ;
     endcase
   endfunction
