@@ -558,6 +558,15 @@ class Frontend:
         self.sample_count = 0
         self.clear_sample = None
 
+        # readout and tracking
+        self.run = 0
+        self.restarts = 0
+        self.unread = []
+        self.skipped_trs = []
+        self.restart_updates = []
+        self.held = False
+        self.held_until_commit = False
+
         # status
         self.saturated = False
         self.freq_corr = 0
@@ -582,6 +591,13 @@ class Frontend:
                 self.saturated = False
 
     def commit(self):
+        self._take_commit()
+
+        # a hold of el_ready ends once the commit has been taken
+        if self.held_until_commit:
+            self.release()
+
+    def _take_commit(self):
         settings = Settings(self.registers)
         self.committed = settings
         self.readout = settings
@@ -617,6 +633,16 @@ class Frontend:
             self.tracking.forget()
         self.pending_timing = settings
 
+    def hold(self, until_commit=False):
+        """Hold el_ready low, so the readout and tracking of every symbol not yet read out wait."""
+        self.held = True
+        self.held_until_commit = until_commit
+
+    def release(self):
+        self.held = False
+        self.held_until_commit = False
+        self._read_out()
+
     def read(self, address):
         if address == ID:
             return ID_VALUE
@@ -649,6 +675,7 @@ class Frontend:
         """Restart at sample 0 of symbol 0 of slot 0; the arriving symbol is lost."""
         if self.stopped or self.stop_pending:
             raise ValueError("an rf reset with CTRL.ENABLE cleared is not modelled")
+        self.restarts += 1
         self.window = []
         self.descriptor = None
         self.extra_drop = False
@@ -658,18 +685,25 @@ class Frontend:
         self.boundary_due = True
 
         # drop the window step and apply the correction from the first sample after the restart
-        # The design may still be computing it; a case holds rf_rst_n until it has been computed.
         update = self.pending_update
         self.pending_update = None
+        if update is not None and update["symbol"] is not None:
+            self.restart_updates.append(dict(update))
         if update is not None and update["correction"] is not None:
             self.pending_update = dict(symbol=None, correction=update["correction"], step=0)
 
     def pause(self):
         """No sample arrives until the design has drained."""
         self.paused = True
+        self._read_out()
+
+    def settle(self):
+        """No sample arrives until STATUS.ENABLED gives the committed enable; the readout may wait."""
+        self.paused = True
 
     def sample(self, word):
         self.paused = False
+        self._read_out()
         if self.stopped:
             self.sample_count += 1
             return
@@ -713,6 +747,8 @@ class Frontend:
         if self.pending_update is not None:
             self.dropped_updates.append(self.pending_update)
             self.pending_update = None
+        self.run += 1
+        self.tracking.forget()
         self.enabled = False
         self.stopped = True
         self.stop_pending = False
@@ -798,15 +834,38 @@ class Frontend:
         self.cleared_in_window = False
         load = len(stream) + len(trs)
         if trs:
-            update = self.tracking.measure(settings, symbol, trs, n, descriptor["backoff"])
-            if update is not None and (update[0] is not None or update[1]):
-                self.pending_update = dict(symbol=(settings.trs_l2 + 2) % SLOT_SYMBOLS,
-                                           correction=update[0], step=update[1])
+            self.unread.append(dict(settings=settings, symbol=symbol, trs=trs, n=n,
+                                    backoff=descriptor["backoff"], run=self.run, restarts=self.restarts))
 
         self.symbol_count += 1
         self.symbols.append(SymbolResult(descriptor["slot"], symbol, n, num_rb, descriptor["fast"],
                                          descriptor["first_sample"], load, stream))
         self.window = []
+
+    def _read_out(self):
+        """Pass the TRS of every symbol read out since the last call to the tracking unit."""
+        if self.held:
+            return
+        for item in self.unread:
+            # a symbol that arrived before a stop gives no L1 sums and no update
+            if item["run"] != self.run:
+                self.skipped_trs.append(item["symbol"])
+                continue
+            settings = item["settings"]
+            update = self.tracking.measure(settings, item["symbol"], item["trs"], item["n"], item["backoff"])
+            if update is None or (update[0] is None and not update[1]):
+                continue
+
+            # An update measured before an rf restart applies its correction at the next boundary
+            # and drops its step, however many restarts came between.
+            if item["restarts"] != self.restarts:
+                self.restart_updates.append(dict(correction=update[0], step=update[1]))
+                if update[0] is not None:
+                    self.pending_update = dict(symbol=None, correction=update[0], step=0)
+                continue
+            self.pending_update = dict(symbol=(settings.trs_l2 + 2) % SLOT_SYMBOLS,
+                                       correction=update[0], step=update[1])
+        self.unread = []
 
 
 # case files
@@ -835,8 +894,8 @@ def parse_rx(lines):
     return items
 
 
-def run_case(setup, items):
-    """Run setup writes and rx items through a fresh model."""
+def run_case(setup, items, partial=False):
+    """Run setup writes and rx items through a fresh model; a partial stream may end held."""
     model = Frontend()
     for address, data in setup:
         model.write(address, data)
@@ -865,7 +924,21 @@ def run_case(setup, items):
         elif item[1] == "drain":
             if polls:
                 raise ValueError("a drain while a poll runs would hold the poll")
+            if model.held:
+                raise ValueError("a drain while el_ready is held low never ends")
             model.pause()
+        elif item[1] == "settle":
+            if polls:
+                raise ValueError("a settle while a poll runs would hold the poll")
+            model.settle()
+        elif item[1] == "hold":
+            model.hold(until_commit=True)
+        elif item[1] == "stall":
+            model.hold()
+        elif item[1] == "release":
+            if not model.held or model.held_until_commit:
+                raise ValueError("a release without a stall")
+            model.release()
         elif item[1] in ("read", "poll"):
             address, expected = int(item[2][0], 16), item[2][-1]
             value = model.read(address)
@@ -875,8 +948,13 @@ def run_case(setup, items):
                 count = int(item[2][1])
                 polls.append(dict(address=address, value=value, count=count, left=count))
             model.reads.append(value)
-        elif item[1] not in ("gap", "hold"):
+        elif item[1] != "gap":
             raise ValueError(f"unknown event {item[1]}")
     if polls:
         raise ValueError("a poll runs past the last sample")
+    if partial:
+        return model
+    if model.held:
+        raise ValueError("el_ready is still held low after the last sample")
+    model.pause()
     return model

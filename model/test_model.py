@@ -736,6 +736,103 @@ def test_correction_check_rejects_dropped_correction():
     assert fails(check_correction_over_rf_reset, *correction_over_rf_reset(keep=False))
 
 
+TRS_SETTINGS = {
+    **RESTART_SETTINGS, dfe.SSB_CFG: dfe.encode_ssb(30, [0]), dfe.TRS_CFG: dfe.encode_trs(1, 2, 0, 0, 25),
+    dfe.LOOP: dfe.encode_loop(2000, 0, True, True),
+}
+
+
+def hold(model):
+    model.hold()
+
+
+def held_over_stop(boundary, keep=False):
+    """L1 and L2 held on the link over a stop and a restart, released in the new symbol 0."""
+    rng = np.random.default_rng(9)
+    model = enable_model(TRS_SETTINGS)
+    send_symbol(model, 0, rng)
+    send_symbol(model, 1, rng, events={300: hold})
+    send_symbol(model, 2, rng)
+    if boundary:
+        send_symbol(model, 3, rng, events={200: clear_enable})
+        send_symbol(model, 4, rng, stop=300)
+    else:
+        send_symbol(model, 3, rng, stop=300)
+        model.pause()
+        clear_enable(model)
+    model.pause()
+    set_enable(model)
+    if keep:
+        for item in model.unread:
+            item["run"] = model.run
+    send_symbol(model, 0, rng, events={300: lambda m: m.release()})
+    return model
+
+
+def check_held_over_stop(model):
+    assert model.skipped_trs == [1, 2], f"TRS of symbols {model.skipped_trs} skipped"
+    assert all(group == [(0, 0), (0, 0)] for group in model.tracking.first), "L1 sums held over the stop"
+    assert model.pending_update is None, "an update from before the stop is pending"
+    assert model.read(dfe.FREQ_CORR) == 0 and model.read(dfe.TIME_OFFSET) == 0
+
+
+def test_stop_skips_held_trs():
+    for boundary in (False, True):
+        check_held_over_stop(held_over_stop(boundary))
+
+
+def test_held_stop_check_rejects_taken_trs():
+    for boundary in (False, True):
+        assert fails(check_held_over_stop, held_over_stop(boundary, keep=True))
+
+
+def update_over_restarts(restarts, counted=None):
+    """L2 held on the link over rf restarts, released in symbol 1 after them; the frequency word
+    is noted in symbols 1 and 2."""
+    rng = np.random.default_rng(10)
+    model = enable_model(TRS_SETTINGS)
+    send_symbol(model, 0, rng)
+    send_symbol(model, 1, rng)
+    send_symbol(model, 2, rng, events={300: hold})
+    send_symbol(model, 3, rng, stop=300)
+    for _ in range(restarts):
+        model.rf_reset()
+    if counted is not None:
+        model.restarts = counted
+    restart = len(model.symbols)
+    words = []
+    events = {300: lambda m: m.release(), 400: lambda m: words.append(m.frequency)}
+    send_symbol(model, 0, rng)
+    send_symbol(model, 1, rng, events=events)
+    send_symbol(model, 2, rng, events={10: lambda m: words.append(m.frequency)})
+    send_symbol(model, 3, rng)
+    return model, restart, words
+
+
+def check_update_over_restarts(model, restart, words):
+    assert len(model.restart_updates) == 1, f"{len(model.restart_updates)} updates over the restarts"
+    update = model.restart_updates[0]
+    assert update["correction"] is not None and update["step"] != 0, "the case measures no correction or step"
+    freq = TRS_SETTINGS[dfe.FREQ]
+    assert words == [freq, (freq - update["correction"]) & dfe.MASK32], "correction not applied at symbol 2"
+    assert model.read(dfe.TIME_OFFSET) == 0, "the window step was applied"
+    view = dfe.Frontend()
+    view.symbols = model.symbols[restart:restart + 4]
+    check_windows_from(view, 0)
+
+
+def test_rf_restarts_apply_late_correction_alike():
+    runs = [update_over_restarts(restarts) for restarts in (1, 2, 3)]
+    for run in runs:
+        check_update_over_restarts(*run)
+    words = [[result.words for result in model.symbols[restart:]] for model, restart, _ in runs]
+    assert words[0] == words[1] == words[2]
+
+
+def test_restart_check_rejects_even_restarts_as_none():
+    assert fails(check_update_over_restarts, *update_over_restarts(2, counted=0))
+
+
 def test_tags():
     element = dfe.Element(sc=1271, kind=1, dmrs=1, last=1)
     assert dfe.pack_tag(17, 13, element) == 0x1DD4F7
