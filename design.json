@@ -104,10 +104,10 @@
       "+test=switch",
       "+test=reset_rf",
       "+test=reset_core +next=bus_reset_commit",
-      "+test=twiddle +next=loop_commit",
+      "+test=twiddle +next=loop_commit,double_restart",
       "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",
-      "+test=tracking",
+      "+test=tracking +next=reenable_readout,reenable_readout_run",
       "+test=reenable +next=stop_pending,reenable_partway,reset_correction",
       "+test=passthru"
     ]

@@ -40,6 +40,8 @@ class Case:
         self.max_load = None
         self.overloaded = False
         self.dropped_updates = None
+        self.skipped_trs = None
+        self.restart_updates = None
 
         # load the twiddle table, then the settings
         self.setup = [(dfe.TWIDDLE + 4 * row, value) for row, value in enumerate(dfe.twiddle_table())]
@@ -162,6 +164,19 @@ class Case:
             for index in reversed(words[samples:]):
                 del self.rx[index]
 
+    def window_samples(self):
+        """Samples of the next symbol up to the last of its window, where the model's steps place it."""
+        model = dfe.run_case(self.setup, dfe.parse_rx(self.rx), partial=True)
+        finished = len(model.symbols)
+        count = 0
+        while len(model.symbols) == finished:
+            model.sample(0)
+            count += 1
+        if model.symbols[-1].symbol != self.symbol:
+            raise ValueError(f"{self.name}: the window of symbol {model.symbols[-1].symbol} ends next, "
+                             f"not that of symbol {self.symbol}")
+        return count
+
     def drain_event(self):
         return "# EVENT drain"
 
@@ -197,6 +212,18 @@ class Case:
                                  f"{self.dropped_updates} expected")
             if any(update["correction"] is None or update["step"] == 0 for update in dropped):
                 raise ValueError(f"{self.name}: an update dropped at a stop lacks a correction or a step")
+
+        # a case that reads L1 and L2 out after a restart of the enable must skip exactly those
+        if self.skipped_trs is not None and model.skipped_trs != self.skipped_trs:
+            raise ValueError(f"{self.name}: TRS of symbols {model.skipped_trs} skipped after the restart, "
+                             f"{self.skipped_trs} expected")
+
+        # a case built to compute an update after rf restarts must measure it with these steps
+        if self.restart_updates is not None:
+            updates = model.restart_updates
+            if len(updates) != 1 or updates[0]["correction"] is None or updates[0]["step"] == 0:
+                raise ValueError(f"{self.name}: updates over the rf restarts {updates}, "
+                                 "one with a correction and a step expected")
 
         # check the load of every symbol against the rate table
         over = [s for s in model.symbols
@@ -624,6 +651,113 @@ def reenable_partway():
     return case
 
 
+def held_readout_restart(name, seed, run_on):
+    # TRS in symbols 4 and 5, so that L1 can wait for its readout while L2 waits in the capture buffer
+    rng = np.random.default_rng(seed)
+    offset = rng.uniform(-0.1, 0.1) / 512
+    distance = 512 + 36
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 36, True),
+        dfe.WINDOW: 6,
+        dfe.FREQ: (-round(offset * 2**32)) & dfe.MASK32,
+        dfe.LOOP: dfe.encode_loop(60000, 32, True, True),
+        dfe.SSB_CFG: dfe.encode_ssb(96, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(4, 5, 1, 0, 36),
+        dfe.TRS_CINIT0: int(rng.integers(0, 2**31)),
+        dfe.TRS_CINIT1: int(rng.integers(0, 2**31)),
+    }
+    case = Case(name, seed, 100, settings)
+    case.skipped_trs = [4, 5]
+
+    # FREQ leaves a small offset for the loop to find
+    case.offset = offset + 0.002 / distance
+    for _ in range(dfe.SLOT_SYMBOLS + 4):
+        case.add_symbol()
+
+    # hold el_ready from the end of the window of L1, and stop the samples at the end of that of L2
+    case.add_symbol(events=[(case.window_samples(), "# EVENT stall")])
+    window_end = case.window_samples()
+    clear = [case.commit_event([(dfe.CTRL, 0)]), "# EVENT settle", case.read_event(dfe.STATUS)]
+    restart = [case.commit_event([(dfe.CTRL, 1)]), "# EVENT settle", case.read_event(dfe.FREQ_CORR)]
+    if run_on:
+        # the samples run on past the boundary, where the loop stops and drops them
+        case.add_symbol(events=[(window_end, line) for line in clear])
+        case.add_symbol(events=[(200, line) for line in ["# EVENT settle"] + restart + ["# EVENT release",
+                                                                                      "# EVENT gap 1500",
+                                                                                      case.read_event(dfe.FREQ_CORR)]],
+                        stop=200)
+    else:
+        case.add_symbol(events=[(window_end, line) for line in clear + restart + ["# EVENT gap 100"]],
+                        stop=window_end)
+
+    # a new slot from symbol 0, with the accumulator from 0
+    case.symbol = 0
+    case.carrier = 0.0
+    for symbol in range(9):
+        events = []
+        if symbol == 0 and not run_on:
+            events = [(case.window_samples(), "# EVENT release")]
+        elif symbol in (2, 4, 8):
+            events = [(300, "# EVENT gap 1"), (300, case.read_event(dfe.FREQ_CORR))]
+        case.add_symbol(events=events)
+    return case
+
+
+def reenable_readout():
+    return held_readout_restart("reenable_readout", 30, False)
+
+
+def reenable_readout_run():
+    return held_readout_restart("reenable_readout_run", 31, True)
+
+
+def double_restart():
+    rng = np.random.default_rng(32)
+    settings = {
+        dfe.CTRL: 1,
+        dfe.PART: dfe.encode_part(512, 36, True),
+        dfe.WINDOW: 6,
+        dfe.LOOP: dfe.encode_loop(60000, 32, True, True),
+        dfe.SSB_CFG: dfe.encode_ssb(96, range(dfe.SLOT_SYMBOLS)),
+        dfe.TRS_CFG: dfe.encode_trs(2, 6, 1, 0, 36, enable=False),
+        dfe.TRS_CINIT0: int(rng.integers(0, 2**31)),
+        dfe.TRS_CINIT1: int(rng.integers(0, 2**31)),
+    }
+    case = Case("double_restart", 32, 100, settings)
+    case.restart_updates = True
+    case.offset = 0.002 / (4 * (512 + 36))
+
+    # The TRS list is enabled only from the last symbol of slot 2, because a loop gain of about
+    # 2,000 makes every pair after the first measure a wrapped error.
+    for _ in range(3 * dfe.SLOT_SYMBOLS - 1):
+        case.add_symbol()
+    case.add_symbol(events=[(300, case.commit_event([(dfe.TRS_CFG, dfe.encode_trs(2, 6, 1, 0, 36))]))])
+
+    # one sample of delay, so that the pair of slot 3 measures a step of +1
+    case.delay_stream(1)
+    for _ in range(6):
+        case.add_symbol()
+
+    # Hold el_ready and stop the samples as the window of L2 ends, so that its update is computed
+    # only after both rf restarts. rf_rst_n is held for four edges each time.
+    between = int(rng.integers(25, 226))
+    events = ["# EVENT stall", "# EVENT gap 10", case.rf_reset_event(40), f"# EVENT gap {between}",
+              case.rf_reset_event(40), "# EVENT gap 25"]
+    window_end = case.window_samples()
+    case.add_symbol(events=[(window_end, line) for line in events], stop=window_end)
+
+    # the readout of L2 resumes in symbol 1, so the correction applies from symbol 2 without the step
+    case.add_symbol()
+    case.add_symbol(events=[(300, "# EVENT release")])
+    case.add_symbol()
+    reads = [case.drain_event(), case.read_event(dfe.STATUS), case.read_event(dfe.TIME_OFFSET),
+             case.read_event(dfe.FREQ_CORR)]
+    case.add_symbol(events=[(300, line) for line in reads])
+    case.add_symbol()
+    return case
+
+
 def window_hold():
     settings = {
         dfe.CTRL: 1,
@@ -767,7 +901,8 @@ CASES = {
     "rate100": rate100, "overload": overload, "tracking": tracking, "reenable": reenable,
     "stop_pending": stop_pending, "passthru": passthru, "backoff_clamp": backoff_clamp,
     "reenable_partway": reenable_partway, "window_hold": window_hold, "reset_correction": reset_correction,
-    "loop_commit": loop_commit, "bus_reset_commit": bus_reset_commit,
+    "loop_commit": loop_commit, "bus_reset_commit": bus_reset_commit, "reenable_readout": reenable_readout,
+    "reenable_readout_run": reenable_readout_run, "double_restart": double_restart,
 }
 
 

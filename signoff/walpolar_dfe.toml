@@ -76,10 +76,10 @@ plusargs = [
   "+test=switch +macro_clocks",
   "+test=reset_rf +macro_clocks",
   "+test=reset_core +next=bus_reset_commit +macro_clocks",
-  "+test=twiddle +next=loop_commit +macro_clocks",
+  "+test=twiddle +next=loop_commit,double_restart +macro_clocks",
   "+test=rate100 +next=backoff_clamp,window_hold +macro_clocks",
   "+test=overload +macro_clocks",
-  "+test=tracking +macro_clocks",
+  "+test=tracking +next=reenable_readout,reenable_readout_run +macro_clocks",
   "+test=reenable +next=stop_pending,reenable_partway,reset_correction +macro_clocks",
   "+test=passthru +macro_clocks",
 ]
