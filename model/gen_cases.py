@@ -191,6 +191,16 @@ class Case:
     def hold_event(self):
         return "# EVENT hold"
 
+    def stall_event(self):
+        return "# EVENT stall"
+
+    def release_event(self):
+        return "# EVENT release"
+
+    def settle_event(self):
+        """No sample until STATUS.ENABLED reads the committed enable, with the readout possibly held."""
+        return "# EVENT settle"
+
     # results
 
     def files(self):
@@ -218,7 +228,7 @@ class Case:
             raise ValueError(f"{self.name}: TRS of symbols {model.skipped_trs} skipped after the restart, "
                              f"{self.skipped_trs} expected")
 
-        # a case built to compute an update after rf restarts must measure it with these steps
+        # a case built to compute an update after rf restarts must measure one with a correction and a step
         if self.restart_updates is not None:
             updates = model.restart_updates
             if len(updates) != 1 or updates[0]["correction"] is None or updates[0]["step"] == 0:
@@ -670,26 +680,25 @@ def held_readout_restart(name, seed, run_on):
     case = Case(name, seed, 100, settings)
     case.skipped_trs = [4, 5]
 
-    # FREQ leaves a small offset for the loop to find
+    # leave a small offset for the loop to find
     case.offset = offset + 0.002 / distance
     for _ in range(dfe.SLOT_SYMBOLS + 4):
         case.add_symbol()
 
     # hold el_ready from the end of the window of L1, and stop the samples at the end of that of L2
-    case.add_symbol(events=[(case.window_samples(), "# EVENT stall")])
+    case.add_symbol(events=[(case.window_samples(), case.stall_event())])
     window_end = case.window_samples()
-    clear = [case.commit_event([(dfe.CTRL, 0)]), "# EVENT settle", case.read_event(dfe.STATUS)]
-    restart = [case.commit_event([(dfe.CTRL, 1)]), "# EVENT settle", case.read_event(dfe.FREQ_CORR)]
+    clear = [case.commit_event([(dfe.CTRL, 0)]), case.settle_event(), case.read_event(dfe.STATUS)]
+    restart = [case.commit_event([(dfe.CTRL, 1)]), case.settle_event(), case.read_event(dfe.FREQ_CORR)]
     if run_on:
-        # the samples run on past the boundary, where the loop stops and drops them
+        # run the samples on past the boundary, where the loop stops and drops them
         case.add_symbol(events=[(window_end, line) for line in clear])
-        case.add_symbol(events=[(200, line) for line in ["# EVENT settle"] + restart + ["# EVENT release",
-                                                                                      "# EVENT gap 1500",
-                                                                                      case.read_event(dfe.FREQ_CORR)]],
-                        stop=200)
+        restart = [case.settle_event()] + restart
+        restart += [case.release_event(), "# EVENT gap 1500", case.read_event(dfe.FREQ_CORR)]
+        case.add_symbol(events=[(200, line) for line in restart], stop=200)
     else:
-        case.add_symbol(events=[(window_end, line) for line in clear + restart + ["# EVENT gap 100"]],
-                        stop=window_end)
+        restart.append("# EVENT gap 100")
+        case.add_symbol(events=[(window_end, line) for line in clear + restart], stop=window_end)
 
     # a new slot from symbol 0, with the accumulator from 0
     case.symbol = 0
@@ -697,7 +706,7 @@ def held_readout_restart(name, seed, run_on):
     for symbol in range(9):
         events = []
         if symbol == 0 and not run_on:
-            events = [(case.window_samples(), "# EVENT release")]
+            events = [(case.window_samples(), case.release_event())]
         elif symbol in (2, 4, 8):
             events = [(300, "# EVENT gap 1"), (300, case.read_event(dfe.FREQ_CORR))]
         case.add_symbol(events=events)
@@ -742,14 +751,14 @@ def double_restart():
     # Hold el_ready and stop the samples as the window of L2 ends, so that its update is computed
     # only after both rf restarts. rf_rst_n is held for four edges each time.
     between = int(rng.integers(25, 226))
-    events = ["# EVENT stall", "# EVENT gap 10", case.rf_reset_event(40), f"# EVENT gap {between}",
+    events = [case.stall_event(), "# EVENT gap 10", case.rf_reset_event(40), f"# EVENT gap {between}",
               case.rf_reset_event(40), "# EVENT gap 25"]
     window_end = case.window_samples()
     case.add_symbol(events=[(window_end, line) for line in events], stop=window_end)
 
     # the readout of L2 resumes in symbol 1, so the correction applies from symbol 2 without the step
     case.add_symbol()
-    case.add_symbol(events=[(300, "# EVENT release")])
+    case.add_symbol(events=[(300, case.release_event())])
     case.add_symbol()
     reads = [case.drain_event(), case.read_event(dfe.STATUS), case.read_event(dfe.TIME_OFFSET),
              case.read_event(dfe.FREQ_CORR)]
