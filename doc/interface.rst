@@ -199,10 +199,12 @@ loop stops                                       has taken the commit, and the l
 Commit that sets CTRL.ENABLE again               Defined when no samples arrive from the commit until
                                                  STATUS.ENABLED reads 1. The next sample is then sample 0 of
                                                  symbol 0 of slot 0, the NCO accumulator and FREQ_CORR start
-                                                 from 0, and no L1 sums are held. A symbol left part-way at
-                                                 the clearing commit is dropped without being counted, as at
-                                                 an rf reset. With samples arriving, which of them becomes
-                                                 sample 0 is free.
+                                                 from 0, and no L1 sums are held. TRS symbols that arrived
+                                                 before the loop stopped give no L1 sums and no update, even
+                                                 when they are read out after the enable is set again. A
+                                                 symbol left part-way at the clearing commit is dropped
+                                                 without being counted, as at an rf reset. With samples
+                                                 arriving, which of them becomes sample 0 is free.
 Window step or correction pending when the       Dropped, as is one whose tracking update is still being
 loop stops                                       computed. The loop starts again from no correction and no
                                                  step when the enable is set again, so that a restart does

@@ -854,6 +854,19 @@ hresetn against a commit in flight                  bus_reset_commit            
 
 The new layout is made on all layers, so METAL_REVISION returns to 0 (commit c57eaee).
 
+Release 1.6 mends two faults at the ports of release 1.5, shown by bench cases that fail on the RTL of
+release 1.5 and pass on the mended RTL (``runs/release_1_6.rst``). One change mends both: each descriptor
+held in the core carries sticky stopped and restarted marks in place of the one-bit epoch.
+
+=================================================== ================================== ================
+Fault                                               Bench case                         Commit
+=================================================== ================================== ================
+TRS symbols of the run before a clearing commit     reenable_readout,                  002624b
+give an update after CTRL.ENABLE is set again       reenable_readout_run
+An update measured before two rf restarts is taken  double_restart                     002624b
+as current, with its step and LATE_UPDATE
+=================================================== ================================== ================
+
 Releases
 --------
 
