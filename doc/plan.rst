@@ -874,6 +874,10 @@ Each release is named by its design commit, the commit that its release run was 
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
 
+Release 1.6 is the design of commit b938e0b, and is not signed off: its run gave SIGNOFF OPEN on the
+sign-off timer's fault in shift alone, with every own check passed. It mends two faults at the ports of
+release 1.5 (RTL freeze) on a new layout on all layers, with METAL_REVISION 0.
+
 Release 1.5 is the design of commit 6d738a1, and is not signed off: its run gave SIGNOFF OPEN on the
 sign-off timer's fault in shift alone, with every own check passed. It mends six faults at the ports of
 release 1.4.1 (RTL freeze) on a new layout on all layers, with the spare groups and metal revision cell of

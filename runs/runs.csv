@@ -131,3 +131,5 @@ rebuild_1.4.1_all_layers,2026-12-23,722ad1e,final,wide,26.75,0.00,8.90,127,0,,,"
 trial_1.5,2026-12-23,02c90dd,final,wide,12.66,0.00,11.82,285,0,,,"Release 1.5 RTL (timing loop, tracking and commit crossing mends) through the main flow, 8 threads: flow's own slack at SS and FF; signoff --only slack,electrical on it: setup +25.6 ps, hold +10.5 ps, 63 of 63 and 19 of 19 items"
 release_1.5_a,2026-12-23,06d3034,signoff,all,25.62,0.00,10.48,285,0,60191,9292.80,"make signoff on a fresh clone: SIGNOFF FAIL on gatesim, whose last run was ended by a kill signal, constrained open on the shift timer fault; own checks 35 of 37: insertion 416.4 ps and tree 339.4 ps over their limits after fifteen root pads of the macro tree, and the macro gate report stopped on an inverter pair on one gate's enable; 4,127 hold cells"
 release_1.5,2026-12-23,6d738a1,signoff,all,48.25,0.00,10.95,,0,60169,9141.51,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 286.6 ps, skew 60.8 ps, match 0.9 ps; 1,781 hold cells; 75.8 mW; mutants 29 of 30 and 19 of 20"
+trial_1.6,2026-12-23,002624b,final,wide,16.37,0.00,9.42,,0,,,"Release 1.6 RTL (sticky stopped and restarted marks) through the main flow, 8 threads: flow's own slack at SS and FF; make signoff on it: SIGNOFF OPEN on the shift timer fault alone, 37 of 37 own checks, same final DEF as the release run"
+release_1.6,2026-12-24,b938e0b,signoff,all,22.57,0.00,6.21,,0,60320,9168.40,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 296.6 ps, skew 64.1 ps, match 1.1 ps; 1,519 hold cells; 75.6 mW; mutants 29 of 30 and 19 of 20; DRC seeds 2 and 3 passed beside it"
