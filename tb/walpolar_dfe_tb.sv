@@ -1262,14 +1262,42 @@ module walpolar_dfe_tb;
     end
     note($sformatf("stream: rf_rst_n released after %0.1f us and %0d rf_clk edges", ($realtime - start) / 1000.0,
                    edges));
+    rf_reset_rise();
+  endtask
 
-    // this sample falls in the synchronizer's release and must be dropped
+  // Let rf_rst_n rise with a sample that falls in the synchronizer's release and must be dropped
+  task automatic rf_reset_rise();
     rf_rst_n = 1;
     {rx_ant1_q, rx_ant1_i, rx_ant0_q, rx_ant0_i} = {random_word(), random_word()};
     rx_valid = 1;
     @(negedge rf_clk);
     rx_valid = 0;
     repeat (4) @(negedge rf_clk);
+  endtask
+
+  realtime rf_low_start = 0;
+
+  // Hold rf_rst_n low from an rf_reset_begin line while the events up to rf_reset_end run
+  task automatic rf_reset_begin();
+    @(negedge rf_clk);
+    rx_valid = 0;
+    rf_rst_n = 0;
+    rf_low_start = $realtime;
+  endtask
+
+  // Release rf_rst_n after at least four rf_clk edges low
+  task automatic rf_reset_end();
+    int edges;
+    @(negedge rf_clk);
+    rx_valid = 0;
+    edges = int'(($realtime - rf_low_start) / rf_period_ns);
+    while (edges < 4) begin
+      @(negedge rf_clk);
+      edges++;
+    end
+    note($sformatf("stream: rf_rst_n released after %0.1f us and %0d rf_clk edges", ($realtime - rf_low_start) / 1000.0,
+                   edges));
+    rf_reset_rise();
   endtask
 
   // Wait until the core has taken every commit and STATUS.ENABLED gives the committed CTRL.ENABLE
@@ -1370,6 +1398,19 @@ module walpolar_dfe_tb;
           note($sformatf("stream: rf_rst_n pulse after sample %0d", samples_driven));
           rf_reset_event();
         end
+      end
+      "rf_reset_begin": begin
+        if (!rf_rst_n) begin
+          fail($sformatf("rx.txt line %0d: rf_reset_begin with rf_rst_n already low", line_number));
+        end else begin
+          rf_reset_in_stream = 1;
+          rf_reset_begin();
+          note($sformatf("stream: rf_rst_n low after sample %0d until rf_reset_end", samples_driven));
+        end
+      end
+      "rf_reset_end": begin
+        if (rf_rst_n) fail($sformatf("rx.txt line %0d: rf_reset_end without rf_reset_begin", line_number));
+        else rf_reset_end();
       end
       "drain": begin
         @(negedge rf_clk);
@@ -1473,6 +1514,7 @@ module walpolar_dfe_tb;
         fail($sformatf("rx.txt line %0d not understood: %s", line_number, line));
         continue;
       end
+      if (!rf_rst_n) fail($sformatf("rx.txt line %0d: sample while rf_rst_n is held low", line_number));
       @(negedge rf_clk);
       {rx_ant1_q, rx_ant1_i, rx_ant0_q, rx_ant0_i} = word;
       rx_valid = 1;
@@ -1483,6 +1525,7 @@ module walpolar_dfe_tb;
       if (limit > 0 && samples_driven >= limit) break;
     end
     $fclose(file);
+    if (!rf_rst_n) fail("rx.txt ends with rf_rst_n held low");
     @(negedge rf_clk);
     rx_valid = 0;
     wait (event_threads == 0 && poll_threads == 0);
@@ -2182,6 +2225,12 @@ module walpolar_dfe_tb;
         note({"double_restart: el_ready falls and the samples stop as the window of L2 ends in slot 3, and ",
               "rf_rst_n is pulsed twice; the pair's update, computed after both restarts, must apply its ",
               "correction at the next boundary without its window step or STATUS.LATE_UPDATE"});
+      "reenable_rf_reset":
+        note({"reenable_rf_reset: as reenable_readout, with rf_rst_n held low for four edges between the ",
+              "clearing and the setting commit; the held L1 and L2 must give no L1 sums and no update"});
+      "rf_reset_reenable":
+        note({"rf_reset_reenable: as reenable_readout, with rf_rst_n low from before the clearing commit ",
+              "until after the setting one; the held L1 and L2 must give no L1 sums and no update"});
       default: ;
     endcase
   endfunction
