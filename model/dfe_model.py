@@ -542,6 +542,7 @@ class Frontend:
         self.stop_pending = False
         self.cleared_in_window = False
         self.paused = False
+        self.rf_low = False
         self.boundary_due = False
         self.symbol = 0
         self.slot = 0
@@ -605,7 +606,7 @@ class Frontend:
         if not settings.enable:
             self.freq_corr = 0
             if self.enabled and not self.stop_pending:
-                if self.boundary_due:
+                if self.boundary_due and not self.rf_low:
                     raise ValueError("clearing CTRL.ENABLE at a symbol boundary depends on timing")
                 self.stop_pending = True
                 self.clear_sample = self.sample_count
@@ -613,14 +614,14 @@ class Frontend:
                                           and self.position < self.window_start + self.descriptor["n"])
             return
         if self.stop_pending:
-            if not self.paused or self.sample_count != self.clear_sample:
+            if not (self.paused or self.rf_low) or self.sample_count != self.clear_sample:
                 raise ValueError("setting CTRL.ENABLE before the loop has stopped is not defined")
 
             # no sample since the clear, so the symbol left part-way is dropped uncounted
             self._stop()
             self.cleared_in_window = False
         if not self.enabled:
-            if self.stopped and not self.paused:
+            if self.stopped and not (self.paused or self.rf_low):
                 raise ValueError("setting CTRL.ENABLE while samples arrive depends on timing")
             self.enabled = True
             self.stopped = False
@@ -671,14 +672,24 @@ class Frontend:
 
     # RF side
 
-    def rf_reset(self):
-        """Restart at sample 0 of symbol 0 of slot 0; the arriving symbol is lost."""
-        if self.stopped or self.stop_pending:
-            raise ValueError("an rf reset with CTRL.ENABLE cleared is not modelled")
+    def rf_reset(self, hold=False):
+        """Restart at sample 0 of symbol 0 of slot 0; the arriving symbol is lost.
+
+        With hold, rf_rst_n stays low until rf_reset_end, and no sample may arrive meanwhile.
+        """
+        if self.rf_low:
+            raise ValueError("an rf reset while rf_rst_n is held low")
+        self.rf_low = hold
         self.restarts += 1
+        if self.stopped:
+            return
+
+        # A loop with a stop pending stops at the restart. The TRS of earlier symbols are
+        # already marked with the run that the stop ends.
         self.window = []
         self.descriptor = None
         self.extra_drop = False
+        self.cleared_in_window = False
         self.accumulator = 0
         self.symbol = 0
         self.slot = 0
@@ -692,6 +703,11 @@ class Frontend:
         if update is not None and update["correction"] is not None:
             self.pending_update = dict(symbol=None, correction=update["correction"], step=0)
 
+    def rf_reset_end(self):
+        if not self.rf_low:
+            raise ValueError("rf_rst_n released without being held low")
+        self.rf_low = False
+
     def pause(self):
         """No sample arrives until the design has drained."""
         self.paused = True
@@ -702,6 +718,8 @@ class Frontend:
         self.paused = True
 
     def sample(self, word):
+        if self.rf_low:
+            raise ValueError("a sample while rf_rst_n is held low")
         self.paused = False
         self._read_out()
         if self.stopped:
@@ -921,6 +939,10 @@ def run_case(setup, items, partial=False):
                 model.write(address, int(data, 16))
         elif item[1] == "rf_reset":
             model.rf_reset()
+        elif item[1] == "rf_reset_begin":
+            model.rf_reset(hold=True)
+        elif item[1] == "rf_reset_end":
+            model.rf_reset_end()
         elif item[1] == "drain":
             if polls:
                 raise ValueError("a drain while a poll runs would hold the poll")
@@ -952,6 +974,8 @@ def run_case(setup, items, partial=False):
             raise ValueError(f"unknown event {item[1]}")
     if polls:
         raise ValueError("a poll runs past the last sample")
+    if model.rf_low:
+        raise ValueError("rf_rst_n is still held low after the last sample")
     if partial:
         return model
     if model.held:

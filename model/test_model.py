@@ -786,6 +786,71 @@ def test_held_stop_check_rejects_taken_trs():
         assert fails(check_held_over_stop, held_over_stop(boundary, keep=True))
 
 
+def held_over_rf_reset(order, keep=False):
+    """L1 and L2 held on the link while CTRL.ENABLE is cleared and set again, with an rf reset before
+    the clear, between the two commits or after the stop, and released in the new symbol 0. The
+    frequency word and FREQ_CORR are noted in symbols 1 to 3 of the new run."""
+    rng = np.random.default_rng(11)
+    model = enable_model(TRS_SETTINGS)
+
+    # leave a residual offset, so that the held pair would measure a correction
+    offset = OFFSET + 0.01 / 512
+    time = 0
+    for symbol in range(3):
+        _, length = send_symbol(model, symbol, rng, offset, time, events={300: hold} if symbol == 1 else None)
+        time += length
+
+    # stop the samples and go through the commits and the rf reset
+    if order == "stopped":
+        send_symbol(model, 3, rng, offset, time, events={200: clear_enable})
+        send_symbol(model, 4, rng, stop=300)
+        model.settle()
+        model.rf_reset()
+    else:
+        send_symbol(model, 3, rng, offset, time, stop=300)
+        model.settle()
+        if order == "before":
+            model.rf_reset(hold=True)
+        clear_enable(model)
+        model.settle()
+        if order == "between":
+            model.rf_reset()
+    set_enable(model)
+    if order == "before":
+        model.rf_reset_end()
+    if keep:
+        for item in model.unread:
+            item["run"] = model.run
+
+    # release the readout in the new symbol 0
+    seen = []
+    send_symbol(model, 0, rng, events={300: lambda m: m.release(),
+                                       400: lambda m: seen.append(m.tracking.first)})
+    for symbol in (1, 2, 3):
+        send_symbol(model, symbol, rng,
+                    events={300: lambda m: seen.append((m.frequency, m.read(dfe.FREQ_CORR)))})
+    return model, seen
+
+
+def check_held_over_rf_reset(model, seen):
+    freq = TRS_SETTINGS[dfe.FREQ]
+    assert seen[1:] == [(freq, 0)] * 3, f"frequency word and FREQ_CORR {seen[1:]} before the new pair"
+    assert all(group == [(0, 0), (0, 0)] for group in seen[0]), "L1 sums held over the restart"
+    assert model.skipped_trs == [1, 2], f"TRS of symbols {model.skipped_trs} skipped"
+    assert model.restart_updates == [], "an update from before the stop was computed"
+    assert model.read(dfe.TIME_OFFSET) == 0
+
+
+def test_rf_reset_around_restart_skips_held_trs():
+    for order in ("before", "between", "stopped"):
+        check_held_over_rf_reset(*held_over_rf_reset(order))
+
+
+def test_rf_reset_restart_check_rejects_taken_trs():
+    for order in ("before", "between", "stopped"):
+        assert fails(check_held_over_rf_reset, *held_over_rf_reset(order, keep=True))
+
+
 def update_over_restarts(restarts, counted=None):
     """L2 held on the link over rf restarts, released in symbol 1 after them; the frequency word
     is noted in symbols 1 and 2."""
