@@ -155,6 +155,14 @@ class Case:
         self.restart = True
         return "# EVENT rf_reset" if hold_ns is None else f"# EVENT rf_reset {hold_ns}"
 
+    def rf_reset_begin_event(self):
+        """Hold rf_rst_n low until the rf_reset_end line, while the events between run."""
+        self.restart = True
+        return "# EVENT rf_reset_begin"
+
+    def rf_reset_end_event(self):
+        return "# EVENT rf_reset_end"
+
     def delay_stream(self, samples):
         """Delay the stream from here by repeating its last samples, or advance it by dropping them."""
         words = [index for index, line in enumerate(self.rx) if not line.startswith("#")]
@@ -661,7 +669,7 @@ def reenable_partway():
     return case
 
 
-def held_readout_restart(name, seed, run_on):
+def held_readout_restart(name, seed, run_on, rf_reset=None):
     # TRS in symbols 4 and 5, so that L1 can wait for its readout while L2 waits in the capture buffer
     rng = np.random.default_rng(seed)
     offset = rng.uniform(-0.1, 0.1) / 512
@@ -696,6 +704,20 @@ def held_readout_restart(name, seed, run_on):
         restart = [case.settle_event()] + restart
         restart += [case.release_event(), "# EVENT gap 1500", case.read_event(dfe.FREQ_CORR)]
         case.add_symbol(events=[(200, line) for line in restart], stop=200)
+    elif rf_reset == "between":
+        # rf_rst_n is held for four edges 1 to 3 us after the clear, a spacing drawn once
+        spacing = int(rng.integers(100, 301))
+        reset = [f"# EVENT gap {spacing}", case.rf_reset_event(40), "# EVENT gap 300"]
+        restart.insert(2, case.read_event(dfe.STATUS))
+        lines = ["# EVENT gap 200"] + clear + reset + restart + ["# EVENT gap 100"]
+        case.add_symbol(events=[(window_end, line) for line in lines], stop=window_end)
+    elif rf_reset == "around":
+        # both commits are taken while rf_rst_n is low
+        restart.insert(2, case.read_event(dfe.STATUS))
+        lines = (["# EVENT gap 200", case.rf_reset_begin_event(), "# EVENT gap 100"] + clear
+                 + ["# EVENT gap 300"] + restart
+                 + ["# EVENT gap 100", case.rf_reset_end_event(), "# EVENT gap 100"])
+        case.add_symbol(events=[(window_end, line) for line in lines], stop=window_end)
     else:
         restart.append("# EVENT gap 100")
         case.add_symbol(events=[(window_end, line) for line in clear + restart], stop=window_end)
@@ -703,11 +725,12 @@ def held_readout_restart(name, seed, run_on):
     # a new slot from symbol 0, with the accumulator from 0
     case.symbol = 0
     case.carrier = 0.0
+    reads = (1, 2, 4, 8) if rf_reset else (2, 4, 8)
     for symbol in range(9):
         events = []
         if symbol == 0 and not run_on:
             events = [(case.window_samples(), case.release_event())]
-        elif symbol in (2, 4, 8):
+        elif symbol in reads:
             events = [(300, "# EVENT gap 1"), (300, case.read_event(dfe.FREQ_CORR))]
         case.add_symbol(events=events)
     return case
@@ -719,6 +742,14 @@ def reenable_readout():
 
 def reenable_readout_run():
     return held_readout_restart("reenable_readout_run", 31, True)
+
+
+def reenable_rf_reset():
+    return held_readout_restart("reenable_rf_reset", 33, False, "between")
+
+
+def rf_reset_reenable():
+    return held_readout_restart("rf_reset_reenable", 34, False, "around")
 
 
 def double_restart():
@@ -912,6 +943,7 @@ CASES = {
     "reenable_partway": reenable_partway, "window_hold": window_hold, "reset_correction": reset_correction,
     "loop_commit": loop_commit, "bus_reset_commit": bus_reset_commit, "reenable_readout": reenable_readout,
     "reenable_readout_run": reenable_readout_run, "double_restart": double_restart,
+    "reenable_rf_reset": reenable_rf_reset, "rf_reset_reenable": rf_reset_reenable,
 }
 
 
