@@ -560,6 +560,12 @@ def test_undefined_enable_changes_raise():
     send_symbol(model, 2, rng, stop=10)
     assert raises(set_enable, model)
 
+    # clear at the restart after an rf reset pulse, where samples may already arrive
+    model = enable_model(RESTART_SETTINGS)
+    send_symbol(model, 0, rng, stop=300)
+    model.rf_reset()
+    assert raises(clear_enable, model)
+
 
 
 def test_freq_corr_reads_0_from_the_clear():
