@@ -103,7 +103,7 @@
       "+test=size1024",
       "+test=switch",
       "+test=reset_rf",
-      "+test=reset_core +next=bus_reset_commit",
+      "+test=reset_core +next=bus_reset_commit,reenable_rf_reset,rf_reset_reenable",
       "+test=twiddle +next=loop_commit,double_restart",
       "+test=rate100 +next=backoff_clamp,window_hold",
       "+test=overload",

@@ -75,7 +75,7 @@ plusargs = [
   "+test=size1024 +macro_clocks",
   "+test=switch +macro_clocks",
   "+test=reset_rf +macro_clocks",
-  "+test=reset_core +next=bus_reset_commit +macro_clocks",
+  "+test=reset_core +next=bus_reset_commit,reenable_rf_reset,rf_reset_reenable +macro_clocks",
   "+test=twiddle +next=loop_commit,double_restart +macro_clocks",
   "+test=rate100 +next=backoff_clamp,window_hold +macro_clocks",
   "+test=overload +macro_clocks",
