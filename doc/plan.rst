@@ -110,9 +110,11 @@ At each arrival symbol boundary, in this order, the loop:
 3. applies a pending frequency correction to the NCO,
 4. writes the descriptor of the new symbol: N, NUM_RB, clock, CP(l), the window backoff B, the phase term,
    the symbol index, the slot number and two marks, stopped and restarted. Every descriptor held in the
-   core takes the stopped mark when the loop stops or its enable is set again part-way, and the restarted
-   mark when an rf reset restarts the loop, so an update tells which of the two its symbols have crossed,
-   however many there were.
+   core takes the stopped mark in each cycle in which the committed ``CTRL.ENABLE`` is 0 and when the
+   enable is set again part-way, and the restarted mark when an rf reset restarts the loop, so an update
+   tells which of the two its symbols have crossed, however many there were. The loop starts again only
+   after one of these, with or without an rf reset between, so the symbols of an earlier run always carry
+   the stopped mark.
 
 All four take effect from the first sample of the new symbol, so the extra sample of a +1 step already
 advances the NCO with the new frequency word. When the committed ``CTRL.ENABLE`` becomes 0, the loop stops at
@@ -341,8 +343,8 @@ Group sums: element e falls in group ``g = (e / 3) / 6``, that is six resource b
 groups. For each group and antenna, the 22-bit sum of its descrambled elements is kept as
 ``G = sat16((sum + 4) >>> 3)``, the saturation flag aside. The sums of L1, G1[g][a], are held in registers
 until the next L1. The sums of L2 give G2[g][a]. The unit takes no TRS elements of a symbol with the stopped
-mark, and it clears its L1 sums and drops an update being computed when the loop stops or its enable is set
-again part-way.
+mark, and it clears its L1 sums and drops an update being computed while the committed enable is 0 and when
+the enable is set again part-way.
 
 Frequency error: ``Cf = sum over g, a of G2[g][a] x conj(G1[g][a])``, in 40 bits. Timing error:
 ``Ct = sum over g < NG - 1, a of G2[g+1][a] x conj(G2[g][a])``, where NG is the number of groups.

@@ -41,9 +41,9 @@ package dfe_pkg;
 
   // symbol descriptor, written by the timing loop at the first window sample
   // backoff is the clamped window backoff B of the symbol, which the time loop takes out of
-  // its timing error. stopped is set in every descriptor that the core holds when the timing
-  // loop stops or its enable is set again part-way, and restarted when an rf restart aborts
-  // the loop, so that each copy tells which of the two its symbol has crossed.
+  // its timing error. stopped is set in every descriptor that the core holds while the
+  // committed enable is 0 and when the enable is set again part-way, and restarted when an rf
+  // restart aborts the loop, so that each copy tells which of the two its symbol has crossed.
   typedef struct packed {
     logic [1:0]  size;
     logic [6:0]  num_rb;

@@ -214,11 +214,13 @@ module dfe_timing_loop
   end
 
   // Mark the symbols held in the core at each stop and restart
-  // A stop, or a restart of the enable, marks every symbol that has arrived as stopped: the
-  // tracking unit takes none of its TRS elements and clears its L1 sums. An rf restart marks
-  // them as restarted: their updates apply the correction at the next boundary and drop the
-  // step. The marks are sticky, so they hold across any number of stops and restarts.
-  assign loop_stop    = stop || (abort && rearm);
+  // Every symbol that has arrived is marked as stopped in each cycle in which the committed
+  // enable is 0, and when the enable is set again part-way. The loop can only start again from
+  // one of these, whether or not an rf restart came between, so the tracking unit takes no TRS
+  // elements of an earlier run and clears its L1 sums. An rf restart marks the symbols as
+  // restarted: their updates apply the correction at the next boundary and drop the step. The
+  // marks are sticky, so they hold across any number of stops and restarts.
+  assign loop_stop    = !next_enable || (abort && rearm);
   assign loop_restart = abort && fifo_restart;
 
   always_ff @(posedge clk) begin

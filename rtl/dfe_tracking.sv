@@ -60,8 +60,8 @@ module dfe_tracking
     endcase
   endfunction
 
-  // The unit is cleared while the committed enable is 0 and when the timing loop stops or
-  // its enable is set again part-way, so that no L1 sums or update outlive a stop.
+  // The unit is cleared while the committed enable is 0 and when the enable is set again
+  // part-way, so that no L1 sums or update outlive a stop.
   logic enable;
 
   assign enable = settings.enable && !loop_stop;
