@@ -201,10 +201,12 @@ Commit that sets CTRL.ENABLE again               Defined when no samples arrive 
                                                  symbol 0 of slot 0, the NCO accumulator and FREQ_CORR start
                                                  from 0, and no L1 sums are held. TRS symbols that arrived
                                                  before the loop stopped give no L1 sums and no update, even
-                                                 when they are read out after the enable is set again. A
-                                                 symbol left part-way at the clearing commit is dropped
-                                                 without being counted, as at an rf reset. With samples
-                                                 arriving, which of them becomes sample 0 is free.
+                                                 when they are read out after the enable is set again. An
+                                                 rf reset before, between or around the two commits
+                                                 changes none of this. A symbol left part-way at the
+                                                 clearing commit is dropped without being counted, as at
+                                                 an rf reset. With samples arriving, which of them becomes
+                                                 sample 0 is free.
 Window step or correction pending when the       Dropped, as is one whose tracking update is still being
 loop stops                                       computed. The loop starts again from no correction and no
                                                  step when the enable is set again, so that a restart does
