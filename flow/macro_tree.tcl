@@ -308,7 +308,11 @@ proc macro_tree_build {} {
         odb::dbNet_destroy $input
       }
     }
-    if {$best eq ""} {
+    # Take a step only if it brings the lead at least the tolerance nearer the offset
+    # Every pad delays all sinks of its tree by 15 to 27 ps. On one placement, two pairs after the first pad
+    # moved the lead by 0.9 and 1.2 ps and put the longest tree at 249 ps, over its limit of 230 ps
+    # (runs/release_1_7.rst).
+    if {$best eq "" || abs($lead - $macro_clock_offset) - abs($best_lead - $macro_clock_offset) < $::macro_lead_tolerance} {
       break
     }
     foreach {tree cell} $best {

@@ -200,7 +200,7 @@ set macro_clock_offset 40
 # the routed trial of the macro trunk spread all sinks 9 ps wider than its estimate (runs/macro_tree.rst).
 set macro_tree_spread_margin 16
 set macro_tree_max_skew 10
-# The root padding stops once the macros lead by the offset within this
+# The root padding stops once the macros lead by the offset within this, or once a step would gain less
 set macro_lead_tolerance 3
 # The macro pins are balanced among themselves to within this, after the macro tree is built
 set macro_branch_tolerance 3
