@@ -629,7 +629,9 @@ sinks: registers and macro pins together stay within 80 ps at SS. The balanced t
 registers by about 28 ps at the tree stage's estimate (release 1.4), so the tree stage puts clock buffers
 between the OR3 and the roots until the lead is nearest the offset; a step may pad either root or both, so
 that the lead can move by the difference of two clock buffers, and each step keeps the estimated spread of
-all sinks 16 ps under the skew limit, for the routed tree. Ending the common clock path at the OR3 costs
+all sinks 16 ps under the skew limit, for the routed tree. A step is taken only if it brings the lead at
+least 3 ps nearer the offset, since every pad delays all sinks of its tree by 15 to 27 ps and the tree has
+its own limit. Ending the common clock path at the OR3 costs
 each macro input its CRPR credit below it, 1.6 ps at the median on the binding paths. On the release 1.3
 layout:
 
@@ -867,6 +869,20 @@ TRS symbols of the run before a clearing commit     reenable_readout,           
 give an update after CTRL.ENABLE is set again       reenable_readout_run
 An update measured before two rf restarts is taken  double_restart                     002624b
 as current, with its step and LATE_UPDATE
+=================================================== ================================== ================
+
+Release 1.7 mends one more fault of the same cause, shown by bench cases that fail on the RTL of release 1.6
+and pass on the mended RTL (``runs/release_1_7.rst``). Every descriptor held in the core now takes the
+stopped mark in each cycle in which the committed ``CTRL.ENABLE`` is 0, so every way in which the loop can
+start again after the enable has been 0 finds the earlier run's symbols stopped.
+
+=================================================== ================================== ================
+Fault                                               Bench case                         Commit
+=================================================== ================================== ================
+TRS symbols of the run before a clearing commit     reenable_rf_reset,                 538ebfd
+give an update when an rf reset restarts the loop   rf_reset_reenable
+while the enable is 0, or holds it while the
+enable is cleared and set
 =================================================== ================================== ================
 
 Releases
