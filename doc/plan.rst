@@ -630,10 +630,9 @@ registers by about 28 ps at the tree stage's estimate (release 1.4), so the tree
 between the OR3 and the roots until the lead is nearest the offset; a step may pad either root or both, so
 that the lead can move by the difference of two clock buffers, and each step keeps the estimated spread of
 all sinks 16 ps under the skew limit, for the routed tree. A step is taken only if it brings the lead at
-least 3 ps nearer the offset, since every pad delays all sinks of its tree by 15 to 27 ps and the tree has
-its own limit. Ending the common clock path at the OR3 costs
-each macro input its CRPR credit below it, 1.6 ps at the median on the binding paths. On the release 1.3
-layout:
+least 3 ps nearer the offset, since every pad delays all sinks of its tree by 15 to 27 ps out of the
+tree's own budget. Ending the common clock path at the OR3 costs each macro input its CRPR credit below it,
+1.6 ps at the median on the binding paths. On the release 1.3 layout:
 
 ==================================== ==================== ====================
 Figure, SS unless named              Limit or budget      Release 1.3
@@ -891,6 +890,11 @@ Releases
 Each release is named by its design commit, the commit that its release run was made from. A release's
 figures come from one ``make signoff`` on a fresh clone of that commit with an empty build folder, and the
 README lists them.
+
+Release 1.7 is the design of commit 78ba67a, and is not signed off: its run gave SIGNOFF OPEN on the
+sign-off timer's fault in shift alone, with every own check passed. It mends one fault at the ports of
+release 1.6 (RTL freeze) on a new layout on all layers, with METAL_REVISION 0, and its tree stage takes a
+root padding step of the macro tree only if it gains 3 ps of lead (Clock tree budget).
 
 Release 1.6 is the design of commit b938e0b, and is not signed off: its run gave SIGNOFF OPEN on the
 sign-off timer's fault in shift alone, with every own check passed. It mends two faults at the ports of

@@ -133,3 +133,6 @@ release_1.5_a,2026-12-23,06d3034,signoff,all,25.62,0.00,10.48,285,0,60191,9292.8
 release_1.5,2026-12-23,6d738a1,signoff,all,48.25,0.00,10.95,,0,60169,9141.51,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 286.6 ps, skew 60.8 ps, match 0.9 ps; 1,781 hold cells; 75.8 mW; mutants 29 of 30 and 19 of 20"
 trial_1.6,2026-12-23,002624b,final,wide,16.37,0.00,9.42,,0,,,"Release 1.6 RTL (sticky stopped and restarted marks) through the main flow, 8 threads: flow's own slack at SS and FF; make signoff on it: SIGNOFF OPEN on the shift timer fault alone, 37 of 37 own checks, same final DEF as the release run"
 release_1.6,2026-12-24,b938e0b,signoff,all,22.57,0.00,6.21,,0,60320,9168.40,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 296.6 ps, skew 64.1 ps, match 1.1 ps; 1,519 hold cells; 75.6 mW; mutants 29 of 30 and 19 of 20; DRC seeds 2 and 3 passed beside it"
+trial_1.7a,2026-12-24,538ebfd,final,wide,15.78,0.00,8.35,,0,,,"Release 1.7 RTL (stopped mark while the enable is 0) through the flow of release 1.6, 8 threads: flow's own slack at SS and FF; final-clock-report FAIL, tree 249.1 ps against 230 after five root pads of the macro tree; 2,739 hold cells"
+trial_1.7b,2026-12-24,de7b631,final,wide,15.54,0.00,8.74,,0,60157,9157.16,"tree stage again with a root padding step taken only if it gains 3 ps of lead: one pad, tree 202.8 ps, insertion 278.7 ps, skew 66.2 ps, 1,682 hold cells; same final DEF as the release run; a whole sign-off run of it was stopped part-way, with every finished check passed but constrained on its pending row, so that one whole run went at a time"
+release_1.7,2026-12-24,78ba67a,signoff,all,27.29,0.00,6.57,,0,60157,9157.16,"make signoff on a fresh clone, empty build and HOME: SIGNOFF OPEN, 26 passed, constrained (shift timer fault) open on its pending row; 37 of 37 own checks; insertion 278.7 ps, tree 202.8 ps, skew 66.2 ps, match 1.3 ps; 1,682 hold cells; 75.8 mW; mutants 29 of 30 and 20 of 20"
