@@ -9,7 +9,6 @@ MASK32 = 0xFFFFFFFF
 SLOT_SYMBOLS = 14
 ROTATOR_GAIN = 19898
 PIPELINE_DEPTH = 7
-NUM_BFU = 4
 SYMBOL_OVERHEAD = 24
 CAPTURE_DEPTH = 1024
 CLOCK_MHZ = {1: 1105.92, 0: 552.96}
@@ -17,6 +16,10 @@ FFT_SIZES = {0: 512, 1: 1024, 2: 2048, 3: 2048}
 BUNDLE_SIZES = {0: 2, 1: 3, 2: 6}
 INTERLEAVER_SIZES = {0: 2, 1: 3, 2: 6}
 GOLD_OFFSET = 1600
+
+# Butterfly units of the design under test. The cycle figures read it at each call, so a
+# caller that sets it to 2 gets the two-unit FFT_CYCLES and rate table from then on.
+NUM_BFU = 4
 
 ATAN = [536870912, 316933406, 167458907, 85004756, 42667331, 21354465, 10679838, 5340245,
         2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861]
@@ -110,10 +113,14 @@ def window_backoff(n, backoff):
     return min(backoff, cp_length(n, 1) - 1)
 
 
-def fft_cycles(n, units=NUM_BFU):
+def fft_cycles(n, units=None):
+    """Transform cycles of the built design, or of `units` butterfly units."""
+    units = NUM_BFU if units is None else units
     if units == 2:
         return log2(n) * 2 * (n // 4) + PIPELINE_DEPTH
-    return log2(n) * (n // 4 + PIPELINE_DEPTH)
+    if units == 4:
+        return log2(n) * (n // 4 + PIPELINE_DEPTH)
+    raise ValueError(f"{units} butterfly units, the design takes 2 or 4")
 
 
 # register field packing
@@ -509,7 +516,7 @@ class Tracking:
 
 # rate check
 
-def load_limit(n, fast, rate_mhz, units=NUM_BFU):
+def load_limit(n, fast, rate_mhz, units=None):
     """Largest readout load R a symbol may carry in a steady stream, stalls included."""
     ratio = CLOCK_MHZ[fast] / rate_mhz
     cp = cp_length(n, 1)

@@ -956,6 +956,47 @@ def test_rate_table():
     assert dfe.load_limit(512, 0, 100) == 1279
 
 
+def read_transform_cycles(n):
+    settings = {dfe.CTRL: 1, dfe.PART: dfe.encode_part(n, 25, True), dfe.WINDOW: 8}
+    model, _ = run_stream(settings, 1)
+    assert len(model.symbols) == 1
+    return model.read(dfe.FFT_CYCLES)
+
+
+def check_two_unit_figures(units):
+    saved = dfe.NUM_BFU
+    dfe.NUM_BFU = units
+    try:
+        assert [dfe.fft_cycles(n) for n in (512, 1024, 2048)] == [2311, 5127, 11271]
+        assert [read_transform_cycles(n) for n in (512, 1024, 2048)] == [2311, 5127, 11271]
+        assert dfe.load_limit(2048, 1, 100) == 1622
+        assert dfe.load_limit(512, 0, 100) == 183
+    finally:
+        dfe.NUM_BFU = saved
+
+
+def test_two_unit_setting():
+    check_two_unit_figures(2)
+
+    # the setting is read at each call, so the built design's figures come back
+    assert dfe.fft_cycles(2048) == 5709
+    assert read_transform_cycles(512) == 1215
+
+
+def test_two_unit_check_rejects_four_units():
+    assert fails(check_two_unit_figures, 4)
+
+
+def test_unit_setting_rejects_three():
+    saved = dfe.NUM_BFU
+    dfe.NUM_BFU = 3
+    try:
+        assert raises(dfe.fft_cycles, 512)
+        assert raises(dfe.load_limit, 512, 1, 100)
+    finally:
+        dfe.NUM_BFU = saved
+
+
 if __name__ == "__main__":
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
