@@ -17,6 +17,16 @@ RMS = 32767 / 4
 COMMIT_WRITE = (dfe.COMMIT, 0x00000001)
 
 
+class OverLoad(ValueError):
+    """A symbol carries more than the rate table allows."""
+
+
+def header():
+    if dfe.NUM_BFU == 4:
+        return HEADER
+    return HEADER.replace("gen_cases.py", f"gen_cases.py --units {dfe.NUM_BFU}")
+
+
 class Case:
     """Settings, RF stimulus and expected results of one bench run."""
 
@@ -213,8 +223,8 @@ class Case:
 
     def files(self):
         """Run the model on the case and return the text of its four files."""
-        setup = [HEADER] + [f"{address:03x} {data:08x}" for address, data in self.setup]
-        rx = [HEADER] + self.rx
+        setup = [header()] + [f"{address:03x} {data:08x}" for address, data in self.setup]
+        rx = [header()] + self.rx
         model = dfe.run_case(dfe.parse_setup(setup), dfe.parse_rx(rx))
 
         # fill in the values of the register reads
@@ -251,9 +261,16 @@ class Case:
             if not over:
                 raise ValueError("overload: no symbol is over the rate table")
         elif over:
-            raise ValueError(f"{self.name}: symbol {over[0].symbol} is over its load")
+            symbol = over[0]
+            allowed = dfe.load_limit(symbol.n, symbol.fast, self.rate_mhz) - self.stall_cycles
+            if self.max_load:
+                allowed = min(allowed, self.max_load)
+            raise OverLoad(f"{self.name}: symbol {symbol.symbol} of slot {symbol.slot} is over its load, "
+                           f"{symbol.load} elements where {allowed} are allowed at {symbol.n} points, "
+                           f"{self.rate_mhz} MS/s, {self.stall_cycles} stall cycles and "
+                           f"{dfe.NUM_BFU} butterfly units")
 
-        el = [HEADER]
+        el = [header()]
         words = 0
         for result in model.symbols:
             if result.words:
@@ -271,7 +288,7 @@ class Case:
             expected += [dfe.STATUS, dfe.SYMBOL_COUNT, dfe.DROP_COUNT]
         for address in sorted(expected):
             params["expect_" + dfe.REGISTER_NAMES[address]] = f"{model.read(address):08x}"
-        lines = [HEADER, PARAMS_NOTE] + [f"{key} {value}" for key, value in params.items()]
+        lines = [header(), PARAMS_NOTE] + [f"{key} {value}" for key, value in params.items()]
 
         counts = (samples, streamed, words)
         text = {name: "\n".join(content) + "\n"
@@ -948,11 +965,16 @@ CASES = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the bench cases under tests/cases.")
+    parser = argparse.ArgumentParser(description="Write the bench cases, by default those of the built "
+                                                 "design under tests/cases.")
     parser.add_argument("cases", nargs="*", help="case names (all when none are given)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing them")
+    parser.add_argument("--units", type=int, choices=(2, 4), default=4,
+                        help="butterfly units of the design that runs the cases (default 4)")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the case folders (default tests/cases)")
     args = parser.parse_args()
+    dfe.NUM_BFU = args.units
 
     names = args.cases or list(CASES)
     unknown = [name for name in names if name not in CASES]
@@ -961,8 +983,14 @@ def main():
 
     failed = 0
     for name in names:
-        text, (samples, symbols, words) = CASES[name]().files()
-        folder = os.path.join(CASES_DIR, name)
+        try:
+            text, (samples, symbols, words) = CASES[name]().files()
+        except OverLoad as error:
+            # stop with a code of its own, so that a caller can tell a refused case from a fault
+            print(error)
+            print(f"stopped at {name}: over the rate table of {args.units} butterfly units")
+            sys.exit(3)
+        folder = os.path.join(args.out, name)
         if not args.check:
             os.makedirs(folder, exist_ok=True)
         for filename, content in text.items():
