@@ -103,6 +103,7 @@ module walpolar_dfe_tb;
 
   // Run settings
   string   test_name = "workload";
+  string   cases_root = "tests/cases/";
   string   case_dir = "";
   real     fast_period_ns = 0.904224;
   real     slow_period_ns = 1.808449;
@@ -2159,7 +2160,7 @@ module walpolar_dfe_tb;
 
     note($sformatf("next case: %s after a core reset", name));
     test_name = name;
-    case_dir = {"tests/cases/", name};
+    case_dir = {cases_root, name};
     setup_address.delete();
     setup_data.delete();
     expect_tag.delete();
@@ -2279,6 +2280,8 @@ module walpolar_dfe_tb;
     next_case = "";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("next=%s", next_case));
+    void'($value$plusargs("cases=%s", cases_root));
+    if (cases_root.len() > 0 && cases_root.getc(cases_root.len() - 1) != "/") cases_root = {cases_root, "/"};
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scan_depth=%d", scan_depth));
     macro_check = $test$plusargs("macro_clocks");
@@ -2295,7 +2298,7 @@ module walpolar_dfe_tb;
     random_state ^= 32'(seed) * 32'h9E37_79B9;
     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 32'd33 + 32'(test_name.getc(i));
     if (random_state == 0) random_state = 32'h2545_F491;
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {cases_root, test_name};
 
     // link and clock plan
     case (test_name)
@@ -2336,6 +2339,7 @@ module walpolar_dfe_tb;
     end
     stream_ns = (samples_total + gap_total) * rf_period_ns;
     watchdog_ns = 400_000.0 + (test_name == "reset_core" ? 3.0 : 1.5) * stream_ns;
+    note({"cases from ", cases_root});
     note($sformatf("run %s: %0d samples, %0d symbols with %0d element words, rf_clk %0.3f ns, watchdog %0.0f us",
                    test_name, samples_total, symbol_first.size(), expect_tag.size(), rf_period_ns,
                    watchdog_ns / 1000.0));
