@@ -656,7 +656,7 @@ OWN_CHECKS := check check-selftest chain-check chain-order-selftest figures figu
   pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest hold-report \
   hold-report-selftest macro-gate-report macro-gate-report-selftest final-macro-gate-report \
   branch-estimate-selftest macro-tree-estimate-selftest shift-clock-report shift-clock-report-selftest \
-  revision-check revision-check-selftest spare-report spare-report-selftest
+  revision-check revision-check-selftest spare-report spare-report-selftest bench-two-units
 # A metal-only release has no placed or tree stage of its own, so the checks of those stages, which the
 # release run of its start layout passed, give way to the checks of the ECO: its start's hash check and
 # the masks that it changes.
@@ -705,12 +705,16 @@ model-test:
 model-cases:
 	python3 model/gen_cases.py --check
 
+# Testbench runs of the design built with two butterfly units, a setting that the main bench cannot make
+bench-two-units:
+	tb/run.sh --flow-sim --units 2 -j 3
+
 # CI steps, each with its own log, in two lanes side by side
 # The function lane needs no layout, so it runs beside the placement and the checks of the placed design,
 # each lane on its share of the threads. The steps after the placement judge the layout that it made and
 # never remake it, so that a source edited during the run cannot start the flow again. After a failed
 # placement they fail unrun.
-CI_FUNCTION_STEPS := signoff-function model-test model-cases
+CI_FUNCTION_STEPS := signoff-function model-test model-cases bench-two-units
 CI_LAYOUT_STEPS := place check-stage check-stage-selftest equiv equiv-selftest early check check-selftest \
   pin-file-selftest
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
@@ -769,7 +773,7 @@ FORCE:
   chain-check chain-order-selftest \
   cts cts-timing cts-clock-report global-route global-route-timing \
   check-stage check-stage-selftest equiv equiv-selftest \
-  early signoff-function model-test model-cases ci clean FORCE \
+  early signoff-function model-test model-cases bench-two-units ci clean FORCE \
   detail-route route-eco final handoff final-clock-report figures figures-selftest signoff \
   scan-shift scan-shift-selftest reset-x reset-x-selftest mode-switch mode-switch-selftest macro-clock-netlist \
   own-checks pin-file pin-file-selftest pin-order-check pin-order-selftest handoff-check handoff-check-selftest \

@@ -84,6 +84,15 @@ plusargs = [
   "+test=passthru +macro_clocks",
 ]
 
+# faults that only the project's own runs reach
+# The read ports of the two-unit engine exist only with NUM_BFU = 2, which no bench above may
+# set, so the two-unit runs must fail on this fault while every other check passes.
+[[fault]]
+name = "two_unit_read_port"
+patch = "tests/faults/two_unit_read_port.patch"
+command = "make bench-two-units"
+says = "symbol 0 word 0 is"
+
 # unused bus inputs
 [[allow]]
 what = "unread_input"
